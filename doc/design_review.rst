@@ -1,0 +1,138 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work (rows DR-1 to
+DR-11), and its later changes were reviewed in the same way (rows R2-1 to
+R2-3). Each row gives a failing case, the fix now in the specification and what
+covers it. Bench runs are named by their ``+test`` argument. Layout runs and
+sign-off items marked not yet run have no result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The FIFO published its write pointer only at record ends, stepping 0,
+       3, 6, 9 at depth 6. Steps such as 3 to 6 change three Gray bits, and a
+       sample taken mid-change released a stale beat as a new record.
+     - serious
+     - Each side publishes a Gray count of whole records over a power-of-two
+       range and keeps beat addresses locally.
+     - bench run test=cdc_ratio, with the one-bit-per-edge assertion in the
+       FIFO. Sign-off item: crossings check (not yet run).
+   * - DR-2
+     - Flows A and B new in one empty set, B four cycles behind A. B's read is
+       sampled on the edge that writes A's update and gets the old word.
+       Forwarding only three updates missed A, and B overwrote A's way.
+     - serious
+     - Four updates in flight are forwarded, three in C5 and the previous
+       decision in C6, as the hazard table derives.
+     - bench run test=dedup_hazard
+   * - DR-3
+     - A scrub that ran only in idle slots never ran at full load. A flow kept
+       at tick 0 and seen again at tick 130 read an age of 2 and was dropped
+       for good.
+     - serious
+     - A saturating 2-bit epoch per way in flops, cleared on write, with a
+       window of at most 63 ticks. The scrub is removed.
+     - bench run test=ageing
+   * - DR-4
+     - With ``crst_n`` low alone, ``aclk`` stopped. A master counted writes
+       that the slave never took, and the divider restarted one ``cclk`` period
+       off the neighbours.
+     - serious
+     - The divider's toggle register is reset only while both ``crst_n`` and
+       ``s_axil_aresetn`` are low. AXI ready and valid outputs are forced low
+       from the assertion of ``s_axil_aresetn``.
+     - bench run test=reset_core, checking every access and the
+       ``aclk_phase`` sequence
+   * - DR-5
+     - ``crst_n`` cleared the read count while the write side kept its count,
+       so both records were sent again. A pipe reset released twelve stale
+       beats because its flush and pointer reset crossed separately.
+     - serious
+     - Either reset clears both FIFO sides, each released by its own domain,
+       and the write side reports full while either side is in reset.
+     - bench runs test=reset_pipe and test=reset_core, checking that no
+       duplicate, stale or partial record reaches the egress
+   * - DR-6
+     - A status read of a pipe held in reset never completed, a read after a
+       pipe reset returned a stale snapshot, and a pipe reset after an even
+       number of setting updates left the pipe on default settings.
+     - serious
+     - Settings are held with a level qualifier and reloaded in every cycle it
+       allows. A status read of a pipe in reset completes at once with zero.
+       Each side sees the other side's synchronized reset.
+     - bench runs test=reset_pipe and test=reset_axi
+   * - DR-7
+     - One single-port queue takes six port cycles for a report that leaves in
+       five, so one pipe alone cannot reach the egress rate. At depth 4 a pipe
+       holds one record per synchronizer round trip.
+     - serious
+     - The single-queue limit (one report per six cycles, a token rate of at
+       most five sixths of the line rate) and the record rate at each FIFO
+       depth are stated. The egress target is measured with four pipes busy.
+     - bench runs test=workload and test=single_pipe
+   * - DR-8
+     - A divider register clocked early for the 420 ps ``aclk`` figure sat
+       about 280 ps ahead of the other ``cclk`` sinks, and about 700 register
+       bits read on ``cclk`` needed about 60 ps of hold delay each.
+     - serious
+     - ``aclk`` is ``cclk`` through an ICG near the root, enabled by an
+       ordinary ``cclk`` toggle register. The balancing of the two trees was
+       changed again by R2-3.
+     - layout run: clock tree insertion and skew report at every corner (not
+       yet run). Layout run: hold-buffer area report (not yet run).
+   * - DR-9
+     - Clock cells are about 1.9 times slower at SS than at FF, so a macro
+       clock advance set at one corner breaks skew or hold at the other.
+     - moderate
+     - No deliberate advance. Two hold buffers are budgeted for each macro
+       input.
+     - layout run: hold-buffer area report per level (not yet run)
+   * - DR-10
+     - Untagged IPv4 with IHL 12 has its ports at bytes 62 to 65, and tagged
+       IHL 15 at bytes 78 to 81, beyond the capture.
+     - moderate
+     - Ports beyond byte 63 are zero and flagged in the record.
+     - bench run test=parser
+   * - DR-11
+     - With one ``tclk`` on every clock port, the timer may keep the scan
+       flops' functional D arcs in the shift mode and time functional
+       crossings there.
+     - minor
+     - The constraints show those arcs disabled or give each such path a
+       written exception.
+     - layout run: shift-mode timing at every corner (not yet run)
+   * - R2-1
+     - With epochs advanced every 64 ticks, a flow idle for 128 to 191 ticks
+       aliased to a fresh age and was dropped.
+     - serious
+     - Epochs advance every 32 ticks, so an unexpired way is under 104 ticks
+       old and its 7-bit age is exact.
+     - bench run test=ageing
+   * - R2-2
+     - A reset of one domain reached synchronous-reset flops of a running
+       domain asynchronously.
+     - serious
+     - Both edges of every reset that enters a running domain are
+       synchronized. The resetting FIFO side holds its published count until
+       it sees the other side in reset.
+     - bench runs test=reset_pipe and test=reset_core. Sign-off item:
+       crossings check (not yet run).
+   * - R2-3
+     - With ``cclk`` built near 420 ps, the egress and ``egr_ready`` were
+       mistimed against the neighbours' 595 ps trees.
+     - serious
+     - ``cclk`` is balanced to 595 ps and ``aclk`` to 420 ps separately.
+       ``aclk`` to ``cclk`` transfers load only in cycles in which
+       ``aclk_phase`` is low.
+     - bench run test=axi_regs, with the ``aclk_phase`` enable assertion that
+       every bench run carries. Layout run: clock tree report (not yet run).
+       Layout run: flat timing across the hierarchy (not yet run).

@@ -1,0 +1,1104 @@
+========================
+Towhee-PTG specification
+========================
+
+Towhee-PTG turns the sampled packets of four egress pipes into postcard
+telemetry reports. Each pipe presents one 640-bit candidate per pipe clock
+cycle, made of the first 64 header bytes of a packet and a 128-bit hop record.
+A partition per pipe parses the candidate, hashes its 5-tuple, filters repeats
+in a flow table and builds a 96-byte record. The top queues the records per
+pipe, shares the collector port between the queues by token buckets, prepends
+a 64-byte Ethernet, IPv4 and UDP header and sends each 160-byte report as five
+256-bit beats.
+
+The block is built in ASAP7 for 1.0625 GHz. The chip has eight egress pipes
+and two of these blocks. Ports, handshakes and registers are given in the
+Towhee-PTG interface description.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Pipe partition
+     - ``ptg_pipe``
+     - ``u_pipe0`` to ``u_pipe3``
+     - 25,000 each
+     - 2 x ``fakeregfile_128x64`` (flow table)
+   * - Top
+     - ``towhee_ptg``
+     - 1
+     - 17,000 at the top level
+     - 8 x ``fakeram_256x128`` (report queues)
+
+The planned total is about 117,000 cells as placed, with 16 macros. The cell
+counts are planning figures and are replaced by the first synthesis.
+
+The partition is hardened once and placed four times, and its RTL has no
+parameter that the top overrides. The sizing parameter is ``FIFO_DEPTH`` of
+``ptg_cdc_fifo`` (4 or 6 beats, default 6). It is set after the first
+synthesis, to the depth that brings the placed total nearest 117,000 cells.
+Depth 4 builds three 258-bit entries fewer than depth 6 and halves the record
+rate of a pipe that has the collector port to itself (see Record FIFO).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+     - Insertion delay from block pin
+   * - ``pclk0`` to ``pclk3``
+     - port on the south edge, under partition N
+     - 941 ps
+     - capture, flow table, record builder, FIFO write side
+     - 595 ps
+   * - ``cclk``
+     - port on the north edge
+     - 941 ps
+     - FIFO read sides, queues, arbiter, assembly, egress
+     - 595 ps
+   * - ``aclk``
+     - ``cclk`` through an ICG near the ``cclk`` root in ``ptg_aclk_gen``
+     - 1,882 ps
+     - AXI4-Lite slave and register file
+     - 420 ps
+   * - ``tclk``
+     - the tester, on all five clock ports, shift mode only
+     - 5 ns
+     - every scan flop
+     -
+
+The pipe clocks are asynchronous to each other and to ``cclk``. ``aclk`` is
+``cclk`` divided by two and synchronous to it. Its ICG is enabled in every
+other cycle by a toggle register. Because that register is an ordinary ``cclk``
+sink, the divider needs no early clock. ``aclk_phase`` is registered on
+``cclk`` and is high in the ``cclk`` cycle that ends with a rising edge of
+``aclk``. The neighbours align their ``aclk`` dividers to it. The toggle
+register is reset only while ``crst_n`` and ``s_axil_aresetn`` are both low,
+which keeps ``aclk`` and ``aclk_phase`` running through a reset of either
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``pclk0`` to ``pclk3``, ``cclk``, ``aclk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``tclk``
+
+In the shift mode one SDC clock ``tclk`` is created on all five clock ports.
+``test_mode`` drives the test enable of the ``aclk`` ICG, which then passes
+every edge. Every other clock gate has ``scan_en`` on its test enable.
+
+aclk and cclk
+-------------
+
+``cclk`` is balanced to 595 ps and ``aclk`` to 420 ps, as separate trees. The
+egress and ``egr_ready`` budgets assume the neighbours' 595 ps ``cclk`` trees,
+and the AXI budgets their 420 ps ``aclk`` trees. An ``aclk`` edge therefore
+reaches its sinks about 175 ps before the ``cclk`` edge that it was gated
+from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Rule
+     - Setup time left after 30 ps uncertainty
+   * - ``cclk`` to ``aclk``
+     - none, the capturing ``aclk`` edge is the earlier clock
+     - 941 - 175 - 30 = 736 ps
+   * - ``aclk`` to ``cclk``
+     - the capturing register loads only in ``cclk`` cycles in which
+       ``aclk_phase`` is low
+     - 941 + 175 - 30 = 1,086 ps
+
+A ``cclk`` cycle in which ``aclk_phase`` is low ends at the ``cclk`` edge
+between two ``aclk`` edges. A register that takes data from an ``aclk``
+register is disabled at the ``cclk`` edge that follows an ``aclk`` edge by
+175 ps and does not sample the same-edge race. The constraints give these
+paths a multicycle hold of one cycle for this reason, and the RTL carries an
+assertion that such an enable is never high in a cycle in which ``aclk_phase``
+is high.
+
+The top keeps a ``cclk`` copy of every register that ``cclk`` logic uses
+(``CTRL``, ``IPID_START``, ``SEQ_START``, ``RATE``, ``DEPTH`` and the
+template), loaded in every cycle in which ``aclk_phase`` is low. A value
+written at an ``aclk`` edge is taken by the copy one ``cclk`` cycle later, at
+the ``cclk`` edge between that ``aclk`` edge and the next, and registers fed
+from the copy take it at the following edge. ``cclk`` registers that ``aclk``
+logic reads (``REPORTS``, ``DISCARDS``) need nothing more, since the read
+samples them at one ``aclk`` edge with 736 ps of setup time.
+
+Partition
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - C0
+     - ``ptg_capture``
+     - capture register (641 flops at the south edge, gated by ``cap_valid``)
+   * - C1
+     - ``ptg_capture``
+     - parser, 296-bit key
+   * - C2, C3
+     - ``ptg_capture``
+     - CRC-32 of the key in two stages, path digest, latency bucket
+   * - C3
+     - ``ptg_dedup``
+     - set index from the second CRC stage sampled by the read port of both
+       macros at the end of the cycle
+   * - C4
+     - ``ptg_dedup``
+     - table read, read data registered
+   * - C5
+     - ``ptg_dedup``
+     - the three older in-flight updates merged into the set
+   * - C6
+     - ``ptg_dedup``
+     - ways compared, the previous decision merged, keep or drop, way chosen,
+       update registered
+   * - C7 to C9
+     - ``ptg_record``
+     - three record beats written into the FIFO
+
+Keep or drop is decided in C6, six pclk cycles after the capture register, and
+the limit is seven cycles including the table read. The spare cycle is left
+for a fix that timing may need. The candidate travels beside the lookup in a
+clock-gated delay line of seven 640-bit stages inside ``ptg_record``.
+
+Parser
+------
+
+Byte i of the header is ``cap_data[511-8i -: 8]``, with byte 0 in the top
+bits. The hop record is ``cap_data[639:512]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop record bits
+     - Field
+   * - 127:120
+     - ingress port
+   * - 119:112
+     - egress port
+   * - 111:104
+     - queue
+   * - 103:80
+     - queue depth
+   * - 79:40
+     - ingress time stamp (ns)
+   * - 39:0
+     - egress time stamp (ns)
+
+The EtherType is read at bytes 12 and 13. A value of 0x8100 marks one 802.1Q
+tag, and the layer 3 header then starts at byte 18 with the inner EtherType at
+bytes 16 and 17. Otherwise layer 3 starts at byte 14 (L3 below). A second tag
+is not parsed, and an inner EtherType of 0x8100 is not IP.
+
+* IPv4 needs EtherType 0x0800, version 4 and an IHL of at least 5. The
+  protocol is at L3+9, the source address at L3+12 to L3+15 and the
+  destination at L3+16 to L3+19. Layer 4 (L4) starts at L3 + 4 x IHL. The
+  fragment offset is not examined.
+* IPv6 needs EtherType 0x86DD and version 6. The next header at L3+6 is taken
+  as the protocol and extension headers are not walked. The source address is
+  at L3+8 to L3+23, the destination at L3+24 to L3+39 and L4 at L3+40.
+* Anything else is not IP, and its key is all zero.
+
+For protocols 6 and 17 the source port is L4 bytes 0 and 1 and the
+destination port L4 bytes 2 and 3. When L4+3 is beyond byte 63 both ports are
+zero and the flag ``ports_beyond`` is set. For IPv4 this happens above IHL 11
+untagged and above IHL 10 tagged (untagged IHL 12 puts the ports at bytes 62
+to 65). IPv6 ports always lie within the capture (byte 57 or 61 at most). For
+other protocols the ports are zero and the flag is clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key bits
+     - Field
+   * - 295:168
+     - source address (IPv4 in bits 199:168, upper bits zero)
+   * - 167:40
+     - destination address (IPv4 in bits 71:40, upper bits zero)
+   * - 39:24
+     - source port
+   * - 23:8
+     - destination port
+   * - 7:0
+     - protocol
+
+The CRC is the Ethernet CRC-32 (reflected, polynomial 0x04C11DB7, initial
+value and final XOR 0xFFFFFFFF, check value 0xCBF43926 for "123456789") over
+the 37 key bytes, ``key[295:288]`` first. The set index is ``crc[6:0]`` and the
+signature ``crc[20:7]``.
+
+The path digest is a CRC-8 (polynomial 0x07, initial value 0, not reflected,
+no final XOR) over the ingress port, egress port and queue bytes, in that
+order.
+
+The latency is the egress time stamp less the ingress time stamp, modulo
+2^40. Its bucket is 0 when it is below ``t0``, else 1 when below ``t1``, else
+2 when below ``t2``, else 3. The compares are unsigned against the 24-bit
+thresholds zero-extended, and the rule is applied as written whether or not
+the thresholds are ordered.
+
+Flow table
+----------
+
+The table has 128 sets of four ways, 512 flows in all. A set is one address in
+both macros. Macro 0 holds ``{way1, way0}`` and macro 1 holds ``{way3, way2}``,
+with the lower way in bits 31:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way bits
+     - Field
+   * - 31
+     - written as 1, not used on read
+   * - 30:17
+     - signature
+   * - 16:9
+     - path digest
+   * - 8:7
+     - latency bucket
+   * - 6:0
+     - time stamp, low 7 bits
+
+Beside the macros every way has a valid bit and a 2-bit epoch in flops (1,536
+flops). A pipe reset clears the valid bits, which empties the table at once
+without a sweep of the macros. A way counts as valid only when its valid flop
+is set, and a word left in a macro by an earlier run is not matched.
+
+Time is counted in ticks of 2^k pclk cycles, where k is the tick shift
+setting. A 16-bit prescaler counts pclk cycles, and the 16-bit tick counter
+advances in each cycle in which the low k bits of the prescaler are all ones
+(every cycle for k = 0). Both clear in a pipe reset. A candidate's time stamp
+is the tick counter value while it is in C0. The table stores its low seven
+bits and the record all sixteen.
+
+The age of a way is the candidate's stamp less the way's stamp, modulo 128.
+A way is expired when its epoch is 3. Epochs and valid bits are taken as they
+stand at the start of the candidate's C6 cycle, and the way contents as left
+by every earlier candidate, which the forwarding below makes true.
+
+An IP candidate is decided by the first rule that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Reason code
+     - Way written
+   * - no valid way with an equal signature
+     - keep
+     - 0, new flow
+     - victim
+   * - hit on an expired way
+     - keep
+     - 3, window expired
+     - hit way
+   * - hit, digest differs
+     - keep
+     - 1, path change
+     - hit way
+   * - hit, same digest, bucket differs
+     - keep
+     - 2, bucket change
+     - hit way
+   * - hit, same digest and bucket, age not below the window
+     - keep
+     - 3, window expired
+     - hit way
+   * - hit, same digest and bucket, age below the window
+     - dedup drop
+     - none
+     - none
+
+The hit way is the lowest valid way with an equal signature. The victim is
+the first invalid way, else the first expired way, else the way with the
+largest age, the lowest index winning a tie. A window of 0 never drops. A
+candidate that is not IP is kept with reason 4 and makes no table access. A
+kept candidate that the record builder cannot accept in its C6 cycle is an
+overflow drop and leaves the table unchanged.
+
+A kept candidate writes ``{1, signature, digest, bucket, stamp[6:0]}`` into one
+way, with the write mask covering that way's 32 bits only. Its valid bit is
+set and its epoch cleared on the same edge.
+
+Updates in flight
+-----------------
+
+The update of a candidate A is registered at the end of its C6 cycle (edge U)
+and written into the macro at the next edge, U+1. The read address of a later
+candidate B, d cycles behind A, is sampled at the end of B's C3, which is edge
+U+d-3. The macro returns the old word when one set is read and written on the
+same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - B's read address sampled
+     - Macro holds A's update
+     - A's update reaches B through
+   * - 1
+     - U-2
+     - no
+     - C6, from the update register loaded at U, which is the start of B's
+       C6 cycle
+   * - 2
+     - U-1
+     - no
+     - C5, from the update register
+   * - 3
+     - U
+     - no
+     - C5, from the first history register
+   * - 4
+     - U+1, the write edge
+     - no, the old word is read
+     - C5, from the second history register
+   * - 5
+     - U+2
+     - yes
+     - the macro
+   * - 6
+     - U+3
+     - yes
+     - the macro
+
+Four updates are in flight. C5 merges the three older ones by set index,
+oldest first, and the newest update of a way wins. C6 merges the decision
+of the previous cycle last, and that loop lets a repeat on the next cycle see
+the update before it. Only updates that write are forwarded. A dedup drop, an
+overflow drop or a candidate that is not IP leaves its forwarding slot empty.
+
+The valid bits and epochs are read at the start of C6. For d of 2 or more the
+write edge U+1 lies at or before that point and the flops already show the
+update. For d = 1 it does not, and the way written by the previous decision
+counts as valid with epoch 0.
+
+Ageing
+------
+
+All 512 epochs advance, saturating at 3, at every tick that makes the low five
+bits of the tick counter zero, which is once every 32 ticks. An epoch is
+cleared on the edge that writes its way, and the clear wins over an advance on
+that edge. The window is at most 63 ticks.
+
+Let a way be written by candidate A with stamp s, and let T_w be the tick count
+at its write edge. Let candidate B have stamp b, and T_e be the tick count at
+the start of B's C6 cycle, when the epoch is read. The write edge comes eight
+edges after the edge that loads A into the capture register, and T_w - s is at
+most 8. B's stamp is taken six
+edges before T_e, and T_e - b is at most n6, the largest number of ticks in six
+cycles (6, 3, 2 and 1 for k = 0, 1, 2 and 3 or more).
+
+An unexpired way has seen at most two advances after T_w. T_e - T_w is then
+below 96, because any 96 consecutive ticks hold three multiples of 32. Then
+0 <= b - s < 96 + 8 = 104 < 128, and the 7-bit age equals the true age.
+
+An expired way has seen three advances after T_w, which needs T_e - T_w of at
+least 65. Then b - s >= 65 - n6, which is at least 64 ticks for k of 3 or more
+and 63 for k = 2. An expired way is therefore beyond any window of 63 ticks or
+less. For k = 0 and k = 1 a way can expire at a stamp age as low as 59 or 62
+ticks, and a repeat is then kept as window expired where a window above that
+age would have dropped it. The epoch rule is the specified behaviour at every
+k, and the reference model follows it.
+
+Advancing every 64 ticks would let an unexpired way reach an age of 191 ticks.
+A flow idle for 128 to 191 ticks would then alias to an age of 0 to 63 and be
+dropped.
+
+Record builder
+--------------
+
+The builder accepts a kept candidate in C6 when no beat of an earlier record
+remains to be written after that cycle and the FIFO has a free record slot,
+counting records from their acceptance. It therefore accepts at most one
+record every three pclk cycles. The three beats are written into the FIFO in
+C7, C8 and C9.
+
+Record layout
+-------------
+
+A record is 96 bytes. Bytes 0 to 63 are the header bytes and bytes 64 to 79
+the hop record, with ``hop[127:120]`` in byte 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 63
+     - header bytes 0 to 63 as captured
+   * - 64 to 79
+     - hop record
+   * - 80 to 83
+     - CRC-32 of the key
+   * - 84
+     - bits 2:0 reason code, bit 3 zero, bit 4 ``ports_beyond``, bit 5 IPv6,
+       bits 7:6 latency bucket
+   * - 85
+     - path digest
+   * - 86 to 87
+     - time stamp (tick counter, 16 bits)
+   * - 88 to 91
+     - pipe sequence number
+   * - 92 to 95
+     - drop count
+
+The reason codes are 0 new flow, 1 path change, 2 bucket change, 3 window
+expired and 4 not IP. A record that is not IP carries the CRC-32 of the
+all-zero key, the digest and bucket computed from its hop record and clear
+flags. The pipe sequence number counts the records accepted since the pipe
+reset, from 0, and wraps. The drop count is the number of candidates dropped
+(dedup or overflow) since the previous accepted record, or since the pipe
+reset for the first record. It saturates at 0xFFFFFFFF.
+
+Multi-byte fields are big-endian. Beat k carries bytes 32k to 32k+31, with the
+first byte in bits 255:248. ``rec_sop`` marks beat 0 and ``rec_eop`` beat 2.
+
+Record FIFO
+-----------
+
+``ptg_cdc_fifo`` holds 258-bit entries (data, sop and eop) in flops, with one
+clock gate per entry. Only whole records cross. The FIFO has
+``FIFO_DEPTH / 3`` record slots, rounded down, which is one at depth 4 and two
+at depth 6. Only three entries per slot are built, because a fourth entry at
+depth 4 could not hold a whole record.
+
+Each side keeps its beat addresses locally (slot times three plus beat, the
+slot being its record count modulo the slot count). Each side publishes a
+3-bit Gray count of whole records. The write side counts a record on the edge
+that writes its eop beat, and the read side on the edge at which ``rec_ready``
+takes its eop beat. The counts step by one record at a time and at least three
+cycles apart. Every published change is therefore one bit, and an assertion
+in the FIFO checks this on every edge. The write side is full when the records
+it has accepted, less the read count seen through its synchronizer, equal the
+slot count. The read side presents a record on the registered ``rec_*`` outputs
+when the synchronized write count is ahead of its own, one beat per cycle
+while ``rec_ready`` is high.
+
+The record rate follows from the round trip of a slot. The figures below are
+derived from the register stages, at equal pclk and cclk rates, and have not
+been measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycles
+   * - beats written in C7 to C9, write count published with the eop beat
+     - pclk
+     - 3
+   * - write count through the two-stage synchronizer
+     - cclk
+     - 1, plus a phase of more than 0 and up to 1
+   * - first beat loaded onto ``rec_*``
+     - cclk
+     - 1
+   * - three beats taken, read count published with the last
+     - cclk
+     - 3
+   * - read count through the two-stage synchronizer
+     - pclk
+     - 1, plus a phase of more than 0 and up to 1
+   * - free-slot flag registered
+     - pclk
+     - 1
+   * - next record accepted at the end of C6
+     - pclk
+     - 1
+
+The fixed steps take 11 cycles and the two phases add up to one cycle at equal
+rates, or two when the clocks' edges align. The round trip is therefore 12 or
+13 cycles. At a depth of 4 a pipe sends one record per round trip, one every
+12 to 13 cycles.
+At a depth of 6 two records overlap, which gives one record every 6 to 6.5
+cycles and matches the limit of a single queue. With four pipes busy each pipe
+needs only one record every 20 cycles, which both depths carry. The rates
+assume that ``rec_ready`` stays high.
+
+Settings and status
+-------------------
+
+The window, tick shift and three latency thresholds of a partition arrive on
+``cfg_*`` with the level qualifier ``cfg_valid``, and the ``cfg_*`` values
+change only while ``cfg_valid`` is low. The partition synchronizes
+``cfg_valid`` with ``ptg_sync`` and loads its shadow registers in every pclk
+cycle in which the synchronized qualifier is high. It therefore reloads after
+a reset on either side. The shadows reset to zero.
+
+A write to any of pipe N's four filter registers lowers ``cfg_valid`` at once.
+The ``cfg_*`` values change two ``aclk`` cycles later, and ``cfg_valid`` rises
+one ``aclk`` cycle after that. A further write during this sequence restarts
+it. The shadows hold the new values from the third pclk edge after
+``cfg_valid`` rises.
+
+The four status counters (candidates captured, records accepted, dedup drops
+and overflow drops) are 32 bits wide, wrap, and are cleared only by the pipe
+reset. Overflow drops include the candidates kept while the FIFO write side
+reports full. At every edge the candidates counted equal the records, the
+dedup drops and the overflow drops plus the candidates still in C0 to C6, of
+which there are at most seven.
+
+The counters are read by a four-phase handshake. The top raises ``sts_req``
+once its synchronized ``sts_ack`` is low. The partition synchronizes the
+request, captures all four counters into the ``sts_*`` snapshot at one pclk
+edge and raises ``sts_ack``. The top takes the value once it sees
+``sts_ack`` through its synchronizer and lowers ``sts_req``, and the partition
+then lowers ``sts_ack``. The snapshot does not change while ``sts_ack`` is
+high.
+
+Top
+===
+
+Report queue
+------------
+
+Each ``ptg_queue`` holds 256 beats in two ``fakeram_256x128`` macros behind
+``ptg_ram_1p_256x128``, at the same address, with beat bits 255:128 in macro 0.
+A record is admitted only when its three beats fit. A queue thus holds at
+most 85 records, and it offers only whole records to the arbiter.
+
+The macros are single-port. A read has priority, and writes take the other
+cycles through a two-beat write buffer. ``rec_ready`` is low while the buffer
+is full or the queue is in reset. Every beat passes the port twice, and a
+report costs six port cycles (three writes and three reads) and leaves in
+five. One queue alone therefore sustains at most one report every six cycles.
+The egress rate of one report every five cycles needs two or more pipes busy.
+
+When a pipe reset reaches the queue through its synchronizer, a partly
+received record is discarded (write pointer back to the last record boundary,
+write buffer flushed) and counted in ``DISCARDS``. The queue then ignores
+``rec_*`` beats until the next ``rec_sop``. Whole records already in the queue
+are sent.
+
+Arbiter and token buckets
+-------------------------
+
+Each queue has a token count of 24 bits in 16.8 fixed point, in bytes, reset
+to 0. In every ``cclk`` cycle it becomes
+
+   tokens' = min(tokens + RATE - G, DEPTH x 256)
+
+where ``RATE`` is in bytes per cycle in 8.8 fixed point, ``DEPTH`` in bytes,
+and G is 160 x 256 = 40,960 in a cycle in which the queue is granted and 0
+otherwise. The sum needs 25 bits before the minimum is taken. A queue is
+eligible when it holds a whole record, its tokens are at least 40,960 and
+``CTRL.enable`` is set. The grant goes to the first eligible queue after the
+last granted one, starting with queue 0 after reset. A grant is made only when
+the assembly can take a report, which is at most once every five cycles. The
+check, grant and token update form a one-cycle loop on the registered counts.
+
+The line rate of the collector port is 32 bytes per cycle (one beat), which is
+``RATE`` 0x2000. The sum of the four rates should not exceed it, or the egress
+rather than the buckets sets the shares. One queue alone cannot exceed five
+sixths of the line rate (26.67 bytes per cycle, ``RATE`` 0x1AAA). A larger rate
+gives it no more. A queue refills to one report in 40,960 / RATE cycles, and
+with ``DEPTH`` below 160 it does not become eligible. A full bucket allows a
+burst of about ``DEPTH`` / 160 reports from one queue.
+
+Assembly
+--------
+
+``ptg_assembly`` sends two header beats taken from the template, then the
+record's three beats. The header of the next report is built while the
+current one is sent, and back-to-back reports leave no gap. The egress output
+stage is a two-entry skid buffer, which lets ``egr_ready`` drive only flops.
+
+Report layout
+-------------
+
+A report is 160 bytes in five beats, laid out like a record beat. Bytes 0 to
+63 are the 16 template words with the fields below filled in, and bytes 64 to
+159 are the record. ``egr_sop`` marks beat 0 and ``egr_eop`` beat 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Source
+   * - 0 to 15, 20 to 23, 26 to 37, 40 to 41, 47 to 63
+     - Ethernet header, IPv4 fields, addresses, UDP ports and checksum,
+       collector header
+     - template
+   * - 16 to 17
+     - IPv4 total length, 146
+     - filled
+   * - 18 to 19
+     - IPv4 identification
+     - IP ID counter
+   * - 24 to 25
+     - IPv4 header checksum
+     - computed
+   * - 38 to 39
+     - UDP length, 126
+     - filled
+   * - 42 to 45
+     - report sequence number
+     - sequence counter
+   * - 46
+     - pipe number, 0 to 3
+     - granted queue
+   * - 64 to 159
+     - record bytes 0 to 95
+     - queue
+
+The template must hold an IPv4 header of 20 bytes (IHL 5) with a checksum that
+is correct for the template's total length and identification words. The UDP
+checksum is not computed, and the template should carry zero there. The
+Ethernet frame check sequence is added downstream.
+
+The IP ID (16 bits) and the report sequence number (32 bits) are loaded from
+``IPID_START`` and ``SEQ_START`` while ``CTRL.enable`` is 0. With enable set
+each advances by one per report, and a report carries the value before the
+advance.
+
+The header checksum is updated incrementally by equation 3 of section 3 of RFC
+1624, Computation of the Internet Checksum via Incremental Update:
+
+   C' = ~(~C + ~L + 146 + ~I + ID)
+
+in 16-bit one's complement arithmetic with end-around carry, where C, L and I
+are the template's checksum, total length and identification words and ID is
+the report's IP ID.
+
+Register file
+-------------
+
+``ptg_axil`` is the AXI4-Lite slave, with 12-bit addresses and 32-bit data,
+and holds the register file. It drives each partition's ``cfg_*`` and
+``sts_req`` and the ``cclk`` copies described under aclk and cclk. Its
+handshakes and registers are given in the interface description.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rate
+   * - candidates into a partition
+     - one per pclk cycle
+   * - records from one partition
+     - one per three pclk cycles at most, and one per 6 to 6.5 cycles through
+       the FIFO at depth 6
+   * - egress, two or more pipes busy
+     - one report per five ``cclk`` cycles
+   * - egress, one pipe alone
+     - one report per six ``cclk`` cycles at best (queue port), and one per 6
+       to 6.5 cycles through the FIFO at depth 6 or 12 to 13 at depth 4
+
+Resets
+======
+
+Each domain has an active-low reset input: ``prst_n0`` to ``prst_n3``,
+``crst_n`` and ``s_axil_aresetn``. Each passes through ``ptg_reset_sync`` in
+its domain, which asserts asynchronously and releases after two flops. The
+flops behind it use synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. In ``test_mode`` the synchronizer is bypassed by the reset
+port.
+
+A reset that enters a domain that keeps running (a pipe reset into ``cclk`` or
+``aclk`` logic, the core reset into pclk or ``aclk`` logic, the AXI reset into
+``cclk`` logic) passes through ``ptg_sync``, with both edges synchronized and
+no asynchronous clear, and it does not reach synchronous-reset flops of a
+running domain asynchronously. The FIFO side that resets first holds its
+published count until it sees the other side in reset, which keeps the other
+side from seeing a multi-bit step. The write side reports full while either
+side is in reset, as seen through its synchronizers.
+
+The clocks must run while a reset is held, since the logic behind the
+synchronizers is cleared by clock edges. Flops behind a clock gate hold only
+data, which needs no reset, and a control flop behind a gate has its gate
+enabled while the domain is in reset. A reset must stay low for at least 8
+``aclk`` cycles (16 ``cclk`` cycles) at the nominal clock rates, so that every
+domain it enters sees it before it ends.
+
+In the tables below, edge n is the n-th rising edge of the named clock after
+the reset input rises. Edges 1 and 2 release the two synchronizer stages, and
+the logic behind them leaves reset at edge 3. Edge 3 is the first edge at which
+an input handshake completes. An output that offers a transfer can first be
+valid in the cycle after edge 3, and its first transfer is at edge 4 at the
+earliest.
+
+Pipe reset
+----------
+
+``prst_nN`` alone clears partition N's pclk logic: the capture and lookup
+pipeline, the valid bits and epochs, the prescaler and tick counter, the record
+builder with its sequence number and drop count, the status counters and
+snapshot, and the setting shadows. The macros keep their contents, which the
+cleared valid bits hide. Both sides of the FIFO are reset, the read side
+through ``ptg_sync`` on ``cclk``. A record partly sent to queue N is discarded
+there and counted in ``DISCARDS``. While the pipe is in reset, ``STATUS`` bit
+N reads 1 and a status read of pipe N completes at once with zero. The other
+pipes and the top carry on.
+
+The shadows take their reset values (window 0, tick shift 0, thresholds 0)
+while the reset is held. With ``cfg_valid`` high they load the current
+settings at edge 3, and every candidate captured after the reset uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First transfer after ``prst_nN`` rises
+   * - ``capN_valid``, ``capN_data``
+     - pclkN edge 3, and the candidate is counted
+   * - ``rec_*`` of partition N
+     - ``rec_valid`` no earlier than the cycle after ``cclk`` edge 3 of its
+       read side, in practice when the first record has been written
+   * - status reads of pipe N
+     - an AR handshake at ``aclk`` edge 3 or later gets a snapshot taken after
+       the reset
+
+Until the write side sees the read side out of reset, it reports full, and a
+candidate kept in that time is counted as an overflow drop.
+
+Core reset
+----------
+
+``crst_n`` alone clears the top's ``cclk`` logic: the queues (their contents
+are lost), the token counts and round-robin pointer, the assembly with its IP
+ID and sequence counters, the egress stage, ``REPORTS``, ``DISCARDS`` and the
+``cclk`` copies of the registers. ``egr_valid`` falls at the first ``cclk``
+edge after the assertion, and a report being sent is cut without its eop
+beat. Both sides of every partition's FIFO are reset, the write side through
+``ptg_sync`` on pclk, and the records in them are lost (they were already
+counted as records). While a write side reports full, the partition counts
+kept candidates as overflow drops. The flow tables, pipe counters, registers,
+``aclk``, ``aclk_phase`` and the AXI port carry on. ``STATUS`` bit 4 reads 1,
+and ``REPORTS`` and ``DISCARDS`` read 0 while the reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First transfer after ``crst_n`` rises
+   * - ``egr_*``
+     - ``egr_valid`` no earlier than the cycle after ``cclk`` edge 3. The first
+       report also waits for a whole record and for 40,960 / RATE cycles of
+       tokens.
+   * - ``rec_*`` into the queues
+     - ``rec_ready`` completes a beat at ``cclk`` edge 3 at the earliest, and
+       ``rec_valid`` is first offered in the cycle after edge 3
+   * - ``capN_*``
+     - not affected
+   * - AXI
+     - not affected
+
+AXI reset
+---------
+
+``s_axil_aresetn`` alone returns the register file to its reset values. Every
+``s_axil_*ready`` and ``s_axil_*valid`` output is forced low from the
+asynchronous assertion, and a transfer in progress ends without a response.
+``cfg_valid`` to every partition is forced low at once. The ``cfg_*`` values
+take their reset values only at the third ``aclk`` edge after the assertion,
+which keeps the partitions from loading a value that is changing.
+``cfg_valid`` rises at edge 3 after the release, and the partitions reload the
+reset values. With
+``CTRL.enable`` cleared no new report is granted, and a report in progress is
+completed. A status handshake in flight is dropped, and the next one starts
+only when the synchronized ``sts_ack`` is low. ``cclk`` logic and the pipes
+carry on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First transfer after ``s_axil_aresetn`` rises
+   * - AW, W and AR channels
+     - ``aclk`` edge 3, with the ready outputs free to rise after edge 2
+   * - B and R channels
+     - in the cycle after the handshake that they answer
+   * - ``cfg_*`` to the partitions
+     - ``cfg_valid`` rises at ``aclk`` edge 3, and each partition uses the
+       reset values from the third pclk edge after that
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The partition's standard-cell area is planned from its flops. About 10,000 of
+the 25,000 planned cells are flops (the capture register 641, the delay line
+4,480, the FIFO 1,548 and the valid and epoch bits 1,536, the rest in the
+parser, CRC, table stages and counters). At 0.365 um2 per scan flop (SDFHx1)
+they take about 3,650 um2, and the other 15,000 cells at about 0.10 um2 each
+take 1,500 um2. With the two macros (2 x 8.36 x 33.6 = 562 um2) the placed
+area is about 5,710 um2.
+
+At 52% utilization the core is 5,710 / 0.52 = 10,980 um2, and at 1.6:1 it is
+132.6 um wide by 82.9 um high (2,455 sites, 307 rows). Utilization is measured
+on the placed design, and the outline is derived again by the same rule from
+the first placed area.
+
+The capture register lies along the south edge, with the parser and CRC above
+it. The two table macros stand upright in the middle, mirrored so that their
+pins, which lie on one long edge on M4, face the dedup logic between them. The
+delay line runs up beside them to the record builder and the FIFO at the north
+edge, under the ``rec_*``, configuration and test pins. The partition routes
+M1 to M5, and its power pins are M5 straps.
+
+Partition pins
+--------------
+
+The pins are on M5, whose track pitch is 48 nm. Each edge has 2,762 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Tracks per pin available
+     - Pitch
+     - Span
+   * - south
+     - 643 (``cap_valid``, ``cap_data``, ``pclk``, ``prst_n``)
+     - 4.3
+     - 3 tracks, 0.144 um
+     - 92.5 um
+   * - north
+     - 485 (``rec_*`` 260, ``cfg_*`` 83, ``sts_*`` 130, ``cclk``, ``crst_n``,
+       test 10)
+     - 5.7
+     - 4 tracks, 0.192 um
+     - 92.9 um
+
+On the south edge a pitch of four tracks would span 123.3 um of the 132.6 um
+edge. Three tracks leave two free tracks between neighbours for the router and
+about 20 um at each end, and a pin that falls on an M5 power strap moves to the
+next free track. The capture pins are in bit order with ``pclk`` at the
+middle. On the north edge the ``rec_*`` pins are centred under the queue
+above.
+
+Top outline
+-----------
+
+The four partitions sit in a row on the south edge, 2 um from it, each above
+its capture pins. The top's capture pins repeat the x positions of the
+partition pins that they feed. Between the partitions are plain channels of 10
+um, under the 12 um limit. They hold no cells (a placement blockage, which
+leaves no short row without taps) and carry only the top's power straps,
+because every partition pin lies on its south or north edge and the top's M6
+and M7 pass over the partitions. The width is 4 x 132.6 + 3 x 10 + 2 x 5 um at
+the east and west edges, about 570 um.
+
+Each queue's pair of macros stands 10 um above its partition, mirrored, with
+the pins facing the queue logic between them. A pair with 20 um between the
+macros is 53.4 um wide and is centred over the partition. The arbiter,
+assembly, egress stage, ``ptg_axil`` and ``ptg_aclk_gen`` form a band along
+the north edge, under the egress and AXI pins.
+
+The band height is set by its horizontal wiring. Near its centre each vertical
+cut is crossed by 256 record data wires (the two queues on that side merged
+beside them) and by the configuration and status wires of two pipes (2 x 213),
+about 680 wires. M4 and M6 give 20.8 and 15.6 tracks per um, and at half use
+this needs 38 um. The band is 40 um high. The height is 2 + 82.9 + 10 + 84
++ 40 = 218.9 um, rounded up to 220 um. The top's cells fill only a small part
+of the band and the queue columns, and the top's size is set by the macros and
+the wiring.
+
+The top's north edge holds 404 pins (egress 260, AXI 107, ``cclk``,
+``crst_n`` and ``aclk_phase``, test 34). On M5 at four tracks they span
+77.4 um above the egress and AXI logic. The top routes M1 to M7, and M8 and M9
+carry the power mesh, which reaches the partitions' M5 pins through M6 and M7
+straps.
+
+Clock trees and scan
+====================
+
+Each tree is built to its insertion delay, not only under it, because the port
+budgets assume that the trees match the pipes' and neighbours' trees. A tree
+shorter than its figure moves the captured data window by the difference.
+
+The ``pclkN`` tree enters partition N at its south pin and is built inside the
+partition. The ``cclk`` tree runs from the north pin to the top's flops and
+macros and to each partition's ``cclk`` pin. Each partition's ``cclk`` pin is
+reached at 595 ps less the partition's internal ``cclk`` latency, read from
+its timing view, so that skew across the hierarchy stays within 100 ps. Skew
+within a domain stays within 80 ps. The macros' clock pins are on the register
+tree of their domain and get no deliberate advance, because an advance set at
+one corner breaks skew or hold at the other.
+
+Clock gates are ``ICGx*`` cells behind ``ptg_clock_gate``. Synchronizers are
+``ptg_sync`` with two stages. Every flop is scanned except the reset
+synchronizers. In the shift mode the timer may keep the scan flops' functional
+D arcs, which would time the functional crossings on ``tclk``. The constraints
+either show those arcs disabled or give each such path a written exception.
+
+Each partition has four chains, each starting in its ``cclk`` flops and ending
+at a lockup latch before ``scan_out``. Top chain K starts at ``scan_in[K]``,
+passes a segment of top flops and a lockup latch, and continues through chain
+K mod 4 of partition K/4. A lockup latch separates every change of clock tree
+within a chain, and no chain ends on the first stage of a synchronizer.
+
+Budgets
+=======
+
+Setup
+-----
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV. Of the 941 ps period, 30 ps
+go to uncertainty. With the late derate, the nominal delay of a path from the
+clock to the setup check must stay under 911 / 1.05 = 868 ps. The derate also
+lengthens the launch clock and shortens the capture clock past their common
+point. With up to 300 ps of each clock path past that point, as planned here,
+this costs 2 x 0.05 x 300 = 30 ps more, and register paths are planned at 840
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Fixed part
+     - Left for logic and wire
+   * - flop to flop (C6 loop, CRC, arbiter loop)
+     - clock to output and setup of the flops
+     - 840 ps less both
+   * - flop to macro input (address, data, mask, enables)
+     - macro setup 50 ps
+     - 790 ps less the flop's clock to output
+   * - macro read data to flop (table read in C4, queue read)
+     - macro clock to output 218 ps
+     - 622 ps less the flop's setup
+
+The macros have a typical view only. Their figures carry the same derate as
+a cell and the macro paths are estimates until a slow view exists. The C3
+index path is short, since only the last XOR levels of the CRC lie between its
+register and the macro's read port. The long paths are the C6 loop, the
+arbiter loop and the queue read through the beat multiplexer to the assembly.
+
+Port budgets count from the mean clock arrival at the port registers, and
+flops lie within 40 ps of that mean. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - Left inside the block
+   * - capture inputs
+     - valid 330 ps, held 25 ps after ``pclkN``
+     - 941 - 330 - 30 - 40 = 541 ps to the capture flop
+   * - egress outputs
+     - 425 ps
+     - 941 - 425 - 30 - 40 = 446 ps from the clock
+   * - ``egr_ready``
+     - 425 ps
+     - 446 ps to the skid buffer's flops
+   * - AXI4-Lite, in and out
+     - 940 ps of ``aclk``
+     - 1,882 - 940 - 30 - 40 = 872 ps
+   * - other functional ports of either level
+     - 470 ps
+     - 401 ps, which splits a path across the partition boundary evenly
+   * - scan ports
+     - 1.5 ns of the 5 ns test period
+     -
+
+The paths from the ``cfg_*`` and ``cfg_valid`` registers to the first
+partition flop, and from the ``sts_*`` snapshot to the top's first flop, carry
+a maximum delay of 1.8 ns. The reason is that a ``cfg_*`` value changes two
+``aclk`` cycles (3.76 ns) after ``cfg_valid`` falls, while the partition may
+still load for up to two pclk cycles (1.88 ns) after it sees the fall.
+
+Hold
+----
+
+Hold is closed at SS, TT and FF in both modes with 8 ps uncertainty. A capture
+flop clocked 40 ps after the mean sees data held only 25 ps after the mean, so
+its input path needs the flop's hold time plus 23 ps, which is budgeted as one
+buffer per capture bit. Two buffers are budgeted for each macro input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cell area
+     - Budget
+     - Budgeted use
+   * - partition
+     - 5,150 um2
+     - 8%, 412 um2, 5,650 BUFx2 of 0.073 um2
+     - 576 for 288 macro inputs (42 um2) and 641 for the capture bits (47 um2),
+       89 um2 in all
+   * - top
+     - 3,300 um2 (about 6,000 flops)
+     - 10%, 330 um2, 4,530 BUFx2
+     - 2,208 for 1,104 macro inputs (161 um2)
+
+The partition's remaining 323 um2 cover the scan shift links and the
+synchronizers at FF. The top's budget allows at most 4.1 buffers per macro
+input if nothing else needs them. The macro clock pins must therefore not
+arrive later than their flops.
+
+Vt, IR drop and clock trees
+---------------------------
+
+At most 35% of the cells at each level may be SLVT. Flops are about 40% of the
+partition's planned cells and 35% of the top's. Flops and clock buffers
+therefore use LVT or RVT, and SLVT is kept for the long logic paths.
+
+Static IR drop is limited to 2.5% per rail. A partition cell sees the top's
+drop at the partition's M5 pins plus the drop inside the partition, and the
+limit is shared as 1.0% in each partition and 1.5% at the top (7.0 mV and 10.5
+mV at 0.7 V). The top takes the larger share because it carries the current of
+all four partitions and its eight macros. For the analysis a
+``fakeram_256x128`` draws 2.5 mW and a ``fakeregfile_128x64`` 1.2 mW, which is
+20 mW of macros at the top and 2.4 mW in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion from block pin
+     - Skew in the domain
+     - Skew across the hierarchy
+   * - ``pclkN``
+     - 595 ps
+     - 80 ps
+     - 100 ps
+   * - ``cclk``
+     - 595 ps
+     - 80 ps
+     - 100 ps
+   * - ``aclk``
+     - 420 ps
+     - 80 ps
+     - 100 ps
