@@ -1,0 +1,2032 @@
+interface ptg_bench_if;
+
+    logic         pclk [4];
+    logic         prst_n [4];
+    logic         cap_valid [4];
+    logic [639:0] cap_data [4];
+    logic         cclk;
+    logic         crst_n;
+    logic         aclk_phase;
+    logic         egr_valid;
+    logic         egr_ready;
+    logic         egr_sop;
+    logic         egr_eop;
+    logic [255:0] egr_data;
+    logic         s_axil_aresetn;
+    logic         s_axil_awvalid;
+    logic         s_axil_awready;
+    logic [11:0]  s_axil_awaddr;
+    logic         s_axil_wvalid;
+    logic         s_axil_wready;
+    logic [31:0]  s_axil_wdata;
+    logic [3:0]   s_axil_wstrb;
+    logic         s_axil_bvalid;
+    logic         s_axil_bready;
+    logic [1:0]   s_axil_bresp;
+    logic         s_axil_arvalid;
+    logic         s_axil_arready;
+    logic [11:0]  s_axil_araddr;
+    logic         s_axil_rvalid;
+    logic         s_axil_rready;
+    logic [31:0]  s_axil_rdata;
+    logic [1:0]   s_axil_rresp;
+    logic [15:0]  scan_out;
+
+    // clock settings, read by the generators in the bench module
+    int unsigned  clock_high_ps [5];
+    int unsigned  clock_low_ps [5];
+    int unsigned  clock_start_ps [5];
+    bit           clocks_go;
+
+endinterface
+
+package ptg_bench_pkg;
+
+    import ptg_model_pkg::*;
+
+    // register map
+
+    localparam bit [11:0] CTRL = 12'h000;
+    localparam bit [11:0] STATUS = 12'h004;
+    localparam bit [11:0] IPID_START = 12'h008;
+    localparam bit [11:0] SEQ_START = 12'h00C;
+
+    localparam int CANDIDATES = 0;
+    localparam int RECORDS = 1;
+    localparam int DEDUP_DROPS = 2;
+    localparam int OVERFLOW_DROPS = 3;
+
+    localparam bit [1:0] OKAY = 2'b00;
+    localparam bit [1:0] SLVERR = 2'b10;
+
+    localparam longint REPORT_TOKENS = 160 * 256;
+
+    function automatic bit [11:0] filter_address(int pipe);
+        return 12'h100 + 12'(32 * pipe);
+    endfunction
+
+    function automatic bit [11:0] threshold_address(int pipe, int which);
+        return 12'h104 + 12'(32 * pipe + 4 * which);
+    endfunction
+
+    function automatic bit [11:0] counter_address(int pipe, int which);
+        return 12'h110 + 12'(32 * pipe + 4 * which);
+    endfunction
+
+    function automatic bit [11:0] rate_address(int queue);
+        return 12'h200 + 12'(16 * queue);
+    endfunction
+
+    function automatic bit [11:0] depth_address(int queue);
+        return 12'h204 + 12'(16 * queue);
+    endfunction
+
+    function automatic bit [11:0] reports_address(int queue);
+        return 12'h208 + 12'(16 * queue);
+    endfunction
+
+    function automatic bit [11:0] discards_address(int queue);
+        return 12'h20C + 12'(16 * queue);
+    endfunction
+
+    function automatic bit [11:0] template_address(int word);
+        return 12'h300 + 12'(4 * word);
+    endfunction
+
+    typedef struct {
+        int      pipe;
+        int      which;
+        int      life;
+        bit [31:0] value;
+        realtime accepted_at;
+        realtime completed_at;
+    } counter_read_t;
+
+    class ptg_bench;
+
+        virtual ptg_bench_if bus;
+
+        // run settings
+
+        string       test_name;
+        int unsigned seed;
+        real         period_ns;
+        real         watchdog_ns;
+        random_source rng;
+
+        int          window_setting [4];
+        int          shift_setting [4];
+        bit [23:0]   threshold_setting [4][3];
+        bit [15:0]   rate_setting [4];
+        bit [15:0]   depth_setting [4];
+        bit [7:0]    template_bytes [64];
+        bit [15:0]   ip_id_start;
+        bit [31:0]   sequence_start;
+        bit          enable_setting;
+
+        // clocks
+
+        real         clock_period_ns [5];
+
+        function void set_clock(int which, real scale);
+            int unsigned total;
+            total = int'(period_ns * scale * 1000.0 + 0.5);
+            bus.clock_high_ps[which] = total / 2;
+            bus.clock_low_ps[which] = total - total / 2;
+            clock_period_ns[which] = real'(total) / 1000.0;
+        endfunction
+
+        // capture side
+
+        stimulus     schedule [4][$];
+        stimulus     driven [4];
+        bit          capture_hold [4];
+        bit          pipe_reset_request [4];
+        bit          pipe_release_request [4];
+        int          release_edges [4];
+        int unsigned pipe_resets [4];
+        int unsigned not_captured [4];
+        pipe_checker pipes [4];
+        int unsigned next_tag;
+        longint      pclk_count [4];
+        longint      first_capture_cycle [4];
+        longint      last_capture_cycle [4];
+
+        function void drive_capture(int p);
+            stimulus item;
+            if (pipe_reset_request[p]) begin
+                bus.prst_n[p] = 1'b0;
+                pipe_reset_request[p] = 1'b0;
+                pipe_resets[p]++;
+            end
+            if (pipe_release_request[p]) begin
+                bus.prst_n[p] = 1'b1;
+                pipe_release_request[p] = 1'b0;
+                capture_hold[p] = 1'b0;
+            end
+            driven[p] = null;
+            if (!capture_hold[p] && schedule[p].size() > 0) begin
+                if (schedule[p][0].gap > 0) begin
+                    schedule[p][0].gap--;
+                end else begin
+                    item = schedule[p].pop_front();
+                    driven[p] = item;
+                end
+            end
+            if (driven[p] != null) begin
+                bus.cap_valid[p] = 1'b1;
+                bus.cap_data[p] = driven[p].data;
+            end else begin
+                // idle data toggles so that a capture without valid is seen
+                bus.cap_valid[p] = 1'b0;
+                bus.cap_data[p] = ~bus.cap_data[p];
+            end
+        endfunction
+
+        function void sample_capture(int p);
+            candidate c;
+            pipe_life life;
+            pclk_count[p]++;
+            if (!bus.prst_n[p]) begin
+                release_edges[p] = 0;
+            end else if (release_edges[p] < 3) begin
+                release_edges[p]++;
+                if (release_edges[p] == 3) pipes[p].pipe_reset();
+            end
+            if (release_edges[p] == 3) begin
+                life = pipes[p].current();
+                life.advance(life.edges() == 0 ? 0 : shift_setting[p]);
+            end
+            if (driven[p] == null) return;
+            if (release_edges[p] < 3) begin
+                not_captured[p]++;
+                return;
+            end
+            c = new();
+            c.tag = driven[p].tag;
+            c.data = driven[p].data;
+            c.must_report = driven[p].must_report;
+            c.edge_index = life.edges() - 1;
+            c.window = 6'(window_setting[p]);
+            c.look = look_up(driven[p].data, threshold_setting[p][0], threshold_setting[p][1], threshold_setting[p][2]);
+            c.captured_at = $realtime;
+            c.decided_at = $realtime + 7.0 * clock_period_ns[p];
+            pipes[p].capture(c);
+            if (first_capture_cycle[p] < 0) first_capture_cycle[p] = pclk_count[p];
+            last_capture_cycle[p] = pclk_count[p];
+        endfunction
+
+        // core side state
+
+        longint      cclk_count;
+        bit          core_reset_request;
+        bit          core_release_request;
+        int          core_release_edges;
+        bit          core_active;
+        int unsigned core_resets;
+        bit          axi_reset_request;
+        bit          axi_release_request;
+        int          axi_release_aclk_edges;
+        bit          axi_forced_low;
+        int          axi_settle_edges;
+        bit          phase_check;
+        bit          last_phase;
+        bit          aclk_edge;
+        longint      aclk_edges;
+
+        // egress
+
+        int          ready_percent;
+        bit [1279:0] report_bits;
+        int          report_beats;
+        bit          in_report;
+        bit          beat_waiting;
+        bit [257:0]  waiting_beat;
+        longint      sop_cycles [$];
+        int          sop_pipes [$];
+        realtime     sop_times [$];
+        int unsigned reports_seen [4];
+        int unsigned reports_total;
+        longint      last_beat_cycle;
+        bit [15:0]   expected_ip_id;
+        bit [31:0]   expected_sequence;
+        bit          ids_known;
+        bit          core_reset_ids;
+        bit          ready_steady;
+
+        // token shadow for one queue
+        bit          token_check;
+        int          token_queue;
+        longint      token_shadow;
+
+        function void report_complete();
+            bit [511:0] header;
+            bit [511:0] header_expected;
+            bit [767:0] record;
+            bit [767:0] record_expected;
+            bit [511:0] template_bits;
+            bit found;
+            int pipe;
+
+            header = report_bits[1279 -: 512];
+            record = report_bits[767:0];
+            pipe = int'(header[511 - 8 * 46 -: 8]);
+            reports_total++;
+            if (pipe > 3) begin
+                report_error($sformatf("report with pipe number %0d", pipe));
+                return;
+            end
+            reports_seen[pipe]++;
+            sop_pipes.push_back(pipe);
+            if (token_check && pipe != token_queue) begin
+                report_error($sformatf("report from queue %0d while only queue %0d should send", pipe, token_queue));
+            end
+
+            for (int i = 0; i < 64; i++) template_bits[511 - 8 * i -: 8] = template_bytes[i];
+            if (core_reset_ids) begin
+                // the first report after a core reset restarts its numbering
+                if ((header[511 - 8 * 18 -: 16] == ip_id_start && header[511 - 8 * 42 -: 32] == sequence_start) ||
+                    (header[511 - 8 * 18 -: 16] == 16'd0 && header[511 - 8 * 42 -: 32] == 32'd0)) begin
+                    $display("note: first report after the core reset carries IP ID %04x and sequence %0d",
+                             header[511 - 8 * 18 -: 16], header[511 - 8 * 42 -: 32]);
+                end else begin
+                    report_error($sformatf("first report after the core reset carries IP ID %04x and sequence %0d",
+                                           header[511 - 8 * 18 -: 16], header[511 - 8 * 42 -: 32]));
+                end
+                expected_ip_id = header[511 - 8 * 18 -: 16];
+                expected_sequence = header[511 - 8 * 42 -: 32];
+                core_reset_ids = 1'b0;
+            end
+            if (!ids_known) begin
+                expected_ip_id = header[511 - 8 * 18 -: 16];
+                expected_sequence = header[511 - 8 * 42 -: 32];
+                ids_known = 1'b1;
+            end
+            header_expected = report_header(template_bits, expected_ip_id, expected_sequence, pipe);
+            if (header != header_expected) begin
+                report_error($sformatf("report header: seen id %04x seq %0d csum %04x len %04x udp %04x, expected id %04x seq %0d csum %04x",
+                                       header[511 - 8 * 18 -: 16], header[511 - 8 * 42 -: 32], header[511 - 8 * 24 -: 16],
+                                       header[511 - 8 * 16 -: 16], header[511 - 8 * 38 -: 16],
+                                       expected_ip_id, expected_sequence, header_expected[511 - 8 * 24 -: 16]));
+                for (int i = 0; i < 64; i++) begin
+                    if (header[511 - 8 * i -: 8] != header_expected[511 - 8 * i -: 8]) begin
+                        $display("  header byte %0d: seen %02x expected %02x", i, header[511 - 8 * i -: 8], header_expected[511 - 8 * i -: 8]);
+                    end
+                end
+                expected_ip_id = header[511 - 8 * 18 -: 16];
+                expected_sequence = header[511 - 8 * 42 -: 32];
+            end
+            expected_ip_id++;
+            expected_sequence++;
+
+            if (pipe_of_record(record) != pipe) begin
+                report_error($sformatf("report of pipe %0d carries a record of pipe %0d", pipe, pipe_of_record(record)));
+                return;
+            end
+            pipes[pipe].record_seen(record, found, record_expected);
+            if (found && record != record_expected) begin
+                report_error($sformatf("pipe %0d record mismatch\n  seen     %s\n  expected %s", pipe,
+                                       describe_record(record), describe_record(record_expected)));
+                if (record[767:128] != record_expected[767:128]) begin
+                    $display("  header or hop bytes differ");
+                end
+            end
+        endfunction
+
+        function void egress_beat();
+            if (bus.egr_sop) begin
+                if (in_report) report_error($sformatf("sop after %0d beats of a report", report_beats));
+                in_report = 1'b1;
+                ready_steady = 1'b1;
+                report_beats = 0;
+                sop_cycles.push_back(cclk_count);
+                sop_times.push_back($realtime);
+                if (token_check) begin
+                    if (token_shadow < REPORT_TOKENS) begin
+                        report_error($sformatf("queue %0d sent a report with %0d token units where %0d are needed",
+                                               token_queue, token_shadow, REPORT_TOKENS));
+                    end
+                    token_shadow -= REPORT_TOKENS;
+                end
+            end else if (!in_report) begin
+                report_error("egress beat outside a report");
+                return;
+            end
+            report_bits[1279 - 256 * report_beats -: 256] = bus.egr_data;
+            report_beats++;
+            if (bus.egr_eop != (report_beats == 5)) begin
+                report_error($sformatf("eop=%0d on beat %0d of a report", bus.egr_eop, report_beats - 1));
+            end
+            if (bus.egr_eop || report_beats == 5) begin
+                in_report = 1'b0;
+                if (report_beats == 5 && bus.egr_eop) report_complete();
+            end
+        endfunction
+
+        // AXI master, driven and sampled on the cclk edges that are aclk edges
+
+        axi_request  write_queue [$];
+        axi_request  read_queue [$];
+        axi_request  write_now;
+        axi_request  read_now;
+        bit          bready_enable;
+        bit          rready_enable;
+        bit          next_awvalid;
+        bit          next_wvalid;
+        bit          next_bready;
+        bit          next_arvalid;
+        bit          next_rready;
+        bit [11:0]   next_awaddr;
+        bit [31:0]   next_wdata;
+        bit [3:0]    next_wstrb;
+        bit [11:0]   next_araddr;
+        bit [35:0]   last_axi_read;
+        bit [3:0]    last_axi_write;
+        bit          last_axi_known;
+
+        function void axi_abort();
+            if (write_now != null) begin
+                write_now.aborted = 1'b1;
+                write_now.done = 1'b1;
+            end
+            if (read_now != null) begin
+                read_now.aborted = 1'b1;
+                read_now.done = 1'b1;
+            end
+            write_now = null;
+            read_now = null;
+            next_awvalid = 1'b0;
+            next_wvalid = 1'b0;
+            next_arvalid = 1'b0;
+            bus.s_axil_awvalid = 1'b0;
+            bus.s_axil_wvalid = 1'b0;
+            bus.s_axil_arvalid = 1'b0;
+        endfunction
+
+        function void axi_step();
+            if (write_now != null) begin
+                if (bus.s_axil_bvalid && bus.s_axil_bready) begin
+                    if (write_now.accepted_edge < 0) begin
+                        report_error("write response before the write was accepted");
+                    end
+                    write_now.response = bus.s_axil_bresp;
+                    write_now.completed_at = $realtime;
+                    write_now.done = 1'b1;
+                end
+                if ((bus.s_axil_awvalid && bus.s_axil_awready) != (bus.s_axil_wvalid && bus.s_axil_wready)) begin
+                    report_error("AW and W handshakes on different edges");
+                end
+                if (bus.s_axil_awvalid && bus.s_axil_awready) write_now.address_done = 1'b1;
+                if (bus.s_axil_wvalid && bus.s_axil_wready) write_now.data_done = 1'b1;
+                if (write_now.address_done && write_now.data_done && write_now.accepted_edge < 0) begin
+                    write_now.accepted_edge = aclk_edges;
+                    write_now.accepted_at = $realtime;
+                end
+                if (write_now.done) write_now = null;
+            end else if (bus.s_axil_bvalid && bus.s_axil_bready) begin
+                report_error("write response with no write outstanding");
+            end
+
+            if (read_now != null) begin
+                if (bus.s_axil_rvalid && bus.s_axil_rready) begin
+                    if (read_now.accepted_edge < 0) begin
+                        report_error("read data before the read address was accepted");
+                    end
+                    read_now.response = bus.s_axil_rresp;
+                    read_now.read_data = bus.s_axil_rdata;
+                    read_now.completed_at = $realtime;
+                    read_now.done = 1'b1;
+                    if (aclk_edges - read_now.accepted_edge > 16) begin
+                        report_error($sformatf("read of %03x took %0d aclk cycles", read_now.address, aclk_edges - read_now.accepted_edge));
+                    end
+                end
+                if (bus.s_axil_arvalid && bus.s_axil_arready) begin
+                    read_now.address_done = 1'b1;
+                    read_now.accepted_edge = aclk_edges;
+                    read_now.accepted_at = $realtime;
+                end
+                if (read_now.done) read_now = null;
+            end else if (bus.s_axil_rvalid && bus.s_axil_rready) begin
+                report_error("read data with no read outstanding");
+            end
+
+            if (bus.s_axil_aresetn) begin
+                if (write_now == null && write_queue.size() > 0) begin
+                    write_now = write_queue.pop_front();
+                    write_now.started_edge = aclk_edges;
+                end
+                if (read_now == null && read_queue.size() > 0) begin
+                    read_now = read_queue.pop_front();
+                    read_now.started_edge = aclk_edges;
+                end
+            end
+
+            next_awvalid = 1'b0;
+            next_wvalid = 1'b0;
+            next_arvalid = 1'b0;
+            next_bready = bready_enable;
+            next_rready = rready_enable;
+            if (write_now != null) begin
+                next_awvalid = !write_now.address_done;
+                next_wvalid = !write_now.data_done;
+                next_awaddr = write_now.address;
+                next_wdata = write_now.data;
+                next_wstrb = write_now.strobe;
+            end
+            if (read_now != null) begin
+                next_arvalid = !read_now.address_done;
+                next_araddr = read_now.address;
+            end
+        endfunction
+
+        function void core_edge();
+            bit was_active;
+            bit [35:0] axi_read;
+            bit [3:0] axi_write;
+
+            cclk_count++;
+            aclk_edge = bus.aclk_phase;
+            axi_read = {bus.s_axil_rdata, bus.s_axil_rresp, bus.s_axil_rvalid, bus.s_axil_arready};
+            axi_write = {bus.s_axil_bvalid, bus.s_axil_bresp, bus.s_axil_awready};
+
+            // aclk phase runs through either reset alone
+            if (phase_check && bus.aclk_phase == last_phase) begin
+                report_error($sformatf("aclk_phase held %0d for two cclk cycles", bus.aclk_phase));
+            end
+            last_phase = bus.aclk_phase;
+
+            // AXI outputs move only on aclk edges, and are low in reset
+            if (cclk_count > 4 && axi_forced_low && (bus.s_axil_awready || bus.s_axil_wready || bus.s_axil_bvalid || bus.s_axil_arready || bus.s_axil_rvalid)) begin
+                report_error($sformatf("AXI ready or valid high in reset: aw %0d w %0d b %0d ar %0d r %0d",
+                                       bus.s_axil_awready, bus.s_axil_wready, bus.s_axil_bvalid, bus.s_axil_arready, bus.s_axil_rvalid));
+            end
+            if (aclk_edge && last_axi_known && axi_settle_edges == 0 && phase_check) begin
+                if (axi_read != last_axi_read || axi_write != last_axi_write) begin
+                    report_error("AXI outputs changed on a cclk edge that is not an aclk edge");
+                end
+            end
+            last_axi_read = axi_read;
+            last_axi_write = axi_write;
+            last_axi_known = 1'b1;
+            if (axi_settle_edges > 0) axi_settle_edges--;
+
+            if (aclk_edge) begin
+                aclk_edges++;
+                if (bus.s_axil_aresetn && axi_release_aclk_edges < 3) axi_release_aclk_edges++;
+                axi_step();
+            end
+            axi_forced_low = !bus.s_axil_aresetn || axi_release_aclk_edges < 2;
+
+            // egress, with the core's own reset
+            was_active = core_active;
+            if (was_active) begin
+                if (beat_waiting) begin
+                    if (!bus.egr_valid || {bus.egr_sop, bus.egr_eop, bus.egr_data} != waiting_beat) begin
+                        report_error("egress beat changed or withdrawn while egr_ready was low");
+                    end
+                end
+                if (in_report && ready_steady && !bus.egr_valid) report_error("idle cycle inside a report with egr_ready high");
+                if (!bus.egr_ready) ready_steady = 1'b0;
+                beat_waiting = bus.egr_valid && !bus.egr_ready;
+                waiting_beat = {bus.egr_sop, bus.egr_eop, bus.egr_data};
+                if (bus.egr_valid && bus.egr_ready) begin
+                    egress_beat();
+                    last_beat_cycle = cclk_count;
+                end
+            end else if (cclk_count > 4) begin
+                if (bus.egr_valid) report_error("egr_valid high while the core is in reset or in the first cycles after it");
+                beat_waiting = 1'b0;
+            end
+            if (!bus.crst_n) begin
+                if (core_active) begin
+                    core_resets++;
+                    core_reset_ids = 1'b1;
+                    for (int p = 0; p < 4; p++) pipes[p].core_reset_seen = 1'b1;
+                    for (int q = 0; q < 4; q++) reports_seen[q] = 0;
+                end
+                core_active = 1'b0;
+                core_release_edges = 0;
+            end else if (core_release_edges < 3) begin
+                core_release_edges++;
+                if (core_release_edges == 3) core_active = 1'b1;
+            end
+
+            if (!core_active) in_report = 1'b0;
+
+            if (token_check && core_active) begin
+                token_shadow += rate_setting[token_queue];
+                if (token_shadow > longint'(depth_setting[token_queue]) * 256) token_shadow = longint'(depth_setting[token_queue]) * 256;
+            end
+
+            if (error_count >= error_limit) finish_run();
+        endfunction
+
+        function void core_drive();
+            if (core_reset_request) begin
+                bus.crst_n = 1'b0;
+                core_reset_request = 1'b0;
+            end
+            if (core_release_request) begin
+                bus.crst_n = 1'b1;
+                core_release_request = 1'b0;
+            end
+            if (axi_reset_request) begin
+                bus.s_axil_aresetn = 1'b0;
+                axi_reset_request = 1'b0;
+                axi_release_aclk_edges = 0;
+                axi_abort();
+                axi_settle_edges = 4;
+                axi_forced_low = 1'b1;
+            end
+            if (axi_release_request) begin
+                bus.s_axil_aresetn = 1'b1;
+                axi_release_request = 1'b0;
+                axi_release_aclk_edges = 0;
+            end
+            bus.s_axil_awvalid = next_awvalid;
+            bus.s_axil_wvalid = next_wvalid;
+            bus.s_axil_bready = next_bready;
+            bus.s_axil_arvalid = next_arvalid;
+            bus.s_axil_rready = next_rready;
+            bus.s_axil_awaddr = next_awaddr;
+            bus.s_axil_wdata = next_wdata;
+            bus.s_axil_wstrb = next_wstrb;
+            bus.s_axil_araddr = next_araddr;
+            bus.egr_ready = (ready_percent >= 100) ? 1'b1 : rng.chance(ready_percent);
+        endfunction
+
+        // test helpers
+
+        task cclk_cycles(int count);
+            repeat (count) @(posedge bus.cclk);
+        endtask
+
+        task aclk_cycles(int count);
+            longint stop_edge;
+            stop_edge = aclk_edges + count;
+            while (aclk_edges < stop_edge) @(posedge bus.cclk);
+        endtask
+
+        task pclk_cycles(int p, int count);
+            repeat (count) @(posedge bus.pclk[p]);
+        endtask
+
+        function axi_request issue_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+            axi_request request;
+            request = new();
+            request.write = 1'b1;
+            request.address = address;
+            request.data = data;
+            request.strobe = strobe;
+            write_queue.push_back(request);
+            return request;
+        endfunction
+
+        function axi_request issue_read(bit [11:0] address);
+            axi_request request;
+            request = new();
+            request.address = address;
+            read_queue.push_back(request);
+            return request;
+        endfunction
+
+        task wait_request(axi_request request);
+            while (!request.done) @(posedge bus.cclk);
+        endtask
+
+        function void note_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+            bit [31:0] mask;
+            int word;
+            mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+            if (address == CTRL && strobe[0]) begin
+                if (data[0] && !enable_setting) begin
+                    expected_ip_id = ip_id_start;
+                    expected_sequence = sequence_start;
+                    ids_known = 1'b1;
+                    core_reset_ids = 1'b0;
+                end
+                enable_setting = data[0];
+            end
+            if (address == IPID_START) ip_id_start = (ip_id_start & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+            if (address == SEQ_START) sequence_start = (sequence_start & ~mask) | (data & mask);
+            for (int p = 0; p < 4; p++) begin
+                if (address == filter_address(p)) begin
+                    if (strobe[0]) window_setting[p] = int'(data[5:0]);
+                    if (strobe[1]) shift_setting[p] = int'(data[11:8]);
+                end
+                for (int t = 0; t < 3; t++) begin
+                    if (address == threshold_address(p, t)) begin
+                        threshold_setting[p][t] = (threshold_setting[p][t] & ~mask[23:0]) | (data[23:0] & mask[23:0]);
+                    end
+                end
+            end
+            for (int q = 0; q < 4; q++) begin
+                if (address == rate_address(q)) rate_setting[q] = (rate_setting[q] & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+                if (address == depth_address(q)) depth_setting[q] = (depth_setting[q] & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+            end
+            if (address >= 12'h300 && address < 12'h340) begin
+                word = int'(address - 12'h300) / 4;
+                for (int i = 0; i < 4; i++) begin
+                    if (strobe[3 - i]) template_bytes[4 * word + i] = data[31 - 8 * i -: 8];
+                end
+            end
+        endfunction
+
+        task write_register(bit [11:0] address, bit [31:0] data);
+            axi_request request;
+            request = issue_write(address, data, 4'hF);
+            wait_request(request);
+            if (request.aborted) return;
+            if (request.response != OKAY) report_error($sformatf("write of %03x answered %0d", address, request.response));
+            note_write(address, data, 4'hF);
+        endtask
+
+        task read_register(bit [11:0] address, output bit [31:0] data);
+            axi_request request;
+            request = issue_read(address);
+            wait_request(request);
+            data = request.read_data;
+            if (!request.aborted && request.response != OKAY) begin
+                report_error($sformatf("read of %03x answered %0d", address, request.response));
+            end
+        endtask
+
+        task write_settings();
+            for (int q = 0; q < 4; q++) begin
+                write_register(rate_address(q), {16'd0, rate_setting[q]});
+                write_register(depth_address(q), {16'd0, depth_setting[q]});
+            end
+            for (int w = 0; w < 16; w++) begin
+                write_register(template_address(w), {template_bytes[4 * w], template_bytes[4 * w + 1],
+                                                     template_bytes[4 * w + 2], template_bytes[4 * w + 3]});
+            end
+            write_register(IPID_START, {16'd0, ip_id_start});
+            write_register(SEQ_START, sequence_start);
+            for (int p = 0; p < 4; p++) begin
+                write_register(filter_address(p), {20'd0, 4'(shift_setting[p]), 2'd0, 6'(window_setting[p])});
+                for (int t = 0; t < 3; t++) write_register(threshold_address(p, t), {8'd0, threshold_setting[p][t]});
+            end
+        endtask
+
+        task set_enable(bit value);
+            write_register(CTRL, {31'd0, value});
+        endtask
+
+        // release waits for the settings to pass the qualifier and its synchronizer
+        task release_pipes();
+            cclk_cycles(24);
+            for (int p = 0; p < 4; p++) begin
+                pipe_release_request[p] = 1'b1;
+                cclk_cycles(1 + rng.below(3));
+            end
+            for (int p = 0; p < 4; p++) begin
+                while (release_edges[p] < 3) @(posedge bus.pclk[p]);
+            end
+            cclk_cycles(40);
+        endtask
+
+        task start_up();
+            cclk_cycles(6);
+            core_release_request = 1'b1;
+            cclk_cycles(3 + rng.below(3));
+            axi_release_request = 1'b1;
+            cclk_cycles(12);
+            phase_check = 1'b1;
+            write_settings();
+            if (enable_setting) begin
+                enable_setting = 1'b0;
+                set_enable(1'b1);
+            end
+            release_pipes();
+        endtask
+
+        // stimulus
+
+        function flow_t random_flow(int ipv4_percent, int ipv6_percent);
+            flow_t flow;
+            bit [63:0] value;
+            int pick;
+            pick = int'(rng.below(100));
+            flow.kind = pick < ipv4_percent ? FLOW_IPV4 : (pick < ipv4_percent + ipv6_percent ? FLOW_IPV6 : FLOW_OTHER);
+            flow.vlan = rng.chance(30);
+            flow.version = flow.kind == FLOW_IPV6 ? 4'd6 : 4'd4;
+            flow.ihl = rng.chance(80) ? 4'd5 : 4'(rng.range(6, 11));
+            pick = int'(rng.below(100));
+            flow.protocol = pick < 45 ? 8'd6 : (pick < 85 ? 8'd17 : (pick < 93 ? 8'd1 : 8'd47));
+            value = rng.next();
+            flow.source = {value, rng.next()};
+            value = rng.next();
+            flow.destination = {value, rng.next()};
+            if (flow.kind == FLOW_IPV4) begin
+                flow.source[127:32] = '0;
+                flow.destination[127:32] = '0;
+            end
+            value = rng.next();
+            flow.source_port = value[15:0];
+            flow.destination_port = value[31:16];
+            pick = int'(rng.below(4));
+            flow.ethertype = pick == 0 ? 16'h0806 : (pick == 1 ? 16'h88CC : (pick == 2 ? 16'h8847 : 16'h22F0));
+            return flow;
+        endfunction
+
+        function flow_t plain_flow();
+            flow_t flow;
+            flow = random_flow(100, 0);
+            flow.vlan = 1'b0;
+            flow.ihl = 4'd5;
+            flow.protocol = 8'd17;
+            return flow;
+        endfunction
+
+        function bit [31:0] flow_crc(flow_t flow);
+            hop_t hop;
+            lookup_t look;
+            hop = '{default: 0};
+            look = look_up(make_candidate(flow, hop, 0, 0), 24'd0, 24'd0, 24'd0);
+            return look.crc;
+        endfunction
+
+        function flow_t flow_in_set(int set);
+            flow_t flow;
+            flow = plain_flow();
+            while (int'(flow_crc(flow) & 32'h7F) != set) begin
+                flow.source[31:0] = flow.source[31:0] + 32'd1;
+            end
+            return flow;
+        endfunction
+
+        function bit [39:0] latency_for(int p, int bucket);
+            bit [23:0] low;
+            bit [23:0] high;
+            low = bucket == 0 ? 24'd0 : threshold_setting[p][bucket - 1];
+            high = bucket == 3 ? low + 24'd50000 : threshold_setting[p][bucket];
+            if (high <= low) return {16'd0, low};
+            return {16'd0, low} + 40'(rng.below(int'(high - low)));
+        endfunction
+
+        function hop_t path_hop(int p, int path, int bucket);
+            hop_t hop;
+            bit [63:0] value;
+            value = rng.next();
+            hop.ingress_port = 8'(path * 5 + 1);
+            hop.egress_port = 8'(path * 11 + 3);
+            hop.queue = 8'(path % 8);
+            hop.depth = value[23:0];
+            hop.ingress_time = rng.chance(5) ? 40'hFF_FFFF_FF00 + 40'(value[31:24]) : value[63:24];
+            hop.latency = latency_for(p, bucket);
+            return hop;
+        endfunction
+
+        function int other_path(int path);
+            hop_t a;
+            hop_t b;
+            int next;
+            a = '{default: 0};
+            a.ingress_port = 8'(path * 5 + 1);
+            a.egress_port = 8'(path * 11 + 3);
+            a.queue = 8'(path % 8);
+            next = path + 1;
+            forever begin
+                b = '{default: 0};
+                b.ingress_port = 8'(next * 5 + 1);
+                b.egress_port = 8'(next * 11 + 3);
+                b.queue = 8'(next % 8);
+                if (path_digest(hop_bits(a)) != path_digest(hop_bits(b))) return next;
+                next++;
+            end
+        endfunction
+
+        function stimulus push(int p, int gap, flow_t flow, hop_t hop, bit must_report);
+            stimulus item;
+            item = new();
+            item.gap = gap;
+            item.tag = next_tag;
+            next_tag++;
+            item.data = make_candidate(flow, hop, p, item.tag);
+            item.must_report = must_report;
+            schedule[p].push_back(item);
+            return item;
+        endfunction
+
+        function void push_raw(int p, int gap, bit [639:0] data, bit must_report);
+            stimulus item;
+            item = new();
+            item.gap = gap;
+            item.tag = next_tag;
+            next_tag++;
+            item.data = data;
+            item.data[511 - 8 -: 32] = item.tag;
+            item.data[511 -: 8] = 8'(p);
+            item.must_report = must_report;
+            schedule[p].push_back(item);
+        endfunction
+
+        function bit schedules_empty();
+            for (int p = 0; p < 4; p++) begin
+                if (schedule[p].size() > 0 || driven[p] != null) return 1'b0;
+            end
+            return 1'b1;
+        endfunction
+
+        task wait_schedules();
+            while (!schedules_empty()) cclk_cycles(8);
+            cclk_cycles(4);
+        endtask
+
+        // drained means no egress beat for a while with egress ready, long enough for
+        // the pipe latency, the crossing and a slow token bucket
+        task drain(int quiet);
+            ready_percent = 100;
+            wait_schedules();
+            last_beat_cycle = cclk_count;
+            while (cclk_count - last_beat_cycle < quiet) cclk_cycles(16);
+        endtask
+
+        // counter reads under traffic are judged once every candidate is resolved
+        counter_read_t counter_reads [$];
+
+        task read_counter_live(int p, int which);
+            axi_request request;
+            counter_read_t entry;
+            request = issue_read(counter_address(p, which));
+            wait_request(request);
+            if (request.aborted) return;
+            if (request.response != OKAY) report_error($sformatf("counter read of pipe %0d answered %0d", p, request.response));
+            entry.pipe = p;
+            entry.which = which;
+            entry.life = pipes[p].current().number;
+            entry.value = request.read_data;
+            entry.accepted_at = request.accepted_at;
+            entry.completed_at = request.completed_at;
+            if (release_edges[p] == 3) counter_reads.push_back(entry);
+        endtask
+
+        function void judge_counter_reads();
+            pipe_life life;
+            int unsigned low;
+            int unsigned high;
+            realtime slack;
+            foreach (counter_reads[i]) begin
+                life = pipes[counter_reads[i].pipe].current();
+                if (life.number != counter_reads[i].life) continue;
+                slack = 3.0 * clock_period_ns[counter_reads[i].pipe];
+                low = life.count_at(counter_reads[i].which, counter_reads[i].accepted_at - slack);
+                high = life.count_at(counter_reads[i].which, counter_reads[i].completed_at);
+                if (counter_reads[i].value < low || counter_reads[i].value > high) begin
+                    report_error($sformatf("pipe %0d counter %0d read %0d under traffic, expected %0d to %0d",
+                                           counter_reads[i].pipe, counter_reads[i].which, counter_reads[i].value, low, high));
+                end
+            end
+        endfunction
+
+        task final_checks();
+            bit [31:0] value;
+            bit [31:0] counts [4];
+            pipe_life life;
+
+            if (in_report) report_error("a report was left unfinished");
+            for (int p = 0; p < 4; p++) begin
+                if (release_edges[p] < 3) continue;
+                for (int which = 0; which < 4; which++) read_register(counter_address(p, which), counts[which]);
+                pipes[p].settle(counts[RECORDS]);
+                life = pipes[p].current();
+                if (counts[CANDIDATES] != life.candidates) report_error($sformatf("pipe %0d CANDIDATES %0d, expected %0d", p, counts[CANDIDATES], life.candidates));
+                if (counts[RECORDS] != life.records) report_error($sformatf("pipe %0d RECORDS %0d, expected %0d", p, counts[RECORDS], life.records));
+                if (counts[DEDUP_DROPS] != life.dedup_drops) report_error($sformatf("pipe %0d DEDUP_DROPS %0d, expected %0d", p, counts[DEDUP_DROPS], life.dedup_drops));
+                if (counts[OVERFLOW_DROPS] != life.overflow_drops) report_error($sformatf("pipe %0d OVERFLOW_DROPS %0d, expected %0d", p, counts[OVERFLOW_DROPS], life.overflow_drops));
+                $display("pipe %0d: %0d candidates, %0d records (%0d lost to a core reset), %0d dedup drops, %0d overflow drops, %0d lost to pipe resets, %0d offered in reset",
+                         p, life.candidates, life.records, life.lost_records, life.dedup_drops, life.overflow_drops, pipes[p].reset_lost, not_captured[p]);
+                $display("pipe %0d: records by reason %0d %0d %0d %0d %0d", p, life.reasons[0], life.reasons[1], life.reasons[2], life.reasons[3], life.reasons[4]);
+            end
+            for (int q = 0; q < 4; q++) begin
+                read_register(reports_address(q), value);
+                if (value != reports_seen[q]) report_error($sformatf("queue %0d REPORTS %0d, %0d seen since the core reset", q, value, reports_seen[q]));
+                read_register(discards_address(q), value);
+                if (value > pipe_resets[q]) report_error($sformatf("queue %0d DISCARDS %0d after %0d pipe resets", q, value, pipe_resets[q]));
+            end
+            read_register(STATUS, value);
+            if (value[4:0] != 5'd0) report_error($sformatf("STATUS %02x with every domain out of reset", value[4:0]));
+            judge_counter_reads();
+        endtask
+
+        function void finish_run();
+            if (error_count == 0) begin
+                $display("%0d reports checked in %0.1f ns", reports_total, $realtime);
+                $display("BENCH PASS");
+            end else begin
+                $display("%0d errors", error_count);
+                $display("BENCH FAIL");
+            end
+            $finish;
+        endfunction
+
+        // streams
+
+        // a candidate every cycle, mostly repeats of a pool of flows
+        task steady_stream(int p, int cycles, int pool_size, int new_every, int change_every, int ipv6_percent);
+            flow_t pool [$];
+            int paths [$];
+            int buckets [$];
+            flow_t flow;
+            int j;
+            for (int i = 0; i < pool_size; i++) begin
+                pool.push_back(random_flow(100 - ipv6_percent, ipv6_percent));
+                paths.push_back(i * 3);
+                buckets.push_back(int'(rng.below(4)));
+            end
+            for (int i = 0; i < cycles; i++) begin
+                if (new_every > 0 && i % new_every == new_every - 1) begin
+                    flow = random_flow(70, 20);
+                    void'(push(p, 0, flow, path_hop(p, int'(rng.below(64)), int'(rng.below(4))), 1'b0));
+                end else begin
+                    j = i % pool_size;
+                    if (change_every > 0 && i % change_every == change_every - 1) begin
+                        if (rng.chance(50)) paths[j] = other_path(paths[j]);
+                        else buckets[j] = (buckets[j] + 1) % 4;
+                    end
+                    void'(push(p, 0, pool[j], path_hop(p, paths[j], buckets[j]), 1'b0));
+                end
+            end
+        endtask
+
+        // at most two kept candidates in any sixteen cycles, for exact checks
+        task sparse_stream(int p, int count, int spacing);
+            flow_t pool [$];
+            int paths [$];
+            int buckets [$];
+            int j;
+            for (int i = 0; i < 6; i++) begin
+                pool.push_back(random_flow(75, 20));
+                paths.push_back(i * 3);
+                buckets.push_back(1);
+            end
+            for (int i = 0; i < count; i++) begin
+                if (rng.chance(40)) begin
+                    void'(push(p, spacing, random_flow(70, 20), path_hop(p, int'(rng.below(64)), int'(rng.below(4))), 1'b0));
+                end else begin
+                    j = int'(rng.below(6));
+                    if (rng.chance(12)) paths[j] = other_path(paths[j]);
+                    else if (rng.chance(12)) buckets[j] = (buckets[j] + 1 + int'(rng.below(3))) % 4;
+                    void'(push(p, spacing, pool[j], path_hop(p, paths[j], buckets[j]), 1'b0));
+                end
+            end
+        endtask
+
+        function void default_settings();
+            for (int p = 0; p < 4; p++) begin
+                window_setting[p] = 63;
+                shift_setting[p] = 1;
+                threshold_setting[p][0] = 24'd100;
+                threshold_setting[p][1] = 24'd1000;
+                threshold_setting[p][2] = 24'd10000;
+                rate_setting[p] = 16'h4000;
+                depth_setting[p] = 16'h2000;
+            end
+            for (int i = 0; i < 64; i++) template_bytes[i] = 8'(rng.next());
+            template_bytes[12] = 8'h08;
+            template_bytes[13] = 8'h00;
+            template_bytes[14] = 8'h45;
+            ip_id_start = 16'(rng.next());
+            sequence_start = 32'(rng.next());
+            enable_setting = 1'b1;
+        endfunction
+
+        // runs
+
+        task run_workload();
+            int cycles;
+            longint first_sop;
+            longint last_sop;
+            int first_index;
+            int last_index;
+            int round_robin_errors;
+            real figure;
+            real worst;
+            bit [31:0] value;
+            realtime window_start;
+            realtime window_end;
+
+            cycles = 3000;
+            default_settings();
+            start_up();
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b1;
+                steady_stream(p, cycles, 8, 24, 97, 20);
+            end
+            window_start = $realtime;
+            wait_schedules();
+            window_end = $realtime;
+
+            first_index = -1;
+            last_index = -1;
+            foreach (sop_times[i]) begin
+                if (sop_times[i] >= window_start + 200.0 && sop_times[i] <= window_end) begin
+                    if (first_index < 0) first_index = i;
+                    last_index = i;
+                end
+            end
+            if (first_index < 0 || last_index - first_index < 20) begin
+                report_error("too few reports in the workload window");
+            end else begin
+                first_sop = sop_cycles[first_index];
+                last_sop = sop_cycles[last_index];
+                figure = real'(last_sop - first_sop) / real'(last_index - first_index);
+                $display("workload: %0d reports between cclk cycles %0d and %0d", last_index - first_index + 1, first_sop, last_sop);
+                $display("FIGURE egress_cycles_per_report %0.3f", figure);
+                round_robin_errors = 0;
+                for (int i = first_index + 1; i <= last_index && i < sop_pipes.size(); i++) begin
+                    if (sop_pipes[i] != (sop_pipes[i - 1] + 1) % 4) round_robin_errors++;
+                end
+                if (round_robin_errors > 0) report_error($sformatf("%0d reports out of round-robin order with four queues busy", round_robin_errors));
+            end
+
+            drain(400);
+            worst = 0.0;
+            for (int p = 0; p < 4; p++) begin
+                read_register(counter_address(p, CANDIDATES), value);
+                if (value == 0) begin
+                    report_error($sformatf("pipe %0d captured nothing", p));
+                end else begin
+                    figure = real'(last_capture_cycle[p] - first_capture_cycle[p] + 1) / real'(value);
+                    if (figure > worst) worst = figure;
+                end
+            end
+            $display("FIGURE capture_cycles_per_candidate %0.3f", worst);
+            final_checks();
+        endtask
+
+        task run_single_pipe();
+            int count;
+            int first;
+            longint spacing;
+            longint shortest;
+            real average;
+            real expected;
+
+            default_settings();
+            rate_setting[0] = 16'hFFFF;
+            depth_setting[0] = 16'hFFFF;
+            enable_setting = 1'b0;
+            start_up();
+
+            // a backlog of records first, then one queue alone drains it
+            count = 40;
+            for (int i = 0; i < count; i++) void'(push(0, 10, plain_flow(), path_hop(0, i, 1), 1'b1));
+            wait_schedules();
+            cclk_cycles(200);
+            first = sop_cycles.size();
+            write_register(IPID_START, 32'h0000_1234);
+            write_register(SEQ_START, 32'hFFFF_FFF0);
+            set_enable(1'b1);
+            while (sop_cycles.size() < first + count) cclk_cycles(8);
+            shortest = 1000;
+            for (int i = first + 1; i < first + count; i++) begin
+                spacing = sop_cycles[i] - sop_cycles[i - 1];
+                if (spacing < shortest) shortest = spacing;
+            end
+            average = real'(sop_cycles[first + count - 1] - sop_cycles[first]) / real'(count - 1);
+            $display("single queue: %0d reports, %0.3f cycles per report, shortest spacing %0d", count, average, shortest);
+            if (shortest < 5) report_error($sformatf("reports %0d cycles apart", shortest));
+            if (average > 6.05) report_error($sformatf("one queue alone gave a report every %0.3f cycles, not every 6", average));
+
+            // token bucket: three reports of depth, then the rate
+            set_enable(1'b0);
+            write_register(rate_address(0), 32'h0000_0C00);
+            write_register(depth_address(0), 32'd480);
+            for (int i = 0; i < count; i++) void'(push(0, 10, plain_flow(), path_hop(0, i, 2), 1'b1));
+            wait_schedules();
+            cclk_cycles(200);
+            token_queue = 0;
+            token_shadow = longint'(depth_setting[0]) * 256;
+            token_check = 1'b1;
+            first = sop_cycles.size();
+            set_enable(1'b1);
+            while (sop_cycles.size() < first + count) cclk_cycles(8);
+            expected = real'(REPORT_TOKENS) / real'(rate_setting[0]);
+            average = real'(sop_cycles[first + count - 1] - sop_cycles[first + 5]) / real'(count - 6);
+            $display("token bucket: %0.3f cycles per report at the rate, %0.3f expected", average, expected);
+            if (average < expected - 0.3 || average > expected + 0.3) begin
+                report_error($sformatf("token rate gave a report every %0.3f cycles, expected %0.3f", average, expected));
+            end
+            token_check = 1'b0;
+            drain(300);
+            final_checks();
+        endtask
+
+        task run_parser();
+            flow_t flow;
+            flow_t copy;
+            int p;
+            bit [7:0] protocols [4];
+
+            default_settings();
+            for (int i = 0; i < 4; i++) shift_setting[i] = 3;
+            start_up();
+            protocols = '{8'd6, 8'd17, 8'd1, 8'd47};
+
+            // IPv4 across every IHL, tagged and untagged, and each protocol
+            for (int vlan = 0; vlan < 2; vlan++) begin
+                for (int ihl = 0; ihl < 16; ihl++) begin
+                    for (int k = 0; k < 4; k++) begin
+                        p = (ihl + k) % 4;
+                        flow = plain_flow();
+                        flow.vlan = vlan[0];
+                        flow.ihl = 4'(ihl);
+                        flow.protocol = protocols[k];
+                        void'(push(p, 12, flow, path_hop(p, ihl, k), 1'b1));
+                        // the same key with other bytes around it: a repeat
+                        copy = flow;
+                        void'(push(p, 12, copy, path_hop(p, ihl, k), 1'b0));
+                    end
+                end
+            end
+
+            // ports past byte 63 are not part of the key
+            for (int k = 0; k < 8; k++) begin
+                p = k % 4;
+                flow = plain_flow();
+                flow.vlan = k[0];
+                flow.ihl = k[0] ? 4'd11 : 4'd12;
+                flow.protocol = k[1] ? 8'd6 : 8'd17;
+                void'(push(p, 12, flow, path_hop(p, 40, 1), 1'b1));
+                flow.source_port = ~flow.source_port;
+                flow.destination_port = ~flow.destination_port;
+                void'(push(p, 12, flow, path_hop(p, 40, 1), 1'b0));
+            end
+
+            // IPv6, and headers that are not IP
+            for (int k = 0; k < 16; k++) begin
+                p = k % 4;
+                flow = random_flow(0, 100);
+                flow.vlan = k[0];
+                flow.protocol = protocols[k % 4];
+                if (k >= 12) flow.version = 4'd4;
+                void'(push(p, 12, flow, path_hop(p, 50 + k, k % 4), 1'b1));
+                void'(push(p, 12, flow, path_hop(p, 50 + k, k % 4), 1'b0));
+            end
+            for (int k = 0; k < 16; k++) begin
+                p = k % 4;
+                flow = random_flow(0, 0);
+                flow.vlan = k[0];
+                case (k / 2)
+                    0: flow.ethertype = 16'h0806;
+                    1: flow.ethertype = 16'h8100;
+                    2: flow.ethertype = 16'h88A8;
+                    3: begin flow.kind = FLOW_IPV4; flow.version = 4'd6; flow.ihl = 4'd5; end
+                    4: begin flow.kind = FLOW_IPV6; flow.version = 4'd4; end
+                    5: begin flow.kind = FLOW_IPV4; flow.version = 4'd4; flow.ihl = 4'd4; end
+                    6: flow.ethertype = 16'h86DE;
+                    default: flow.ethertype = 16'h0801;
+                endcase
+                void'(push(p, 12, flow, path_hop(p, 70 + k, k % 4), 1'b1));
+            end
+
+            drain(300);
+            final_checks();
+        endtask
+
+        // second flows in one set at distances of one to six cycles, each pattern in its own set
+        task run_dedup_hazard();
+            flow_t first;
+            flow_t second;
+            flow_t fill [4];
+            int set;
+            int p;
+
+            default_settings();
+            for (int i = 0; i < 4; i++) shift_setting[i] = 3;
+            start_up();
+
+            for (int distance = 1; distance <= 6; distance++) begin
+                for (int kind = 0; kind < 4; kind++) begin
+                    p = kind;
+                    set = distance * 16 + kind * 3;
+                    first = flow_in_set(set);
+                    second = flow_in_set(set);
+                    case (kind)
+                        0: begin
+                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
+                            void'(push(p, distance - 1, second, path_hop(p, 2, 1), 1'b0));
+                        end
+                        1: begin
+                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
+                            void'(push(p, distance - 1, first, path_hop(p, 1, 1), 1'b0));
+                        end
+                        2: begin
+                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
+                            void'(push(p, distance - 1, first, path_hop(p, other_path(1), 1), 1'b0));
+                        end
+                        default: begin
+                            for (int w = 0; w < 4; w++) begin
+                                fill[w] = flow_in_set(set);
+                                void'(push(p, 16, fill[w], path_hop(p, 1, 1), 1'b1));
+                            end
+                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
+                            void'(push(p, distance - 1, second, path_hop(p, 1, 1), 1'b0));
+                        end
+                    endcase
+                    // probes show which ways survived
+                    void'(push(p, 24, first, path_hop(p, 1, 1), 1'b0));
+                    void'(push(p, 16, second, path_hop(p, 2, 1), 1'b0));
+                    if (kind == 3) begin
+                        for (int w = 0; w < 4; w++) void'(push(p, 16, fill[w], path_hop(p, 1, 1), 1'b0));
+                    end
+                end
+            end
+
+            // dense bursts in one set: at most two records in six cycles
+            for (int burst = 0; burst < 24; burst++) begin
+                p = burst % 4;
+                set = 100 + burst;
+                first = flow_in_set(set);
+                second = flow_in_set(set);
+                for (int i = 0; i < 6; i++) begin
+                    if (rng.chance(50)) void'(push(p, i == 0 ? 24 : 0, first, path_hop(p, int'(rng.below(2)), 1), 1'b0));
+                    else void'(push(p, i == 0 ? 24 : 0, second, path_hop(p, 3, int'(rng.below(2))), 1'b0));
+                end
+            end
+
+            drain(300);
+            final_checks();
+        endtask
+
+        // Probe flows return after ages around the epoch steps while one background flow
+        // fills the other cycles. The background is kept once per window, so probes are
+        // placed at least eight cycles from its refreshes, to avoid losing either to a busy
+        // builder or a full FIFO.
+        flow_t  background [4];
+        int     background_written [4];
+        int     ageing_cycle [4];
+
+        function void background_until(int p, int target);
+            while (ageing_cycle[p] < target) begin
+                if (ageing_cycle[p] - background_written[p] >= window_setting[p]) background_written[p] = ageing_cycle[p];
+                void'(push(p, 0, background[p], path_hop(p, 7, 1), 1'b0));
+                ageing_cycle[p]++;
+            end
+        endfunction
+
+        function void place_probe(int p, int earliest, flow_t flow, int path, bit must_report);
+            int target;
+            int since;
+            target = earliest > ageing_cycle[p] + 8 ? earliest : ageing_cycle[p] + 8;
+            forever begin
+                since = (target - background_written[p]) % window_setting[p];
+                if (since >= 8 && since <= window_setting[p] - 8) break;
+                target++;
+            end
+            background_until(p, target);
+            void'(push(p, 0, flow, path_hop(p, path, 1), must_report));
+            ageing_cycle[p]++;
+        endfunction
+
+        task run_ageing();
+            int returns [14];
+            int first;
+            flow_t probe;
+
+            default_settings();
+            for (int i = 0; i < 4; i++) begin
+                shift_setting[i] = 0;
+                window_setting[i] = 40 + 7 * i;
+            end
+            start_up();
+            returns = '{130, 200, 150, 64, 70, 80, 90, 96, 100, 110, 60, 255, 129, 190};
+
+            for (int p = 0; p < 4; p++) begin
+                background[p] = plain_flow();
+                background_written[p] = -1000;
+                ageing_cycle[p] = 0;
+                background_until(p, 1);
+                foreach (returns[r]) begin
+                    probe = plain_flow();
+                    first = ageing_cycle[p] + 1;
+                    place_probe(p, first, probe, 9, 1'b1);
+                    first = ageing_cycle[p] - 1;
+                    if (r % 3 == 2) begin
+                        // the pipe idles until the probe returns, and the background resumes later
+                        void'(push(p, returns[r] + p - 1, probe, path_hop(p, r % 2 == 0 ? 9 : other_path(9), 1), 1'b0));
+                        ageing_cycle[p] += returns[r] + p;
+                        void'(push(p, 8, background[p], path_hop(p, 7, 1), 1'b0));
+                        ageing_cycle[p] += 9;
+                        background_written[p] = ageing_cycle[p] - 1;
+                    end else begin
+                        place_probe(p, first + returns[r] + p, probe, r % 2 == 0 ? 9 : other_path(9), 1'b0);
+                    end
+                end
+                background_until(p, ageing_cycle[p] + 20);
+            end
+
+            drain(300);
+            final_checks();
+        endtask
+
+        function void cdc_clocks();
+            real scales [4];
+            scales = '{0.62, 1.0, 1.73, 3.1};
+            for (int p = 0; p < 4; p++) begin
+                set_clock(p, scales[p]);
+                bus.clock_start_ps[p] = 37 * p + 111;
+            end
+        endfunction
+
+        task run_cdc_ratio();
+            default_settings();
+            start_up();
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b1;
+                sparse_stream(p, p == 3 ? 80 : 160, p == 0 ? 5 : 3);
+            end
+            ready_percent = 60;
+            cclk_cycles(900);
+
+            // slower core clock against the same pipes
+            set_clock(4, 1.9);
+            for (int p = 0; p < 4; p++) sparse_stream(p, 60, 4);
+            cclk_cycles(600);
+            set_clock(4, 1.0);
+            drain(300);
+            final_checks();
+        endtask
+
+        task run_axi_regs();
+            axi_request write;
+            axi_request read;
+            bit [31:0] value;
+            bit [31:0] pattern;
+            bit [11:0] address;
+            bit [11:0] writable [$];
+            bit [31:0] masks [$];
+            bit [11:0] read_only [$];
+            bit [11:0] unmapped [$];
+            bit [3:0] strobe;
+            bit [31:0] strobe_mask;
+            bit [31:0] old_value;
+            int same_edge;
+
+            default_settings();
+            cclk_cycles(6);
+            core_release_request = 1'b1;
+            cclk_cycles(4);
+            axi_release_request = 1'b1;
+            cclk_cycles(12);
+            phase_check = 1'b1;
+
+            // every register out of reset, pipes still held
+            writable.push_back(CTRL); masks.push_back(32'h1);
+            writable.push_back(IPID_START); masks.push_back(32'hFFFF);
+            writable.push_back(SEQ_START); masks.push_back(32'hFFFF_FFFF);
+            for (int p = 0; p < 4; p++) begin
+                writable.push_back(filter_address(p)); masks.push_back(32'h0F3F);
+                for (int t = 0; t < 3; t++) begin writable.push_back(threshold_address(p, t)); masks.push_back(32'hFF_FFFF); end
+                for (int which = 0; which < 4; which++) read_only.push_back(counter_address(p, which));
+                writable.push_back(rate_address(p)); masks.push_back(32'hFFFF);
+                writable.push_back(depth_address(p)); masks.push_back(32'hFFFF);
+                read_only.push_back(reports_address(p));
+                read_only.push_back(discards_address(p));
+            end
+            for (int w = 0; w < 16; w++) begin writable.push_back(template_address(w)); masks.push_back(32'hFFFF_FFFF); end
+            read_only.push_back(STATUS);
+            unmapped = {12'h010, 12'h014, 12'h0FC, 12'h180, 12'h1FC, 12'h240, 12'h2FC, 12'h340, 12'h400, 12'h800, 12'hFFC};
+
+            foreach (writable[i]) begin
+                read_register(writable[i], value);
+                if (value != 0) report_error($sformatf("register %03x reads %08x after reset", writable[i], value));
+            end
+            foreach (writable[i]) begin
+                pattern = 32'(rng.next());
+                write_register(writable[i], pattern);
+                read_register(writable[i], value);
+                if (value != (pattern & masks[i])) report_error($sformatf("register %03x: wrote %08x, read %08x", writable[i], pattern, value));
+                strobe = 4'(rng.range(1, 14));
+                strobe_mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+                old_value = value;
+                pattern = ~pattern;
+                write = issue_write(writable[i], pattern, strobe);
+                wait_request(write);
+                if (write.response != OKAY) report_error($sformatf("strobed write of %03x answered %0d", writable[i], write.response));
+                read_register(writable[i], value);
+                if (value != (((old_value & ~strobe_mask) | (pattern & strobe_mask)) & masks[i])) begin
+                    report_error($sformatf("register %03x: strobe %b over %08x with %08x read %08x", writable[i], strobe, old_value, pattern, value));
+                end
+                // a read accepted with a write returns the new value; the read is
+                // offered zero to two aclk cycles after the write to meet it
+                for (int offset = 0; offset < 3; offset++) begin
+                    old_value = value;
+                    pattern = 32'(rng.next());
+                    write = issue_write(writable[i], pattern, 4'hF);
+                    aclk_cycles(offset);
+                    read = issue_read(writable[i]);
+                    wait_request(write);
+                    wait_request(read);
+                    value = pattern & masks[i];
+                    if (read.accepted_edge == write.accepted_edge) begin
+                        same_edge++;
+                        if (read.read_data != value) begin
+                            report_error($sformatf("register %03x: read with a write at one edge gave %08x, expected %08x", writable[i], read.read_data, value));
+                        end
+                    end else if (read.accepted_edge < write.accepted_edge) begin
+                        if (read.read_data != old_value) report_error($sformatf("register %03x: read before a write gave %08x, expected %08x", writable[i], read.read_data, old_value));
+                    end else if (read.read_data != value) begin
+                        report_error($sformatf("register %03x: read after a write gave %08x, expected %08x", writable[i], read.read_data, value));
+                    end
+                end
+            end
+            if (same_edge == 0) report_error("no read was accepted at the edge of a write");
+
+            // no strobe changes nothing; address bits 1:0 are ignored
+            read_register(template_address(2), old_value);
+            write = issue_write(template_address(2), ~old_value, 4'h0);
+            wait_request(write);
+            if (write.response != OKAY) report_error($sformatf("write with no strobe answered %0d", write.response));
+            read_register(template_address(2), value);
+            if (value != old_value) report_error($sformatf("write with no strobe changed %08x to %08x", old_value, value));
+            for (int low = 1; low < 4; low++) begin
+                write_register(template_address(7) + 12'(low), 32'h5A00_0000 + 32'(low));
+                read_register(template_address(7) + 12'(3 - low), value);
+                if (value != 32'h5A00_0000 + 32'(low)) report_error($sformatf("address bits 1:0 not ignored: read %08x", value));
+            end
+
+            foreach (read_only[i]) begin
+                read_register(read_only[i], old_value);
+                write = issue_write(read_only[i], 32'hFFFF_FFFF, 4'hF);
+                wait_request(write);
+                if (write.response != SLVERR) report_error($sformatf("write of read-only %03x answered %0d", read_only[i], write.response));
+                read_register(read_only[i], value);
+                if (value != old_value) report_error($sformatf("write of read-only %03x changed it from %08x to %08x", read_only[i], old_value, value));
+            end
+            foreach (unmapped[i]) begin
+                read = issue_read(unmapped[i]);
+                wait_request(read);
+                if (read.response != SLVERR || read.read_data != 0) begin
+                    report_error($sformatf("read of unmapped %03x gave %08x answered %0d", unmapped[i], read.read_data, read.response));
+                end
+                write = issue_write(unmapped[i], 32'hFFFF_FFFF, 4'hF);
+                wait_request(write);
+                if (write.response != SLVERR) report_error($sformatf("write of unmapped %03x answered %0d", unmapped[i], write.response));
+            end
+
+            // the pipes are in reset: status reads return zero at once
+            read_register(STATUS, value);
+            if (value[3:0] != 4'hF) report_error($sformatf("STATUS %02x with every pipe in reset", value[4:0]));
+            for (int p = 0; p < 4; p++) begin
+                read = issue_read(counter_address(p, CANDIDATES));
+                wait_request(read);
+                if (read.read_data != 0 || read.response != OKAY) report_error($sformatf("pipe %0d in reset: counter read %08x answered %0d", p, read.read_data, read.response));
+            end
+
+            // settings and traffic, with counter reads under it
+            set_enable(1'b0);
+            enable_setting = 1'b0;
+            write_settings();
+            set_enable(1'b1);
+            release_pipes();
+            for (int p = 0; p < 4; p++) steady_stream(p, 700, 6, 40, 0, 20);
+            for (int p = 0; p < 4; p++) pipes[p].overflow_allowed = 1'b1;
+            for (int i = 0; i < 24; i++) begin
+                read_counter_live(i % 4, (i / 4) % 4);
+                cclk_cycles(int'(rng.below(20)));
+            end
+            drain(300);
+            final_checks();
+        endtask
+
+        // each pipe reset alone in mid-traffic
+        task run_reset_pipe();
+            int victim;
+            bit [31:0] value;
+            axi_request read;
+            flow_t probe [3];
+            flow_t repeat_flow;
+
+            default_settings();
+            start_up();
+            for (int p = 0; p < 4; p++) sparse_stream(p, 90, 14);
+            cclk_cycles(300);
+
+            for (int p = 0; p < 4; p++) begin
+                pipe_reset_request[p] = 1'b1;
+                pclk_cycles(p, 4);
+                read_register(STATUS, value);
+                if (!value[p]) report_error($sformatf("STATUS %02x with pipe %0d in reset", value[4:0], p));
+                read = issue_read(counter_address(p, RECORDS));
+                wait_request(read);
+                if (read.read_data != 0 || read.response != OKAY) report_error($sformatf("pipe %0d in reset: RECORDS read %08x", p, read.read_data));
+                if (read.completed_at - read.accepted_at > 8.0 * clock_period_ns[4]) begin
+                    report_error($sformatf("pipe %0d in reset: a counter read took %0.1f ns", p, read.completed_at - read.accepted_at));
+                end
+                pclk_cycles(p, 30);
+
+                // release with candidates next to the first edge that captures
+                capture_hold[p] = 1'b1;
+                @(posedge bus.pclk[p]);
+                for (int i = 0; i < 3; i++) probe[i] = plain_flow();
+                repeat_flow = plain_flow();
+                begin
+                    stimulus keep [$];
+                    keep = schedule[p];
+                    schedule[p].delete();
+                    // even pipes offer a candidate on edge 3 alone, odd pipes on edges 1 and 2
+                    if (p % 2 == 0) begin
+                        void'(push(p, 2, probe[2], path_hop(p, 3, 1), 1'b0));
+                    end else begin
+                        void'(push(p, 0, probe[0], path_hop(p, 1, 1), 1'b0));
+                        void'(push(p, 0, probe[1], path_hop(p, 2, 1), 1'b0));
+                    end
+                    void'(push(p, 30, repeat_flow, path_hop(p, 4, 2), 1'b1));
+                    void'(push(p, 5, repeat_flow, path_hop(p, 4, 2), 1'b0));
+                    foreach (keep[i]) schedule[p].push_back(keep[i]);
+                end
+                pipe_release_request[p] = 1'b1;
+                aclk_cycles(2);
+                read_counter_live(p, CANDIDATES);
+                cclk_cycles(200);
+            end
+            wait_schedules();
+
+            // dense traffic, with resets at random points of the record transfers
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b1;
+                steady_stream(p, 1500, 4, 6, 0, 20);
+            end
+            for (int i = 0; i < 8; i++) begin
+                cclk_cycles(rng.range(60, 140));
+                victim = int'(rng.below(4));
+                pipe_reset_request[victim] = 1'b1;
+                pclk_cycles(victim, rng.range(20, 32));
+                pipe_release_request[victim] = 1'b1;
+            end
+            drain(300);
+            final_checks();
+        endtask
+
+        // core reset alone in mid-traffic and across AXI accesses
+        task run_reset_core();
+            bit [31:0] value;
+            axi_request early;
+            axi_request write;
+
+            default_settings();
+            start_up();
+            // Traffic stays sparse so that no FIFO fills before the reset. The model can
+            // then tell records lost in the reset from overflow drops.
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b1;
+                sparse_stream(p, 110, 10);
+            end
+            cclk_cycles(350);
+
+            early = issue_read(template_address(3));
+            core_reset_request = 1'b1;
+            wait_request(early);
+            if (early.aborted || early.response != OKAY || early.read_data != {template_bytes[12], template_bytes[13], template_bytes[14], template_bytes[15]}) begin
+                report_error($sformatf("template read across the core reset gave %08x", early.read_data));
+            end
+            cclk_cycles(6);
+            read_register(STATUS, value);
+            if (!value[4]) report_error($sformatf("STATUS %02x with the core in reset", value[4:0]));
+            write_register(template_address(5), 32'hC0DE_0005);
+            read_register(template_address(5), value);
+            if (value != 32'hC0DE_0005) report_error($sformatf("template write in a core reset read back %08x", value));
+            read_register(reports_address(0), value);
+            if (value != 0) report_error($sformatf("REPORTS %0d in a core reset", value));
+            read_register(discards_address(1), value);
+            if (value != 0) report_error($sformatf("DISCARDS %0d in a core reset", value));
+            cclk_cycles(20);
+            write = issue_write(template_address(6), 32'hC0DE_0006, 4'hF);
+            core_release_request = 1'b1;
+            wait_request(write);
+            if (write.aborted || write.response != OKAY) report_error("write across the core release failed");
+            note_write(template_address(6), 32'hC0DE_0006, 4'hF);
+            cclk_cycles(400);
+
+            // a second reset with egress held off
+            ready_percent = 0;
+            cclk_cycles(100);
+            core_reset_request = 1'b1;
+            cclk_cycles(30);
+            core_release_request = 1'b1;
+            ready_percent = 70;
+            drain(400);
+            final_checks();
+        endtask
+
+        // AXI reset alone, in mid-traffic and then with quiet pipes
+        task run_reset_axi();
+            bit [31:0] value;
+            axi_request read;
+            axi_request write;
+            longint release_edge;
+            flow_t flow;
+
+            default_settings();
+            for (int p = 0; p < 4; p++) begin
+                window_setting[p] = 0;
+                shift_setting[p] = 0;
+                for (int t = 0; t < 3; t++) threshold_setting[p][t] = 24'd0;
+            end
+            start_up();
+            for (int p = 0; p < 4; p++) sparse_stream(p, 60, 16);
+            cclk_cycles(300);
+
+            // A granted queue keeps its port while egress is stalled, so overflow drops are
+            // allowed in this run.
+            for (int p = 0; p < 4; p++) pipes[p].overflow_allowed = 1'b1;
+
+            // a write response held waiting when the reset comes
+            ready_percent = 0;
+            cclk_cycles(60);
+            bready_enable = 1'b0;
+            write = issue_write(template_address(0), {template_bytes[0], template_bytes[1], template_bytes[2], template_bytes[3]}, 4'hF);
+            aclk_cycles(6);
+            axi_reset_request = 1'b1;
+            #(clock_period_ns[4] * 0.5 + 0.01);
+            if (bus.s_axil_awready || bus.s_axil_wready || bus.s_axil_bvalid || bus.s_axil_arready || bus.s_axil_rvalid) begin
+                report_error("AXI ready or valid still high just after the reset was asserted");
+            end
+            bready_enable = 1'b1;
+            aclk_cycles(20);
+
+            // accesses presented for the first edge after release
+            read = issue_read(CTRL);
+            write = issue_write(IPID_START, 32'h0000_0000, 4'hF);
+            axi_release_request = 1'b1;
+            @(negedge bus.cclk);
+            release_edge = aclk_edges;
+            wait_request(read);
+            if (read.accepted_edge != release_edge + 3) begin
+                report_error($sformatf("read after the AXI reset accepted on aclk edge %0d after release, expected 3", read.accepted_edge - release_edge));
+            end
+            if (read.read_data != 0) report_error($sformatf("CTRL reads %08x after the AXI reset", read.read_data));
+            wait_request(write);
+            if (write.accepted_edge != release_edge + 3) begin
+                report_error($sformatf("write after the AXI reset accepted on aclk edge %0d after release, expected 3", write.accepted_edge - release_edge));
+            end
+            for (int q = 0; q < 4; q++) begin
+                read_register(rate_address(q), value);
+                if (value != 0) report_error($sformatf("RATE %0d reads %08x after the AXI reset", q, value));
+            end
+            // reports granted before the reset are completed with their numbers
+            ready_percent = 100;
+            cclk_cycles(60);
+            enable_setting = 1'b0;
+            for (int i = 0; i < 64; i++) template_bytes[i] = 8'd0;
+            for (int q = 0; q < 4; q++) begin
+                write_register(rate_address(q), 32'h0000_4000);
+                write_register(depth_address(q), 32'h0000_2000);
+            end
+            write_register(IPID_START, 32'h0000_ABCD);
+            write_register(SEQ_START, 32'h0123_4567);
+            set_enable(1'b1);
+            wait_schedules();
+            drain(300);
+
+            // settings reload after a reset while the pipes are quiet
+            for (int p = 0; p < 4; p++) begin
+                write_register(filter_address(p), 32'h0000_001E);
+                for (int t = 0; t < 3; t++) write_register(threshold_address(p, t), 32'd100 * (10 ** t));
+            end
+            cclk_cycles(40);
+            for (int p = 0; p < 4; p++) begin
+                flow = plain_flow();
+                void'(push(p, 0, flow, path_hop(p, 1, 1), 1'b1));
+                void'(push(p, 20, flow, path_hop(p, 1, 1), 1'b0));
+            end
+            wait_schedules();
+            drain(200);
+            axi_reset_request = 1'b1;
+            aclk_cycles(10);
+            axi_release_request = 1'b1;
+            aclk_cycles(12);
+            for (int p = 0; p < 4; p++) begin
+                window_setting[p] = 0;
+                for (int t = 0; t < 3; t++) threshold_setting[p][t] = 24'd0;
+            end
+            enable_setting = 1'b0;
+            rate_setting[0] = 16'h4000;
+            write_register(rate_address(0), 32'h4000);
+            for (int q = 1; q < 4; q++) begin
+                rate_setting[q] = 16'h4000;
+                write_register(rate_address(q), 32'h4000);
+            end
+            for (int q = 0; q < 4; q++) write_register(depth_address(q), 32'h2000);
+            for (int i = 0; i < 16; i++) write_register(template_address(i), {template_bytes[4 * i], template_bytes[4 * i + 1], template_bytes[4 * i + 2], template_bytes[4 * i + 3]});
+            ip_id_start = 16'd0;
+            sequence_start = 32'd0;
+            set_enable(1'b1);
+            cclk_cycles(40);
+            for (int p = 0; p < 4; p++) begin
+                flow = plain_flow();
+                void'(push(p, 0, flow, path_hop(p, 1, 1), 1'b1));
+                void'(push(p, 20, flow, path_hop(p, 1, 1), 1'b1));
+            end
+            drain(300);
+            final_checks();
+        endtask
+
+        task run_random();
+            int pipe_cycles;
+            int victim;
+            default_settings();
+            for (int p = 0; p < 4; p++) begin
+                window_setting[p] = rng.range(0, 63);
+                shift_setting[p] = rng.chance(10) ? 15 : rng.range(0, 6);
+                for (int t = 0; t < 3; t++) threshold_setting[p][t] = 24'(rng.range(0, 20000));
+                if (rng.chance(70)) begin
+                    threshold_setting[p][0] = 24'(rng.range(1, 300));
+                    threshold_setting[p][1] = threshold_setting[p][0] + 24'(rng.range(0, 3000));
+                    threshold_setting[p][2] = threshold_setting[p][1] + 24'(rng.range(0, 30000));
+                end
+                rate_setting[p] = 16'(rng.range(16'h0C00, 16'h6000));
+                depth_setting[p] = 16'(rng.range(160, 4000));
+            end
+            start_up();
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b1;
+                pipe_cycles = rng.range(1000, 2400);
+                if (rng.chance(50)) steady_stream(p, pipe_cycles, rng.range(2, 30), rng.range(4, 60), rng.range(20, 200), rng.range(0, 40));
+                else sparse_stream(p, pipe_cycles / 8, rng.range(0, 12));
+            end
+
+            // one pipe may be reset in the middle
+            victim = rng.chance(50) ? int'(rng.below(4)) : -1;
+            for (int i = 0; i < 10; i++) begin
+                ready_percent = rng.chance(30) ? 100 : rng.range(30, 100);
+                cclk_cycles(rng.range(60, 180));
+                read_counter_live(int'(rng.below(4)), int'(rng.below(4)));
+                if (i == 4 && victim >= 0) begin
+                    pipe_reset_request[victim] = 1'b1;
+                    pclk_cycles(victim, rng.range(20, 40));
+                    pipe_release_request[victim] = 1'b1;
+                end
+            end
+            drain(500);
+            final_checks();
+        endtask
+
+        task run();
+            if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+            if (!$value$plusargs("seed=%d", seed)) seed = 1;
+            if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+            rng = new(64'(seed) ^ 64'(test_name.len() * 7919));
+            for (int i = 0; i < test_name.len(); i++) rng.state = rng.state * 31 + 64'(test_name[i]);
+            watchdog_ns = 60000.0;
+
+            for (int p = 0; p < 4; p++) begin
+                bus.prst_n[p] = 1'b0;
+                bus.cap_valid[p] = 1'b0;
+                bus.cap_data[p] = '0;
+                pipes[p] = new(p);
+                driven[p] = null;
+                first_capture_cycle[p] = -1;
+                set_clock(p, 1.0);
+                bus.clock_start_ps[p] = 100 + rng.below(900);
+            end
+            set_clock(4, 1.0);
+            bus.clock_start_ps[4] = 50;
+            bus.crst_n = 1'b0;
+            bus.s_axil_aresetn = 1'b0;
+            bus.s_axil_awvalid = 1'b0;
+            bus.s_axil_wvalid = 1'b0;
+            bus.s_axil_arvalid = 1'b0;
+            bus.s_axil_bready = 1'b1;
+            bus.s_axil_rready = 1'b1;
+            bus.s_axil_awaddr = '0;
+            bus.s_axil_araddr = '0;
+            bus.s_axil_wdata = '0;
+            bus.s_axil_wstrb = '0;
+            bus.egr_ready = 1'b1;
+            bready_enable = 1'b1;
+            rready_enable = 1'b1;
+            ready_percent = 100;
+            next_tag = 1;
+            axi_forced_low = 1'b1;
+            ids_known = 1'b0;
+
+            if (crc32_of_text("123456789") != 32'hCBF4_3926) report_error("model CRC-32 self-test failed");
+
+            if (test_name == "cdc_ratio") cdc_clocks();
+            bus.clocks_go = 1'b1;
+            fork
+                begin
+                    #(watchdog_ns * 1.0ns);
+                    $display("ERROR: watchdog expired after %0.1f ns", watchdog_ns);
+                    $display("BENCH FAIL");
+                    $finish;
+                end
+            join_none
+            case (test_name)
+                "workload":     run_workload();
+                "single_pipe":  run_single_pipe();
+                "reset_pipe":   run_reset_pipe();
+                "reset_core":   run_reset_core();
+                "reset_axi":    run_reset_axi();
+                "dedup_hazard": run_dedup_hazard();
+                "ageing":       run_ageing();
+                "parser":       run_parser();
+                "cdc_ratio":    run_cdc_ratio();
+                "axi_regs":     run_axi_regs();
+                "random":       run_random();
+                default:        report_error($sformatf("unknown test %s", test_name));
+            endcase
+            finish_run();
+        endtask
+
+        function new(virtual ptg_bench_if bus);
+            this.bus = bus;
+        endfunction
+
+    endclass
+
+endpackage
+
+module towhee_ptg_tb;
+
+    import ptg_bench_pkg::*;
+
+    ptg_bench_if bus ();
+    ptg_bench    bench;
+
+    // The design is driven from these copies and not from the interface, because
+    // writes through a virtual interface do not wake the design's combinational logic
+    // in the simulator.
+    logic         prst_n [4];
+    logic         cap_valid [4];
+    logic [639:0] cap_data [4];
+    logic         crst_n;
+    logic         egr_ready;
+    logic         s_axil_aresetn;
+    logic         s_axil_awvalid;
+    logic [11:0]  s_axil_awaddr;
+    logic         s_axil_wvalid;
+    logic [31:0]  s_axil_wdata;
+    logic [3:0]   s_axil_wstrb;
+    logic         s_axil_bready;
+    logic         s_axil_arvalid;
+    logic [11:0]  s_axil_araddr;
+    logic         s_axil_rready;
+
+    towhee_ptg dut (
+        .pclk0          (bus.pclk[0]),
+        .pclk1          (bus.pclk[1]),
+        .pclk2          (bus.pclk[2]),
+        .pclk3          (bus.pclk[3]),
+        .prst_n0        (prst_n[0]),
+        .prst_n1        (prst_n[1]),
+        .prst_n2        (prst_n[2]),
+        .prst_n3        (prst_n[3]),
+        .cap0_valid     (cap_valid[0]),
+        .cap1_valid     (cap_valid[1]),
+        .cap2_valid     (cap_valid[2]),
+        .cap3_valid     (cap_valid[3]),
+        .cap0_data      (cap_data[0]),
+        .cap1_data      (cap_data[1]),
+        .cap2_data      (cap_data[2]),
+        .cap3_data      (cap_data[3]),
+        .cclk           (bus.cclk),
+        .crst_n         (crst_n),
+        .aclk_phase     (bus.aclk_phase),
+        .egr_valid      (bus.egr_valid),
+        .egr_ready      (egr_ready),
+        .egr_sop        (bus.egr_sop),
+        .egr_eop        (bus.egr_eop),
+        .egr_data       (bus.egr_data),
+        .s_axil_aresetn (s_axil_aresetn),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (bus.s_axil_awready),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (bus.s_axil_wready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_bvalid  (bus.s_axil_bvalid),
+        .s_axil_bready  (s_axil_bready),
+        .s_axil_bresp   (bus.s_axil_bresp),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (bus.s_axil_arready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_rvalid  (bus.s_axil_rvalid),
+        .s_axil_rready  (s_axil_rready),
+        .s_axil_rdata   (bus.s_axil_rdata),
+        .s_axil_rresp   (bus.s_axil_rresp),
+        .test_mode      (1'b0),
+        .scan_en        (1'b0),
+        .scan_in        (16'd0),
+        .scan_out       (bus.scan_out)
+    );
+
+    for (genvar i = 0; i < 4; i++) begin : pipe_side
+        initial begin
+            bus.pclk[i] = 1'b0;
+            prst_n[i] = 1'b0;
+            cap_valid[i] = 1'b0;
+            cap_data[i] = '0;
+            wait (bus.clocks_go);
+            #(real'(bus.clock_start_ps[i]) / 1000.0);
+            forever begin
+                bus.pclk[i] = 1'b1;
+                #(real'(bus.clock_high_ps[i]) / 1000.0);
+                bus.pclk[i] = 1'b0;
+                #(real'(bus.clock_low_ps[i]) / 1000.0);
+            end
+        end
+
+        always @(negedge bus.pclk[i]) begin
+            bench.drive_capture(i);
+            prst_n[i] <= bus.prst_n[i];
+            cap_valid[i] <= bus.cap_valid[i];
+            cap_data[i] <= bus.cap_data[i];
+        end
+
+        always @(posedge bus.pclk[i]) bench.sample_capture(i);
+    end
+
+    initial begin
+        bus.cclk = 1'b0;
+        crst_n = 1'b0;
+        s_axil_aresetn = 1'b0;
+        egr_ready = 1'b0;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+        s_axil_awaddr = '0;
+        s_axil_araddr = '0;
+        s_axil_wdata = '0;
+        s_axil_wstrb = '0;
+        wait (bus.clocks_go);
+        #(real'(bus.clock_start_ps[4]) / 1000.0);
+        forever begin
+            bus.cclk = 1'b1;
+            #(real'(bus.clock_high_ps[4]) / 1000.0);
+            bus.cclk = 1'b0;
+            #(real'(bus.clock_low_ps[4]) / 1000.0);
+        end
+    end
+
+    always @(posedge bus.cclk) bench.core_edge();
+
+    always @(negedge bus.cclk) begin
+        bench.core_drive();
+        crst_n <= bus.crst_n;
+        s_axil_aresetn <= bus.s_axil_aresetn;
+        egr_ready <= bus.egr_ready;
+        s_axil_awvalid <= bus.s_axil_awvalid;
+        s_axil_awaddr <= bus.s_axil_awaddr;
+        s_axil_wvalid <= bus.s_axil_wvalid;
+        s_axil_wdata <= bus.s_axil_wdata;
+        s_axil_wstrb <= bus.s_axil_wstrb;
+        s_axil_bready <= bus.s_axil_bready;
+        s_axil_arvalid <= bus.s_axil_arvalid;
+        s_axil_araddr <= bus.s_axil_araddr;
+        s_axil_rready <= bus.s_axil_rready;
+    end
+
+    initial begin
+        bus.clocks_go = 1'b0;
+        bench = new(bus);
+        bench.run();
+    end
+
+endmodule
