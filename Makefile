@@ -1,0 +1,95 @@
+BUILD := build
+PIPE := $(BUILD)/ptg_pipe
+TOP := $(BUILD)/towhee_ptg
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+LAYOUT_BUILD := $(BUILD)
+FLOW_SDC_ptg_pipe ?= constraints/ptg_pipe_func.sdc
+FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
+-include flow/flow.mk
+-include tb/bench.mk
+
+PIPE_PLACED_DEF ?= $(PIPE)/3_3_detail_place.def
+PIPE_PLACED_NETLIST ?= $(PIPE)/3_3_detail_place.v
+TOP_PLACED_DEF ?= $(TOP)/3_3_detail_place.def
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: all synth-pipe synth-top early early-pipe early-top equiv equiv-synth ci signoff FORCE
+
+all: synth-pipe synth-top
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds the hashes of its inputs and is rewritten only when they differ.
+define keep_if_same
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define file_list
+@mkdir -p $(@D)
+@python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; print("\n".join(files)) if files else sys.exit("no RTL files in " + sys.argv[1])' $1 > $@.new
+$(keep_if_same)
+endef
+
+define hash_inputs
+@mkdir -p $(@D)
+@sha256sum $1 > $@.new
+$(keep_if_same)
+endef
+
+# synthesis
+PIPE_DESIGN ?= designs/ptg_pipe.json
+TOP_DESIGN ?= designs/towhee_ptg.json
+
+$(PIPE)/rtl.f: FORCE
+	$(call file_list,$(PIPE_DESIGN))
+
+$(PIPE)/synth.stamp: $(PIPE)/rtl.f FORCE
+	$(call hash_inputs,`cat $(PIPE)/rtl.f` constraints/ptg_pipe_func.sdc tools/synth.tcl)
+
+$(PIPE)/synth.v: $(PIPE)/synth.stamp
+	$(call synthesize,ptg_pipe,$(PIPE),constraints/ptg_pipe_func.sdc,$(PIPE)/rtl.f)
+
+$(TOP)/rtl.f: FORCE
+	$(call file_list,$(TOP_DESIGN))
+
+$(TOP)/synth.stamp: $(TOP)/rtl.f FORCE
+	$(call hash_inputs,`cat $(TOP)/rtl.f` constraints/towhee_ptg_func.sdc tools/synth.tcl)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize,towhee_ptg,$(TOP),constraints/towhee_ptg_func.sdc,$(TOP)/rtl.f,ptg_pipe)
+
+synth-pipe: $(PIPE)/synth.v
+synth-top: $(TOP)/synth.v
+
+# equivalence of the placed partition, and of its synthesized netlist
+equiv: place-pipe
+	$(call equivalence,ptg_pipe,$(PIPE)/rtl.f,$(PIPE_PLACED_NETLIST),$(PIPE)/stages,$(BUILD)/equiv/ptg_pipe,pclk cclk)
+
+equiv-synth: $(PIPE)/synth.v
+	$(call equivalence,ptg_pipe,$(PIPE)/rtl.f,$(PIPE)/synth.v,$(PIPE)/stages,$(BUILD)/equiv/ptg_pipe_synth,pclk cclk)
+
+# constraints and taps before routing
+early: early-pipe early-top
+
+early-pipe: place-pipe
+	signoff run signoff/ptg_pipe.toml --early $(PIPE_PLACED_DEF) --out $(BUILD)/early/ptg_pipe
+
+early-top: place-top
+	signoff run signoff/towhee_ptg.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/early/towhee_ptg
+
+# checks of every landing
+ci: tools-present
+	signoff run signoff/ptg_pipe.toml --only $(CI_CHECKS) --out $(BUILD)/ci/ptg_pipe
+	signoff run signoff/towhee_ptg.toml --only $(CI_CHECKS) --out $(BUILD)/ci/towhee_ptg
+	$(MAKE) place-pipe
+	$(MAKE) equiv
+	$(MAKE) place-top
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+# every level from a clean checkout to GDS, then sign-off
+signoff: layout-pipe layout-top
+	signoff run signoff/ptg_pipe.toml
+	signoff run signoff/towhee_ptg.toml
