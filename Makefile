@@ -10,6 +10,7 @@ FLOW_SDC_ptg_pipe ?= constraints/ptg_pipe_func.sdc
 FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
 -include flow/flow.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
 PIPE_PLACED_DEF ?= $(PIPE)/3_3_detail_place.def
 PIPE_PLACED_NETLIST ?= $(PIPE)/3_3_detail_place.v
