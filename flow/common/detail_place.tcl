@@ -1,0 +1,13 @@
+source $::env(FLOW_DIR)/common/open.tcl
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_clock_gates
+global_connect
+check_supplies
+estimate_parasitics -placement
+report_stage 3_3_detail_place
+save_stage 3_3_detail_place
+write_verilog $build_dir/3_3_detail_place.v

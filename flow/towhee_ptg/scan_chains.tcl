@@ -1,0 +1,51 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/scan_procs.tcl
+
+set block [ord::get_db_block]
+set by_clock {}
+foreach flop [scan_flops] {
+  dict lappend by_clock [flop_clock $flop] $flop
+}
+
+# chain k continues through chain k mod 4 of partition k/4
+set shares {}
+foreach clock [lsort [dict keys $by_clock]] {
+  set columns [split_list [sort_by_x [dict get $by_clock $clock]] 4]
+  set parts {}
+  foreach column $columns {
+    lappend parts {*}[split_list [sort_by_x $column] 4]
+  }
+  dict set shares $clock $parts
+}
+
+set listing [open $build_dir/scan_chains.txt w]
+for {set k 0} {$k < 16} {incr k} {
+  set segments {}
+  set counts {}
+  foreach clock [dict keys $shares] {
+    set segment [keep_sync_inside [order_by_location [lindex [dict get $shares $clock] $k]]]
+    lappend segments $segment
+    lappend counts "[llength $segment] $clock"
+  }
+  set pipe [$block findInst u_pipe[expr {$k / 4}]]
+  set pipe_chain [expr {$k % 4}]
+  set chain_net [stitch_segments [port_net scan_in\[$k\]] $segments]
+  feed_block_input $pipe scan_in\[$pipe_chain\] $chain_net
+
+  # the last lockup latch stands beside the partition pin, because the long
+  # wire has more time before the latch than after it
+  set pin [[$pipe findITerm scan_in\[$pipe_chain\]] getBBox]
+  set lift [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  [net_driver $chain_net] setLocation [$pin xMin] [expr {[$pin yMax] + $lift}]
+  drive_port scan_out\[$k\] [[$pipe findITerm scan_out\[$pipe_chain\]] getNet]
+  set line "chain $k: [join $counts {, }] flops, then [$pipe getName] chain $pipe_chain"
+  puts $listing $line
+  puts $line
+}
+close $listing
+
+# repair of the scan wires
+estimate_parasitics -placement
+repair_design
+
+save_stage 3_2_scan_chains
