@@ -5,8 +5,9 @@ module ptg_reset_sync (
     output wire rst_n_out
 );
 
-    reg stage1;
-    reg stage2;
+    reg  stage1;
+    reg  stage2;
+    wire functional;
 
     // asynchronous assertion, synchronous release
     always @(posedge clk or negedge rst_n_in) begin
@@ -19,7 +20,19 @@ module ptg_reset_sync (
         end
     end
 
-    // the port drives the reset directly in test mode so that scan controls it
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // The test bypass is built from kit cells because synthesis otherwise adds
+    // a consensus term that lets the raw reset past the synchronizer.
+    INVx1_ASAP7_75t_R u_mode_inv (
+        .A(test_mode),
+        .Y(functional)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1(test_mode),
+        .A2(rst_n_in),
+        .B1(functional),
+        .B2(stage2),
+        .Y(rst_n_out)
+    );
 
 endmodule

@@ -1,5 +1,5 @@
 module ptg_cdc_fifo #(
-    parameter FIFO_DEPTH = 6
+    parameter FIFO_DEPTH = 4
 ) (
     input  wire         scan_en,
 
@@ -179,8 +179,12 @@ module ptg_cdc_fifo #(
         rd_gray <= to_gray(rd_count_next);
         peer_reset_last <= rd_peer_reset;
 
+        // A core reset drops a record that was loaded but not taken, so the
+        // load count falls back to the read count and the flush skips both.
         if (rd_clear)
             load_count <= 3'd0;
+        else if (!rd_rst_n)
+            load_count <= rd_count_next;
         else if (load_last || skip)
             load_count <= load_count + 3'd1;
 

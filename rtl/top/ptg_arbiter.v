@@ -1,6 +1,7 @@
 module ptg_arbiter (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        cfg_load,
     input  wire        aclk_phase,
     input  wire        cfg_enable,
@@ -9,108 +10,147 @@ module ptg_arbiter (
     input  wire [3:0]  record_waiting,
     input  wire        advance,
     output reg  [3:0]  grant,
+    output reg         grant_new,
     output reg         enabled
 );
 
     // one report in 16.8 fixed point
-    localparam [24:0] REPORT_COST = 25'd40960;
+    localparam [25:0] REPORT_COST = 26'd40960;
 
-    // settings taken from aclk registers, with the limits of the two sums
-    // worked out at load time so that each compare runs beside its adder
+    integer i;
+
+    // Settings are taken from aclk registers with the bounds of the token
+    // update worked out at load time, so that no adder sits in front of a
+    // compare inside the loop.
     reg [15:0] rate [0:3];
-    reg [24:0] rate_less_cost [0:3];
+    reg [23:0] rate_less_cost [0:3];
     reg [15:0] depth [0:3];
     reg [25:0] limit_kept [0:3];
     reg [25:0] limit_paid [0:3];
-
-    reg [23:0] tokens [0:3];
-    reg [3:0]  funded;
-    reg [1:0]  last;
-    reg [2:0]  spacing;
-
-    integer i;
+    reg [25:0] floor_kept [0:3];
+    reg [25:0] floor_paid [0:3];
+    reg [3:0]  deep_enough;
 
     // After a core reset, enable follows one load behind the other settings,
     // so that the report counters take their start values first.
     reg primed;
 
-    always @(posedge clk) begin
+    wire settings_clk;
+
+    ptg_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (cfg_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
         if (!rst_n) begin
             primed <= 1'b0;
             enabled <= 1'b0;
+            deep_enough <= 4'b0000;
             for (i = 0; i < 4; i = i + 1) begin
                 rate[i] <= 16'd0;
-                rate_less_cost[i] <= 25'd0;
+                rate_less_cost[i] <= 24'd0;
                 depth[i] <= 16'd0;
                 limit_kept[i] <= 26'd0;
                 limit_paid[i] <= 26'd0;
+                floor_kept[i] <= 26'd0;
+                floor_paid[i] <= 26'd0;
             end
-        end else if (cfg_load) begin
+        end else begin
             primed <= 1'b1;
             enabled <= cfg_enable && primed;
             for (i = 0; i < 4; i = i + 1) begin
                 rate[i] <= cfg_rate[16*i +: 16];
-                rate_less_cost[i] <= {9'd0, cfg_rate[16*i +: 16]} - REPORT_COST;
+                rate_less_cost[i] <= {8'd0, cfg_rate[16*i +: 16]} - REPORT_COST[23:0];
                 depth[i] <= cfg_depth[16*i +: 16];
                 limit_kept[i] <= {2'd0, cfg_depth[16*i +: 16], 8'd0} - {10'd0, cfg_rate[16*i +: 16]};
-                limit_paid[i] <= {2'd0, cfg_depth[16*i +: 16], 8'd0} - {10'd0, cfg_rate[16*i +: 16]} + {1'b0, REPORT_COST};
+                limit_paid[i] <= {2'd0, cfg_depth[16*i +: 16], 8'd0} - {10'd0, cfg_rate[16*i +: 16]} + REPORT_COST;
+                floor_kept[i] <= REPORT_COST - {10'd0, cfg_rate[16*i +: 16]};
+                floor_paid[i] <= {REPORT_COST[24:0], 1'b0} - {10'd0, cfg_rate[16*i +: 16]};
+                deep_enough[i] <= ({cfg_depth[16*i +: 16], 8'd0} >= REPORT_COST[23:0]);
             end
         end
     end
 
-    // eligibility
+    reg [23:0] tokens [0:3];
+    reg [3:0]  funded;
+    reg [2:0]  spacing;
+    reg        spaced;
+
+    // Round robin, first eligible queue after the last one granted. The order
+    // is kept as a mask per queue of the queues offered before it, so the
+    // grant is two gates deep.
+    reg [3:0] ahead [0:3];
     reg [3:0] eligible;
+    reg [3:0] grant_now;
+
+    wire can_grant = advance && spaced;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
             eligible[i] = enabled && record_waiting[i] && funded[i];
         end
+        for (i = 0; i < 4; i = i + 1) begin
+            grant_now[i] = can_grant && eligible[i] && ((eligible & ahead[i]) == 4'b0000);
+        end
     end
 
-    // round robin, first eligible queue after the last one granted
-    reg       pick_valid;
-    reg [1:0] pick;
-    reg [1:0] candidate;
-    integer   step;
+    // order after a grant to queue g: g + 1, g + 2, g + 3, g
+    function [3:0] ahead_after;
+        input [1:0] granted;
+        input [1:0] queue;
+        reg   [1:0] rank;
+        reg   [1:0] other_rank;
+        integer     other;
+        begin
+            rank = queue - granted - 2'd1;
+            for (other = 0; other < 4; other = other + 1) begin
+                other_rank = other[1:0] - granted - 2'd1;
+                ahead_after[other] = (other_rank < rank);
+            end
+        end
+    endfunction
+
+    reg [3:0] ahead_next [0:3];
+    integer   g;
 
     always @(*) begin
-        pick_valid = 1'b0;
-        pick = last;
-        for (step = 4; step >= 1; step = step - 1) begin
-            candidate = last + step[1:0];
-            if (eligible[candidate]) begin
-                pick_valid = 1'b1;
-                pick = candidate;
+        for (i = 0; i < 4; i = i + 1) begin
+            ahead_next[i] = ahead[i];
+            for (g = 0; g < 4; g = g + 1) begin
+                if (grant_now[g]) begin
+                    ahead_next[i] = ahead_after(g[1:0], i[1:0]);
+                end
             end
         end
     end
 
-    wire       can_grant = advance && (spacing == 3'd0);
-    wire [3:0] grant_now = (can_grant && pick_valid) ? (4'b0001 << pick) : 4'b0000;
-
-    // token buckets, tokens + rate (less one report when granted), capped at depth
-    reg [24:0] sum_kept [0:3];
-    reg [24:0] sum_paid [0:3];
-    reg [23:0] cap [0:3];
+    // Token update, min(tokens + rate - cost, depth), with and without the
+    // cost, in two adders. The funded flag is kept beside the count so that
+    // the grant reads no compare. min(a, b) >= cost holds exactly when
+    // a >= cost and b >= cost, which turns the flag into a compare of the old
+    // count.
     reg [23:0] tokens_kept [0:3];
     reg [23:0] tokens_paid [0:3];
     reg [3:0]  funded_kept;
     reg [3:0]  funded_paid;
+    reg [23:0] sum_kept;
+    reg [23:0] sum_paid;
+    reg [25:0] tokens_wide;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            cap[i] = {depth[i], 8'd0};
-            sum_kept[i] = {1'b0, tokens[i]} + {9'd0, rate[i]};
-            sum_paid[i] = {1'b0, tokens[i]} + rate_less_cost[i];
-            tokens_kept[i] = ($signed({2'd0, tokens[i]}) > $signed(limit_kept[i])) ? cap[i] : sum_kept[i][23:0];
-            tokens_paid[i] = ($signed({2'd0, tokens[i]}) > $signed(limit_paid[i])) ? cap[i] : sum_paid[i][23:0];
-            funded_kept[i] = ({1'b0, tokens_kept[i]} >= REPORT_COST);
-            funded_paid[i] = ({1'b0, tokens_paid[i]} >= REPORT_COST);
+            tokens_wide = {2'd0, tokens[i]};
+            sum_kept = tokens[i] + {8'd0, rate[i]};
+            sum_paid = tokens[i] + rate_less_cost[i];
+            tokens_kept[i] = ($signed(tokens_wide) > $signed(limit_kept[i])) ? {depth[i], 8'd0} : sum_kept;
+            tokens_paid[i] = ($signed(tokens_wide) > $signed(limit_paid[i])) ? {depth[i], 8'd0} : sum_paid;
+            funded_kept[i] = deep_enough[i] && ($signed(tokens_wide) >= $signed(floor_kept[i]));
+            funded_paid[i] = deep_enough[i] && ($signed(tokens_wide) >= $signed(floor_paid[i]));
         end
     end
-
-    // The threshold is kept as a flag beside the count, which takes the compare
-    // out of the grant loop.
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -120,28 +160,40 @@ module ptg_arbiter (
             end
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
-                tokens[i] <= grant_now[i] ? tokens_paid[i] : tokens_kept[i];
-                funded[i] <= grant_now[i] ? funded_paid[i] : funded_kept[i];
+                // The grant picks the result with masks, after both adders,
+                // rather than choosing an operand of one adder ahead of it.
+                tokens[i] <= (tokens_paid[i] & {24{grant_now[i]}}) | (tokens_kept[i] & {24{!grant_now[i]}});
+                funded[i] <= (funded_paid[i] && grant_now[i]) || (funded_kept[i] && !grant_now[i]);
             end
         end
     end
 
-    // grant register holds through an egress stall, so that every unit sees it
-    // on the same advancing edge
+    // The grant holds through an egress stall and is taken by the queue and
+    // the assembly at the next advancing edge. grant_new marks the cycle
+    // after the grant, whatever the egress does.
     always @(posedge clk) begin
         if (!rst_n) begin
             grant <= 4'b0000;
-            last <= 2'd3;
+            grant_new <= 1'b0;
             spacing <= 3'd0;
+            spaced <= 1'b1;
+            for (i = 0; i < 4; i = i + 1) begin
+                ahead[i] <= ahead_after(2'd3, i[1:0]);
+            end
         end else begin
+            grant_new <= (grant_now != 4'b0000);
             if (advance) begin
                 grant <= grant_now;
             end
+            for (i = 0; i < 4; i = i + 1) begin
+                ahead[i] <= ahead_next[i];
+            end
             if (grant_now != 4'b0000) begin
-                last <= pick;
                 spacing <= 3'd4;
+                spaced <= 1'b0;
             end else if (advance && (spacing != 3'd0)) begin
                 spacing <= spacing - 3'd1;
+                spaced <= (spacing == 3'd1);
             end
         end
     end

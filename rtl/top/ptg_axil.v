@@ -1,6 +1,7 @@
 module ptg_axil (
     input  wire         aclk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [3:0]   pipe_rst_n,
     input  wire         core_rst_n,
     input  wire         s_axil_awvalid,
@@ -39,7 +40,8 @@ module ptg_axil (
     output wire [31:0]  seq_start,
     output wire [63:0]  rate,
     output wire [63:0]  depth,
-    output wire [511:0] template
+    output wire [511:0] template,
+    output wire [15:0]  checksum_base
 );
 
     localparam [1:0] OKAY = 2'b00;
@@ -48,10 +50,10 @@ module ptg_axil (
     reg         write_ready;
     reg         write_response;
     reg         read_ready;
-    reg         read_decode;
     reg         read_wait;
     reg         read_response;
-    reg  [11:0] read_address;
+    reg  [1:0]  wait_pipe;
+    reg  [1:0]  wait_word;
     reg  [11:0] write_address;
     reg  [31:0] write_data;
     reg  [3:0]  write_strobe;
@@ -61,6 +63,7 @@ module ptg_axil (
     wire        rd_error;
     wire        rd_pipe_status;
     wire [1:0]  rd_pipe;
+    wire [31:0] status_data;
     wire [3:0]  ack;
 
     // handshake outputs fall with the asynchronous assertion of the reset
@@ -71,7 +74,7 @@ module ptg_axil (
     assign s_axil_rvalid = read_response && rst_n;
 
     // write channel
-    wire write = write_ready && s_axil_awvalid && s_axil_wvalid;
+    wire write = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
     wire write_seen = !write_ready && !write_response && s_axil_awvalid && s_axil_wvalid;
 
     // The payload is taken one cycle ahead of the handshake, while the master
@@ -84,13 +87,18 @@ module ptg_axil (
         end
     end
 
+    // The ready register has no reset, so valids seen at the edge that
+    // releases the synchronizer raise the readies for the first edge out of
+    // reset. rst_n holds the outputs low until then.
+    always @(posedge aclk) begin
+        write_ready <= write_seen;
+    end
+
     always @(posedge aclk) begin
         if (!rst_n) begin
-            write_ready <= 1'b0;
             write_response <= 1'b0;
             s_axil_bresp <= OKAY;
         end else begin
-            write_ready <= write_seen;
             if (write) begin
                 write_response <= 1'b1;
                 s_axil_bresp <= wr_error ? SLVERR : OKAY;
@@ -112,49 +120,50 @@ module ptg_axil (
     // read channel
     integer n;
 
+    // The register is read at the AR handshake, from the address on the port,
+    // so that rvalid follows in the next cycle. A pipe counter read keeps its
+    // address until the status handshake ends.
+    wire        read = s_axil_arvalid && s_axil_arready;
+
     always @(posedge aclk) begin
         if (!rst_n) begin
             read_ready <= 1'b1;
-            read_decode <= 1'b0;
             read_wait <= 1'b0;
             read_response <= 1'b0;
-            read_address <= 12'd0;
+            wait_pipe <= 2'd0;
+            wait_word <= 2'd0;
             sts_req <= 4'b0000;
             s_axil_rdata <= 32'd0;
             s_axil_rresp <= OKAY;
         end else begin
-            if (s_axil_arvalid && read_ready) begin
+            if (read) begin
                 read_ready <= 1'b0;
-                read_decode <= 1'b1;
-                read_address <= s_axil_araddr;
-            end
-
-            if (read_decode) begin
-                read_decode <= 1'b0;
+                wait_pipe <= s_axil_araddr[6:5];
+                wait_word <= s_axil_araddr[3:2];
                 if (rd_pipe_status && pipe_rst_n[rd_pipe]) begin
                     read_wait <= 1'b1;
                 end else begin
                     read_response <= 1'b1;
-                    s_axil_rdata <= rd_pipe_status ? 32'd0 : rd_data;
+                    s_axil_rdata <= rd_data;
                     s_axil_rresp <= rd_error ? SLVERR : OKAY;
                 end
             end
 
             // four-phase request, raised only after the previous acknowledge fell
             if (read_wait) begin
-                if (!pipe_rst_n[rd_pipe]) begin
+                if (!pipe_rst_n[wait_pipe]) begin
                     read_wait <= 1'b0;
                     read_response <= 1'b1;
                     s_axil_rdata <= 32'd0;
                     s_axil_rresp <= OKAY;
-                end else if (sts_req[rd_pipe] && ack[rd_pipe]) begin
+                end else if (sts_req[wait_pipe] && ack[wait_pipe]) begin
                     read_wait <= 1'b0;
                     read_response <= 1'b1;
-                    s_axil_rdata <= rd_data;
+                    s_axil_rdata <= status_data;
                     s_axil_rresp <= OKAY;
-                    sts_req[rd_pipe] <= 1'b0;
-                end else if (!sts_req[rd_pipe] && !ack[rd_pipe]) begin
-                    sts_req[rd_pipe] <= 1'b1;
+                    sts_req[wait_pipe] <= 1'b0;
+                end else if (!sts_req[wait_pipe] && !ack[wait_pipe]) begin
+                    sts_req[wait_pipe] <= 1'b1;
                 end
             end
 
@@ -174,16 +183,20 @@ module ptg_axil (
     ptg_regs u_regs (
         .clk                (aclk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .wr_en              (write),
         .wr_addr            (write_address),
         .wr_data            (write_data),
         .wr_strb            (write_strobe),
         .wr_error           (wr_error),
-        .rd_addr            (read_address),
+        .rd_addr            (s_axil_araddr),
         .rd_data            (rd_data),
         .rd_error           (rd_error),
         .rd_pipe_status     (rd_pipe_status),
         .rd_pipe            (rd_pipe),
+        .status_pipe        (wait_pipe),
+        .status_word        (wait_word),
+        .status_data        (status_data),
         .pipe_rst_n         (pipe_rst_n),
         .core_rst_n         (core_rst_n),
         .sts_candidates     (sts_candidates),
@@ -198,6 +211,7 @@ module ptg_axil (
         .rate               (rate),
         .depth              (depth),
         .template           (template),
+        .checksum_base      (checksum_base),
         .cfg_valid          (cfg_valid),
         .cfg_window         (cfg_window),
         .cfg_tick_shift     (cfg_tick_shift),

@@ -83,11 +83,15 @@ module towhee_ptg (
     wire [63:0]  rate;
     wire [63:0]  depth;
     wire [511:0] template;
+    wire [15:0]  checksum_base;
 
     // queues, arbiter and assembly
     wire [3:0]    record_waiting;
     wire [3:0]    grant;
-    wire          advance;
+    wire          grant_new;
+    wire [3:0]    queue_advance;
+    wire          arbiter_advance;
+    wire [3:0]    report_sent;
     wire          enabled;
     wire [1023:0] queue_beats;
     wire [127:0]  reports;
@@ -280,6 +284,7 @@ module towhee_ptg (
     ptg_queue u_queue0 (
         .clk            (cclk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .pipe_rst_n     (pipe_rst_core_n[0]),
         .rec_valid      (rec_valid[0]),
         .rec_sop        (rec_sop[0]),
@@ -288,7 +293,8 @@ module towhee_ptg (
         .rec_ready      (rec_ready[0]),
         .record_waiting (record_waiting[0]),
         .grant          (grant[0]),
-        .advance        (advance),
+        .advance        (queue_advance[0]),
+        .report_sent    (report_sent[0]),
         .beat_data      (queue_beats[255:0]),
         .reports        (reports[31:0]),
         .discards       (discards[31:0])
@@ -297,6 +303,7 @@ module towhee_ptg (
     ptg_queue u_queue1 (
         .clk            (cclk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .pipe_rst_n     (pipe_rst_core_n[1]),
         .rec_valid      (rec_valid[1]),
         .rec_sop        (rec_sop[1]),
@@ -305,7 +312,8 @@ module towhee_ptg (
         .rec_ready      (rec_ready[1]),
         .record_waiting (record_waiting[1]),
         .grant          (grant[1]),
-        .advance        (advance),
+        .advance        (queue_advance[1]),
+        .report_sent    (report_sent[1]),
         .beat_data      (queue_beats[511:256]),
         .reports        (reports[63:32]),
         .discards       (discards[63:32])
@@ -314,6 +322,7 @@ module towhee_ptg (
     ptg_queue u_queue2 (
         .clk            (cclk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .pipe_rst_n     (pipe_rst_core_n[2]),
         .rec_valid      (rec_valid[2]),
         .rec_sop        (rec_sop[2]),
@@ -322,7 +331,8 @@ module towhee_ptg (
         .rec_ready      (rec_ready[2]),
         .record_waiting (record_waiting[2]),
         .grant          (grant[2]),
-        .advance        (advance),
+        .advance        (queue_advance[2]),
+        .report_sent    (report_sent[2]),
         .beat_data      (queue_beats[767:512]),
         .reports        (reports[95:64]),
         .discards       (discards[95:64])
@@ -331,6 +341,7 @@ module towhee_ptg (
     ptg_queue u_queue3 (
         .clk            (cclk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .pipe_rst_n     (pipe_rst_core_n[3]),
         .rec_valid      (rec_valid[3]),
         .rec_sop        (rec_sop[3]),
@@ -339,7 +350,8 @@ module towhee_ptg (
         .rec_ready      (rec_ready[3]),
         .record_waiting (record_waiting[3]),
         .grant          (grant[3]),
-        .advance        (advance),
+        .advance        (queue_advance[3]),
+        .report_sent    (report_sent[3]),
         .beat_data      (queue_beats[1023:768]),
         .reports        (reports[127:96]),
         .discards       (discards[127:96])
@@ -348,40 +360,48 @@ module towhee_ptg (
     ptg_arbiter u_arbiter (
         .clk            (cclk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .cfg_load       (cfg_load),
         .aclk_phase     (aclk_phase),
         .cfg_enable     (ctrl_enable),
         .cfg_rate       (rate),
         .cfg_depth      (depth),
         .record_waiting (record_waiting),
-        .advance        (advance),
+        .advance        (arbiter_advance),
         .grant          (grant),
+        .grant_new      (grant_new),
         .enabled        (enabled)
     );
 
     ptg_assembly u_assembly (
-        .clk            (cclk),
-        .rst_n          (core_rst_n),
-        .cfg_load       (cfg_load),
-        .aclk_phase     (aclk_phase),
-        .cfg_template   (template),
-        .cfg_ipid_start (ipid_start),
-        .cfg_seq_start  (seq_start),
-        .enabled        (enabled),
-        .grant          (grant),
-        .queue_beats    (queue_beats),
-        .advance        (advance),
-        .egr_valid      (egr_valid),
-        .egr_ready      (egr_ready),
-        .egr_sop        (egr_sop),
-        .egr_eop        (egr_eop),
-        .egr_data       (egr_data)
+        .clk               (cclk),
+        .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
+        .cfg_load          (cfg_load),
+        .aclk_phase        (aclk_phase),
+        .cfg_template      (template),
+        .cfg_checksum_base (checksum_base),
+        .cfg_ipid_start    (ipid_start),
+        .cfg_seq_start     (seq_start),
+        .enabled           (enabled),
+        .grant             (grant),
+        .grant_new         (grant_new),
+        .queue_beats       (queue_beats),
+        .queue_advance     (queue_advance),
+        .arbiter_advance   (arbiter_advance),
+        .report_sent       (report_sent),
+        .egr_valid         (egr_valid),
+        .egr_ready         (egr_ready),
+        .egr_sop           (egr_sop),
+        .egr_eop           (egr_eop),
+        .egr_data          (egr_data)
     );
 
     // register interface
     ptg_axil u_axil (
         .aclk               (aclk),
         .rst_n              (axi_rst_n),
+        .scan_en            (scan_en),
         .pipe_rst_n         (pipe_rst_axi_n),
         .core_rst_n         (core_rst_axi_n),
         .s_axil_awvalid     (s_axil_awvalid),
@@ -420,7 +440,8 @@ module towhee_ptg (
         .seq_start          (seq_start),
         .rate               (rate),
         .depth              (depth),
-        .template           (template)
+        .template           (template),
+        .checksum_base      (checksum_base)
     );
 
 endmodule
