@@ -6,7 +6,7 @@ VERILATE ?= verilator
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/towhee_ptg.json"))["files"]))')
 
 # Sign-off brings its own model of the kit's clock gate, so only these rules list ours.
-BENCH_FILES := tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v \
+BENCH_FILES := tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v \
     tb/ptg_model.sv tb/towhee_ptg_tb.sv
 
 BENCH_RUNS := workload single_pipe reset_pipe reset_core reset_axi dedup_hazard ageing parser \

@@ -300,6 +300,8 @@ package ptg_model_pkg;
         bit [15:0]   stamp;
         bit [5:0]    window;
         lookup_t     look;
+        bit          has_alternative;
+        lookup_t     alternative;
         bit          must_report;
         realtime     captured_at;
         realtime     decided_at;
@@ -312,9 +314,18 @@ package ptg_model_pkg;
     localparam int WRITE_EDGE = 8;
     localparam int DECIDE_EDGE = 6;
 
-    // After a pipe reset the write side of the FIFO reports full until it sees the
-    // read side out of reset, so early kept candidates may be overflow drops.
+    // after a pipe reset the FIFO reports full until its write side sees the read
+    // side out of reset, so early kept candidates may be overflow drops
     localparam int RESET_FULL_EDGES = 24;
+
+    // The FIFO holds one record, and at equal clock rates its slot comes back 12 or
+    // 13 pclk cycles after the record was accepted (11 fixed cycles and two
+    // synchronizer phases that add up to one or two). The beats can also wait while
+    // their queue reads one record, three port cycles. A kept candidate decided 16
+    // cycles or more after the previous accepted record must therefore be accepted,
+    // and none can be accepted fewer than 12 cycles after it.
+    localparam int RECORD_SPACING = 16;
+    localparam int RECORD_GAP_MIN = 12;
 
     class pipe_life;
         int          pipe;
@@ -493,14 +504,16 @@ package ptg_model_pkg;
                          record[87:80], record[79:64], record[63:32], record[31:0]);
     endfunction
 
-    // Records are matched to candidates by tag. A kept candidate with no record is an
-    // overflow drop, or an accepted record lost to a core reset, and the model learns
-    // which from the pipe sequence number of the next record.
+    // records are matched to candidates by tag, and the pipe sequence number of the
+    // next record tells an overflow drop from a record lost to a core reset
     class pipe_checker;
         int          pipe;
         pipe_life    lives[$];
         candidate    by_tag[int unsigned];
         bit          overflow_allowed;
+        realtime     overflow_from [$];
+        realtime     overflow_to [$];
+        int          gap_min;
         bit          core_reset_seen;
         int unsigned matched;
         int unsigned reset_lost;
@@ -509,8 +522,22 @@ package ptg_model_pkg;
         function new(int pipe);
             pipe_life first;
             this.pipe = pipe;
+            gap_min = RECORD_GAP_MIN;
             first = new(pipe, 0);
             lives.push_back(first);
+        endfunction
+
+        function void allow_overflow(realtime from, realtime to);
+            overflow_from.push_back(from);
+            overflow_to.push_back(to);
+        endfunction
+
+        function bit overflow_expected(candidate x);
+            if (overflow_allowed) return 1'b1;
+            foreach (overflow_from[i]) begin
+                if (x.decided_at >= overflow_from[i] && x.decided_at <= overflow_to[i]) return 1'b1;
+            end
+            return 1'b0;
         endfunction
 
         function pipe_life current();
@@ -550,16 +577,19 @@ package ptg_model_pkg;
             end
         endfunction
 
+        // A kept candidate without a record was an overflow drop, or an accepted record
+        // lost to a core reset. The lost ones are taken to be the first that could be
+        // accepted, which holds while kept candidates stay RECORD_SPACING apart.
         function void missing(pipe_life life, candidate x, decision_t d, ref longint budget);
-            bit busy;
-            busy = x.edge_index - life.last_accept < 3;
+            longint since;
+            since = x.edge_index - life.last_accept;
             by_tag.delete(x.tag);
-            if (!busy && budget > 0) begin
+            if (since >= gap_min && budget > 0) begin
                 void'(life.accept(x, d, 1'b1));
                 budget--;
                 return;
             end
-            if (!busy && !overflow_allowed && x.edge_index >= RESET_FULL_EDGES) begin
+            if (since >= RECORD_SPACING && !overflow_expected(x) && x.edge_index >= RESET_FULL_EDGES) begin
                 overflow_unexpected++;
                 report_error($sformatf("pipe %0d: no record for kept candidate %08x (reason %0d), and no overflow was expected",
                                        pipe, x.tag, d.reason));
@@ -611,12 +641,17 @@ package ptg_model_pkg;
                     continue;
                 end
                 by_tag.delete(x.tag);
+                // a candidate captured while a setting changed may use the old or new thresholds
+                if (x.has_alternative && record[95:94] == x.alternative.bucket && record[95:94] != x.look.bucket) begin
+                    x.look = x.alternative;
+                    d = life.decide(x);
+                end
                 if (!d.keep) begin
                     report_error($sformatf("pipe %0d: record for candidate %08x, which the table drops", pipe, x.tag));
                     d.reason = 3'd0;
                     d.way = -1;
                 end
-                busy = x.edge_index - life.last_accept < 3;
+                busy = x.edge_index - life.last_accept < gap_min;
                 if (busy) begin
                     report_error($sformatf("pipe %0d: candidate %08x was accepted %0d cycles after the previous record",
                                            pipe, x.tag, x.edge_index - life.last_accept));
@@ -672,12 +707,14 @@ package ptg_model_pkg;
         bit          done;
         bit          aborted;
         longint      accepted_edge;
+        longint      accepted_cycle;
         longint      started_edge;
         realtime     accepted_at;
         realtime     completed_at;
 
         function new();
             accepted_edge = -1;
+            accepted_cycle = -1;
             started_edge = -1;
         endfunction
     endclass

@@ -120,6 +120,11 @@ package ptg_bench_pkg;
         bit [15:0]   rate_setting [4];
         bit [15:0]   depth_setting [4];
         bit [7:0]    template_bytes [64];
+        bit [7:0]    template_earlier [64];
+        realtime     template_changed_at;
+        realtime     template_settled_at;
+        bit [23:0]   threshold_alternative [4][3];
+        realtime     alternative_until [4];
         bit [15:0]   ip_id_start;
         bit [31:0]   sequence_start;
         bit          enable_setting;
@@ -145,6 +150,7 @@ package ptg_bench_pkg;
         bit          pipe_release_request [4];
         int          release_edges [4];
         int unsigned pipe_resets [4];
+        realtime     pipe_reset_at [4];
         int unsigned not_captured [4];
         pipe_checker pipes [4];
         int unsigned next_tag;
@@ -158,6 +164,7 @@ package ptg_bench_pkg;
                 bus.prst_n[p] = 1'b0;
                 pipe_reset_request[p] = 1'b0;
                 pipe_resets[p]++;
+                pipe_reset_at[p] = $realtime;
             end
             if (pipe_release_request[p]) begin
                 bus.prst_n[p] = 1'b1;
@@ -209,7 +216,13 @@ package ptg_bench_pkg;
             c.edge_index = life.edges() - 1;
             c.window = 6'(window_setting[p]);
             c.look = look_up(driven[p].data, threshold_setting[p][0], threshold_setting[p][1], threshold_setting[p][2]);
+            if ($realtime < alternative_until[p]) begin
+                c.has_alternative = 1'b1;
+                c.alternative = look_up(driven[p].data, threshold_alternative[p][0], threshold_alternative[p][1], threshold_alternative[p][2]);
+            end
             c.captured_at = $realtime;
+            if ($test$plusargs("trace")) $display("TRACE %0.3f capture pipe %0d tag %08x bucket %0d thresholds %0d %0d %0d latency %0d", $realtime, p, c.tag, c.look.bucket,
+                threshold_setting[p][0], threshold_setting[p][1], threshold_setting[p][2], c.data[551:512] - c.data[591:552]);
             c.decided_at = $realtime + 7.0 * clock_period_ns[p];
             pipes[p].capture(c);
             if (first_capture_cycle[p] < 0) first_capture_cycle[p] = pclk_count[p];
@@ -254,10 +267,41 @@ package ptg_bench_pkg;
         bit          core_reset_ids;
         bit          ready_steady;
 
-        // token shadow for one queue
-        bit          token_check;
-        int          token_queue;
-        longint      token_shadow;
+        // token bucket of one queue, changes by cclk edge
+        longint      rate_change_edge [$];
+        bit [15:0]   rate_change_value [$];
+        longint      depth_change_edge [$];
+        bit [15:0]   depth_change_value [$];
+
+        // A report offered before a template write carries the old words, and one
+        // granted after its response the new ones. With egr_ready high a granted report
+        // leaves within TEMPLATE_SETTLE cycles, and before that each word may be either.
+        localparam int TEMPLATE_SETTLE = 32;
+
+        function bit [511:0] template_for(realtime sop_time, bit [511:0] header, bit [15:0] ip_id, bit [31:0] sequence_number, int pipe);
+            bit [511:0] earlier;
+            bit [511:0] later;
+            bit [511:0] mixed;
+            int differ [$];
+            for (int i = 0; i < 64; i++) begin
+                earlier[511 - 8 * i -: 8] = template_earlier[i];
+                later[511 - 8 * i -: 8] = template_bytes[i];
+            end
+            if (sop_time < template_changed_at) return earlier;
+            if (sop_time >= template_settled_at) return later;
+            for (int w = 0; w < 16; w++) begin
+                if (earlier[511 - 32 * w -: 32] != later[511 - 32 * w -: 32]) differ.push_back(w);
+            end
+            if (differ.size() > 4) return later;
+            for (int m = 0; m < (1 << differ.size()); m++) begin
+                mixed = later;
+                foreach (differ[i]) begin
+                    if (m[i]) mixed[511 - 32 * differ[i] -: 32] = earlier[511 - 32 * differ[i] -: 32];
+                end
+                if (report_header(mixed, ip_id, sequence_number, pipe) == header) return mixed;
+            end
+            return later;
+        endfunction
 
         function void report_complete();
             bit [511:0] header;
@@ -278,11 +322,7 @@ package ptg_bench_pkg;
             end
             reports_seen[pipe]++;
             sop_pipes.push_back(pipe);
-            if (token_check && pipe != token_queue) begin
-                report_error($sformatf("report from queue %0d while only queue %0d should send", pipe, token_queue));
-            end
 
-            for (int i = 0; i < 64; i++) template_bits[511 - 8 * i -: 8] = template_bytes[i];
             if (core_reset_ids) begin
                 // the first report after a core reset restarts its numbering
                 if ((header[511 - 8 * 18 -: 16] == ip_id_start && header[511 - 8 * 42 -: 32] == sequence_start) ||
@@ -302,6 +342,7 @@ package ptg_bench_pkg;
                 expected_sequence = header[511 - 8 * 42 -: 32];
                 ids_known = 1'b1;
             end
+            template_bits = template_for(sop_times[sop_times.size() - 1], header, expected_ip_id, expected_sequence, pipe);
             header_expected = report_header(template_bits, expected_ip_id, expected_sequence, pipe);
             if (header != header_expected) begin
                 report_error($sformatf("report header: seen id %04x seq %0d csum %04x len %04x udp %04x, expected id %04x seq %0d csum %04x",
@@ -323,6 +364,7 @@ package ptg_bench_pkg;
                 report_error($sformatf("report of pipe %0d carries a record of pipe %0d", pipe, pipe_of_record(record)));
                 return;
             end
+            if ($test$plusargs("trace")) $display("TRACE %0.3f report pipe %0d %s", $realtime, pipe, describe_record(record));
             pipes[pipe].record_seen(record, found, record_expected);
             if (found && record != record_expected) begin
                 report_error($sformatf("pipe %0d record mismatch\n  seen     %s\n  expected %s", pipe,
@@ -341,13 +383,6 @@ package ptg_bench_pkg;
                 report_beats = 0;
                 sop_cycles.push_back(cclk_count);
                 sop_times.push_back($realtime);
-                if (token_check) begin
-                    if (token_shadow < REPORT_TOKENS) begin
-                        report_error($sformatf("queue %0d sent a report with %0d token units where %0d are needed",
-                                               token_queue, token_shadow, REPORT_TOKENS));
-                    end
-                    token_shadow -= REPORT_TOKENS;
-                end
             end else if (!in_report) begin
                 report_error("egress beat outside a report");
                 return;
@@ -368,6 +403,16 @@ package ptg_bench_pkg;
         axi_request  write_queue [$];
         axi_request  read_queue [$];
         axi_request  write_now;
+        axi_request  write_early;
+        bit          overlap_writes;
+        bit          read_busy;
+        bit          read_handshake_counter;
+        longint      write_handshake_edge;
+        longint      read_handshake_edge;
+        bit          response_waiting;
+        bit [1:0]    waiting_response;
+        bit          data_waiting;
+        bit [33:0]   waiting_data;
         axi_request  read_now;
         bit          bready_enable;
         bit          rready_enable;
@@ -389,11 +434,16 @@ package ptg_bench_pkg;
                 write_now.aborted = 1'b1;
                 write_now.done = 1'b1;
             end
+            if (write_early != null) begin
+                write_early.aborted = 1'b1;
+                write_early.done = 1'b1;
+            end
             if (read_now != null) begin
                 read_now.aborted = 1'b1;
                 read_now.done = 1'b1;
             end
             write_now = null;
+            write_early = null;
             read_now = null;
             next_awvalid = 1'b0;
             next_wvalid = 1'b0;
@@ -401,30 +451,86 @@ package ptg_bench_pkg;
             bus.s_axil_awvalid = 1'b0;
             bus.s_axil_wvalid = 1'b0;
             bus.s_axil_arvalid = 1'b0;
+            read_busy = 1'b0;
+            write_handshake_edge = -10;
+            read_handshake_edge = -10;
+            response_waiting = 1'b0;
+            data_waiting = 1'b0;
+        endfunction
+
+        function bit pipe_held(int p);
+            return !bus.prst_n[p] && $realtime - pipe_reset_at[p] >= 16.0 * clock_period_ns[4];
+        endfunction
+
+        function bit counter_read(bit [11:0] address);
+            return address[11:8] == 4'h1 && !address[7] && address[4];
+        endfunction
+
+        // handshake rules of the slave, checked at every aclk edge once it is out of reset
+        function void axi_monitor();
+            if (!bus.s_axil_aresetn || axi_release_aclk_edges < 3) return;
+            if (bus.s_axil_awready != bus.s_axil_wready) report_error("awready and wready differ");
+            if (bus.s_axil_awready && !(bus.s_axil_awvalid && bus.s_axil_wvalid && !bus.s_axil_bvalid)) begin
+                report_error($sformatf("awready high with awvalid %0d wvalid %0d bvalid %0d", bus.s_axil_awvalid, bus.s_axil_wvalid, bus.s_axil_bvalid));
+            end
+            if (aclk_edges == write_handshake_edge + 1 && !bus.s_axil_bvalid) report_error("bvalid did not follow the write handshake");
+            if (response_waiting && (!bus.s_axil_bvalid || bus.s_axil_bresp != waiting_response)) report_error("write response changed before bready");
+            if (aclk_edges == read_handshake_edge + 1 && !read_handshake_counter && !bus.s_axil_rvalid) begin
+                report_error("rvalid did not follow the read handshake");
+            end
+            if (data_waiting && (!bus.s_axil_rvalid || {bus.s_axil_rdata, bus.s_axil_rresp} != waiting_data)) report_error("read data changed before rready");
+            if (bus.s_axil_arready == read_busy) begin
+                report_error($sformatf("arready %0d with %s read in progress", bus.s_axil_arready, read_busy ? "a" : "no"));
+            end
+
+            if (bus.s_axil_awvalid && bus.s_axil_awready && bus.s_axil_wvalid && bus.s_axil_wready) write_handshake_edge = aclk_edges;
+            response_waiting = bus.s_axil_bvalid && !bus.s_axil_bready;
+            waiting_response = bus.s_axil_bresp;
+            if (bus.s_axil_arvalid && bus.s_axil_arready) begin
+                read_busy = 1'b1;
+                read_handshake_edge = aclk_edges;
+                // a read of a pipe held in reset is answered at once, like any register
+                read_handshake_counter = counter_read(bus.s_axil_araddr) && !pipe_held(int'(bus.s_axil_araddr[6:5]));
+            end
+            if (bus.s_axil_rvalid && bus.s_axil_rready) read_busy = 1'b0;
+            data_waiting = bus.s_axil_rvalid && !bus.s_axil_rready;
+            waiting_data = {bus.s_axil_rdata, bus.s_axil_rresp};
         endfunction
 
         function void axi_step();
-            if (write_now != null) begin
-                if (bus.s_axil_bvalid && bus.s_axil_bready) begin
-                    if (write_now.accepted_edge < 0) begin
-                        report_error("write response before the write was accepted");
-                    end
+            axi_request target;
+
+            axi_monitor();
+            if (bus.s_axil_bvalid && bus.s_axil_bready) begin
+                if (write_now == null) begin
+                    report_error("write response with no write outstanding");
+                end else begin
+                    if (write_now.accepted_edge < 0) report_error("write response before the write was accepted");
                     write_now.response = bus.s_axil_bresp;
                     write_now.completed_at = $realtime;
                     write_now.done = 1'b1;
                 end
-                if ((bus.s_axil_awvalid && bus.s_axil_awready) != (bus.s_axil_wvalid && bus.s_axil_wready)) begin
-                    report_error("AW and W handshakes on different edges");
+            end
+            if ((bus.s_axil_awvalid && bus.s_axil_awready) != (bus.s_axil_wvalid && bus.s_axil_wready)) begin
+                report_error("AW and W handshakes on different edges");
+            end
+            target = write_now;
+            if (target != null && target.address_done && target.data_done) target = write_early;
+            if (target != null) begin
+                if (bus.s_axil_awvalid && bus.s_axil_awready) target.address_done = 1'b1;
+                if (bus.s_axil_wvalid && bus.s_axil_wready) target.data_done = 1'b1;
+                if (target.address_done && target.data_done && target.accepted_edge < 0) begin
+                    target.accepted_edge = aclk_edges;
+                    target.accepted_cycle = cclk_count;
+                    target.accepted_at = $realtime;
+                    if (target == write_early && write_now != null && !write_now.done) begin
+                        report_error("second write accepted while the first response waited");
+                    end
                 end
-                if (bus.s_axil_awvalid && bus.s_axil_awready) write_now.address_done = 1'b1;
-                if (bus.s_axil_wvalid && bus.s_axil_wready) write_now.data_done = 1'b1;
-                if (write_now.address_done && write_now.data_done && write_now.accepted_edge < 0) begin
-                    write_now.accepted_edge = aclk_edges;
-                    write_now.accepted_at = $realtime;
-                end
-                if (write_now.done) write_now = null;
-            end else if (bus.s_axil_bvalid && bus.s_axil_bready) begin
-                report_error("write response with no write outstanding");
+            end
+            if (write_now != null && write_now.done) begin
+                write_now = write_early;
+                write_early = null;
             end
 
             if (read_now != null) begin
@@ -443,6 +549,7 @@ package ptg_bench_pkg;
                 if (bus.s_axil_arvalid && bus.s_axil_arready) begin
                     read_now.address_done = 1'b1;
                     read_now.accepted_edge = aclk_edges;
+                    read_now.accepted_cycle = cclk_count;
                     read_now.accepted_at = $realtime;
                 end
                 if (read_now.done) read_now = null;
@@ -455,6 +562,12 @@ package ptg_bench_pkg;
                     write_now = write_queue.pop_front();
                     write_now.started_edge = aclk_edges;
                 end
+                // with overlap set, the next write is offered while a response waits
+                if (overlap_writes && write_now != null && write_now.address_done && write_now.data_done &&
+                    write_early == null && write_queue.size() > 0) begin
+                    write_early = write_queue.pop_front();
+                    write_early.started_edge = aclk_edges;
+                end
                 if (read_now == null && read_queue.size() > 0) begin
                     read_now = read_queue.pop_front();
                     read_now.started_edge = aclk_edges;
@@ -466,12 +579,14 @@ package ptg_bench_pkg;
             next_arvalid = 1'b0;
             next_bready = bready_enable;
             next_rready = rready_enable;
-            if (write_now != null) begin
-                next_awvalid = !write_now.address_done;
-                next_wvalid = !write_now.data_done;
-                next_awaddr = write_now.address;
-                next_wdata = write_now.data;
-                next_wstrb = write_now.strobe;
+            target = write_now;
+            if (target != null && target.address_done && target.data_done) target = write_early;
+            if (target != null) begin
+                next_awvalid = !target.address_done;
+                next_wvalid = !target.data_done;
+                next_awaddr = target.address;
+                next_wdata = target.data;
+                next_wstrb = target.strobe;
             end
             if (read_now != null) begin
                 next_arvalid = !read_now.address_done;
@@ -537,36 +652,42 @@ package ptg_bench_pkg;
                 if (bus.egr_valid) report_error("egr_valid high while the core is in reset or in the first cycles after it");
                 beat_waiting = 1'b0;
             end
+            // the FIFO write sides report full from the core reset until they see its release
             if (!bus.crst_n) begin
                 if (core_active) begin
                     core_resets++;
                     core_reset_ids = 1'b1;
-                    for (int p = 0; p < 4; p++) pipes[p].core_reset_seen = 1'b1;
+                    for (int p = 0; p < 4; p++) begin
+                        pipes[p].core_reset_seen = 1'b1;
+                        pipes[p].allow_overflow($realtime - clock_period_ns[4], 1.0e12);
+                    end
                     for (int q = 0; q < 4; q++) reports_seen[q] = 0;
                 end
                 core_active = 1'b0;
                 core_release_edges = 0;
             end else if (core_release_edges < 3) begin
                 core_release_edges++;
-                if (core_release_edges == 3) core_active = 1'b1;
+                if (core_release_edges == 3) begin
+                    core_active = 1'b1;
+                    for (int p = 0; p < 4; p++) begin
+                        if (pipes[p].overflow_to.size() > 0) pipes[p].overflow_to[pipes[p].overflow_to.size() - 1] = $realtime + 24.0 * clock_period_ns[4];
+                    end
+                end
             end
 
             if (!core_active) in_report = 1'b0;
-
-            if (token_check && core_active) begin
-                token_shadow += rate_setting[token_queue];
-                if (token_shadow > longint'(depth_setting[token_queue]) * 256) token_shadow = longint'(depth_setting[token_queue]) * 256;
-            end
 
             if (error_count >= error_limit) finish_run();
         endfunction
 
         function void core_drive();
             if (core_reset_request) begin
+                if ($test$plusargs("trace")) $display("TRACE %0.3f crst_n low", $realtime);
                 bus.crst_n = 1'b0;
                 core_reset_request = 1'b0;
             end
             if (core_release_request) begin
+                if ($test$plusargs("trace")) $display("TRACE %0.3f crst_n high", $realtime);
                 bus.crst_n = 1'b1;
                 core_release_request = 1'b0;
             end
@@ -634,9 +755,15 @@ package ptg_bench_pkg;
             while (!request.done) @(posedge bus.cclk);
         endtask
 
-        function void note_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+        function void note_write(axi_request request);
+            bit [11:0] address;
+            bit [31:0] data;
+            bit [3:0] strobe;
             bit [31:0] mask;
             int word;
+            address = request.address;
+            data = request.data;
+            strobe = request.strobe;
             mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
             if (address == CTRL && strobe[0]) begin
                 if (data[0] && !enable_setting) begin
@@ -665,6 +792,11 @@ package ptg_bench_pkg;
                 if (address == depth_address(q)) depth_setting[q] = (depth_setting[q] & ~mask[15:0]) | (data[15:0] & mask[15:0]);
             end
             if (address >= 12'h300 && address < 12'h340) begin
+                if ($realtime >= template_settled_at) begin
+                    template_earlier = template_bytes;
+                    template_changed_at = request.accepted_at;
+                end
+                template_settled_at = request.completed_at + TEMPLATE_SETTLE * clock_period_ns[4];
                 word = int'(address - 12'h300) / 4;
                 for (int i = 0; i < 4; i++) begin
                     if (strobe[3 - i]) template_bytes[4 * word + i] = data[31 - 8 * i -: 8];
@@ -678,7 +810,7 @@ package ptg_bench_pkg;
             wait_request(request);
             if (request.aborted) return;
             if (request.response != OKAY) report_error($sformatf("write of %03x answered %0d", address, request.response));
-            note_write(address, data, 4'hF);
+            note_write(request);
         endtask
 
         task read_register(bit [11:0] address, output bit [31:0] data);
@@ -942,7 +1074,9 @@ package ptg_bench_pkg;
                 read_register(reports_address(q), value);
                 if (value != reports_seen[q]) report_error($sformatf("queue %0d REPORTS %0d, %0d seen since the core reset", q, value, reports_seen[q]));
                 read_register(discards_address(q), value);
+                $display("queue %0d: %0d reports, %0d partial records discarded over %0d pipe resets", q, reports_seen[q], value, pipe_resets[q]);
                 if (value > pipe_resets[q]) report_error($sformatf("queue %0d DISCARDS %0d after %0d pipe resets", q, value, pipe_resets[q]));
+                if (discards_tracked && value != discards_seen[q]) report_error($sformatf("queue %0d DISCARDS %0d, %0d counted over its resets", q, value, discards_seen[q]));
             end
             read_register(STATUS, value);
             if (value[4:0] != 5'd0) report_error($sformatf("STATUS %02x with every domain out of reset", value[4:0]));
@@ -989,7 +1123,7 @@ package ptg_bench_pkg;
             end
         endtask
 
-        // at most two kept candidates in any sixteen cycles, for exact checks
+        // one candidate in every spacing + 1 cycles, mostly repeats of a small pool
         task sparse_stream(int p, int count, int spacing);
             flow_t pool [$];
             int paths [$];
@@ -1046,7 +1180,7 @@ package ptg_bench_pkg;
             realtime window_start;
             realtime window_end;
 
-            cycles = 3000;
+            cycles = 3800;
             default_settings();
             start_up();
             for (int p = 0; p < 4; p++) begin
@@ -1095,13 +1229,104 @@ package ptg_bench_pkg;
             final_checks();
         endtask
 
+        // Grant edges of one queue that holds a backlog, by the token update. A grant
+        // at edge e needs the count registered at edge e - 1 and five cycles since the
+        // previous grant, and the update at e uses the settings that hold at e.
+        function void predict_grants(longint first_edge, longint tokens, bit [15:0] rate, bit [15:0] depth, int count, ref longint grants [$]);
+            longint last;
+            longint edge_index;
+            bit grant;
+            last = -100;
+            edge_index = first_edge;
+            grants.delete();
+            while (grants.size() < count) begin
+                foreach (rate_change_edge[i]) if (rate_change_edge[i] == edge_index) rate = rate_change_value[i];
+                foreach (depth_change_edge[i]) if (depth_change_edge[i] == edge_index) depth = depth_change_value[i];
+                grant = tokens >= REPORT_TOKENS && edge_index - last >= 5;
+                tokens = tokens + longint'(rate) - (grant ? REPORT_TOKENS : 0);
+                if (tokens > longint'(depth) * 256) tokens = longint'(depth) * 256;
+                if (grant) begin
+                    grants.push_back(edge_index);
+                    last = edge_index;
+                end
+                edge_index++;
+            end
+        endfunction
+
+        task wait_reports(int count);
+            while (sop_cycles.size() < count || sop_pipes.size() < count) cclk_cycles(8);
+        endtask
+
+        // records wait in the queues while CTRL.enable is 0
+        task fill_queues(int counts [4]);
+            if (enable_setting) set_enable(1'b0);
+            for (int p = 0; p < 4; p++) begin
+                for (int i = 0; i < counts[p]; i++) void'(push(p, RECORD_SPACING - 1, plain_flow(), path_hop(p, i, 1), 1'b1));
+            end
+            wait_schedules();
+            cclk_cycles(60);
+        endtask
+
+        // grant order while the given queues hold records
+        task check_grant_order(int counts [4]);
+            int remaining [4];
+            int expected [$];
+            int pointer;
+            int total;
+            int first;
+            string seen;
+            fill_queues(counts);
+            remaining = counts;
+            pointer = sop_pipes.size() > 0 ? sop_pipes[sop_pipes.size() - 1] : 3;
+            total = counts[0] + counts[1] + counts[2] + counts[3];
+            for (int n = 0; n < total; n++) begin
+                do pointer = (pointer + 1) % 4; while (remaining[pointer] == 0);
+                expected.push_back(pointer);
+                remaining[pointer]--;
+            end
+            first = sop_pipes.size();
+            set_enable(1'b1);
+            wait_reports(first + total);
+            seen = "";
+            for (int n = 0; n < total; n++) seen = {seen, $sformatf("%0d", sop_pipes[first + n])};
+            $display("grant order with queues %0d %0d %0d %0d holding records: %s", counts[0], counts[1], counts[2], counts[3], seen);
+            foreach (expected[n]) begin
+                if (sop_pipes[first + n] != expected[n]) begin
+                    report_error($sformatf("report %0d of the round robin came from queue %0d, expected %0d", n, sop_pipes[first + n], expected[n]));
+                end
+            end
+        endtask
+
+        // first grant at the second cclk edge after the enable's aclk edge, then by
+        // the bucket; the reports must leave at fixed distances from their grants
+        task check_token_reports(int first, longint first_edge, longint tokens, bit [15:0] rate, bit [15:0] depth, int count);
+            longint grants [$];
+            longint offset;
+            string spacing;
+            predict_grants(first_edge, tokens, rate, depth, count, grants);
+            offset = sop_cycles[first] - grants[0];
+            spacing = "";
+            for (int k = 1; k < count; k++) spacing = {spacing, $sformatf(" %0d", sop_cycles[first + k] - sop_cycles[first + k - 1])};
+            $display("token bucket: first report %0d cycles after its grant, spacing%s", offset, spacing);
+            if (offset < 1 || offset > 40) report_error($sformatf("first report %0d cycles after the enable allowed its grant", offset));
+            for (int k = 0; k < count; k++) begin
+                if (sop_pipes[first + k] != 0) report_error($sformatf("report from queue %0d while only queue 0 should send", sop_pipes[first + k]));
+                if (sop_cycles[first + k] - grants[k] != offset) begin
+                    report_error($sformatf("token report %0d left at cycle %0d, expected %0d from the bucket", k,
+                                           sop_cycles[first + k] - sop_cycles[first], grants[k] - grants[0]));
+                end
+            end
+        endtask
+
         task run_single_pipe();
             int count;
             int first;
             longint spacing;
             longint shortest;
             real average;
-            real expected;
+            axi_request enable;
+            axi_request write;
+            longint first_edge;
 
             default_settings();
             rate_setting[0] = 16'hFFFF;
@@ -1109,16 +1334,15 @@ package ptg_bench_pkg;
             enable_setting = 1'b0;
             start_up();
 
-            // a backlog of records first, then one queue alone drains it
+            // A pipe at a depth of 4 cannot keep a queue busy, so the queue is filled
+            // first and then drained alone.
             count = 40;
-            for (int i = 0; i < count; i++) void'(push(0, 10, plain_flow(), path_hop(0, i, 1), 1'b1));
-            wait_schedules();
-            cclk_cycles(200);
+            fill_queues('{count, 0, 0, 0});
             first = sop_cycles.size();
             write_register(IPID_START, 32'h0000_1234);
             write_register(SEQ_START, 32'hFFFF_FFF0);
             set_enable(1'b1);
-            while (sop_cycles.size() < first + count) cclk_cycles(8);
+            wait_reports(first + count);
             shortest = 1000;
             for (int i = first + 1; i < first + count; i++) begin
                 spacing = sop_cycles[i] - sop_cycles[i - 1];
@@ -1127,28 +1351,55 @@ package ptg_bench_pkg;
             average = real'(sop_cycles[first + count - 1] - sop_cycles[first]) / real'(count - 1);
             $display("single queue: %0d reports, %0.3f cycles per report, shortest spacing %0d", count, average, shortest);
             if (shortest < 5) report_error($sformatf("reports %0d cycles apart", shortest));
-            if (average > 6.05) report_error($sformatf("one queue alone gave a report every %0.3f cycles, not every 6", average));
+            if (average > 6.0) report_error($sformatf("one queue alone gave a report every %0.3f cycles, not every 6", average));
 
-            // token bucket: three reports of depth, then the rate
+            // round robin over two and three busy queues
+            check_grant_order('{6, 0, 9, 0});
+            check_grant_order('{0, 4, 7, 5});
+            check_grant_order('{3, 0, 5, 4});
+
+            // bucket of three reports, RATE raised and DEPTH lowered under traffic
             set_enable(1'b0);
             write_register(rate_address(0), 32'h0000_0C00);
             write_register(depth_address(0), 32'd480);
-            for (int i = 0; i < count; i++) void'(push(0, 10, plain_flow(), path_hop(0, i, 2), 1'b1));
-            wait_schedules();
-            cclk_cycles(200);
-            token_queue = 0;
-            token_shadow = longint'(depth_setting[0]) * 256;
-            token_check = 1'b1;
+            fill_queues('{count, 0, 0, 0});
             first = sop_cycles.size();
-            set_enable(1'b1);
-            while (sop_cycles.size() < first + count) cclk_cycles(8);
-            expected = real'(REPORT_TOKENS) / real'(rate_setting[0]);
-            average = real'(sop_cycles[first + count - 1] - sop_cycles[first + 5]) / real'(count - 6);
-            $display("token bucket: %0.3f cycles per report at the rate, %0.3f expected", average, expected);
-            if (average < expected - 0.3 || average > expected + 0.3) begin
-                report_error($sformatf("token rate gave a report every %0.3f cycles, expected %0.3f", average, expected));
-            end
-            token_check = 1'b0;
+            enable = issue_write(CTRL, 32'h1, 4'hF);
+            wait_request(enable);
+            note_write(enable);
+            first_edge = enable.accepted_cycle + 2;
+            wait_reports(first + 12);
+            write = issue_write(rate_address(0), 32'h0000_1400, 4'hF);
+            wait_request(write);
+            note_write(write);
+            rate_change_edge.push_back(write.accepted_cycle + 2);
+            rate_change_value.push_back(16'h1400);
+            wait_reports(first + 24);
+            write = issue_write(depth_address(0), 32'd170, 4'hF);
+            wait_request(write);
+            note_write(write);
+            depth_change_edge.push_back(write.accepted_cycle + 2);
+            depth_change_value.push_back(16'd170);
+            wait_reports(first + count);
+            check_token_reports(first, first_edge, 480 * 256, 16'h0C00, 16'd480, count);
+
+            // a full bucket is cut by a lower DEPTH before the queue is enabled
+            rate_change_edge.delete();
+            rate_change_value.delete();
+            depth_change_edge.delete();
+            depth_change_value.delete();
+            set_enable(1'b0);
+            write_register(depth_address(0), 32'd800);
+            fill_queues('{12, 0, 0, 0});
+            write_register(depth_address(0), 32'd330);
+            cclk_cycles(10);
+            first = sop_cycles.size();
+            enable = issue_write(CTRL, 32'h1, 4'hF);
+            wait_request(enable);
+            note_write(enable);
+            wait_reports(first + 12);
+            check_token_reports(first, enable.accepted_cycle + 2, 330 * 256, 16'h1400, 16'd330, 12);
+
             drain(300);
             final_checks();
         endtask
@@ -1173,10 +1424,10 @@ package ptg_bench_pkg;
                         flow.vlan = vlan[0];
                         flow.ihl = 4'(ihl);
                         flow.protocol = protocols[k];
-                        void'(push(p, 12, flow, path_hop(p, ihl, k), 1'b1));
+                        void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, ihl, k), 1'b1));
                         // the same key with other bytes around it: a repeat
                         copy = flow;
-                        void'(push(p, 12, copy, path_hop(p, ihl, k), 1'b0));
+                        void'(push(p, RECORD_SPACING - 1, copy, path_hop(p, ihl, k), 1'b0));
                     end
                 end
             end
@@ -1188,10 +1439,10 @@ package ptg_bench_pkg;
                 flow.vlan = k[0];
                 flow.ihl = k[0] ? 4'd11 : 4'd12;
                 flow.protocol = k[1] ? 8'd6 : 8'd17;
-                void'(push(p, 12, flow, path_hop(p, 40, 1), 1'b1));
+                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 40, 1), 1'b1));
                 flow.source_port = ~flow.source_port;
                 flow.destination_port = ~flow.destination_port;
-                void'(push(p, 12, flow, path_hop(p, 40, 1), 1'b0));
+                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 40, 1), 1'b0));
             end
 
             // IPv6, and headers that are not IP
@@ -1201,8 +1452,8 @@ package ptg_bench_pkg;
                 flow.vlan = k[0];
                 flow.protocol = protocols[k % 4];
                 if (k >= 12) flow.version = 4'd4;
-                void'(push(p, 12, flow, path_hop(p, 50 + k, k % 4), 1'b1));
-                void'(push(p, 12, flow, path_hop(p, 50 + k, k % 4), 1'b0));
+                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 50 + k, k % 4), 1'b1));
+                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 50 + k, k % 4), 1'b0));
             end
             for (int k = 0; k < 16; k++) begin
                 p = k % 4;
@@ -1218,71 +1469,83 @@ package ptg_bench_pkg;
                     6: flow.ethertype = 16'h86DE;
                     default: flow.ethertype = 16'h0801;
                 endcase
-                void'(push(p, 12, flow, path_hop(p, 70 + k, k % 4), 1'b1));
+                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 70 + k, k % 4), 1'b1));
             end
 
             drain(300);
             final_checks();
         endtask
 
-        // second flows in one set at distances of one to six cycles, each pattern in its own set
+        // A second candidate of one set follows a written update at distances of one to
+        // six cycles. Only one record can be in the FIFO, so the second is told apart by
+        // being dropped as a repeat or kept and counted as an overflow drop, and probes
+        // afterwards show which ways were written. Each pipe runs its own pattern:
+        //   0  new flow, then another new flow of the set
+        //   1  new flow, then its repeat
+        //   2  flow on a new path, then its repeat on that path
+        //   3  full set, new flow evicts the oldest way, then the evicted flow returns
         task run_dedup_hazard();
-            flow_t first;
-            flow_t second;
-            flow_t fill [4];
+            flow_t first [4];
+            flow_t second [4];
+            flow_t fill [4][4];
             int set;
-            int p;
 
             default_settings();
             for (int i = 0; i < 4; i++) shift_setting[i] = 3;
             start_up();
 
             for (int distance = 1; distance <= 6; distance++) begin
-                for (int kind = 0; kind < 4; kind++) begin
-                    p = kind;
-                    set = distance * 16 + kind * 3;
-                    first = flow_in_set(set);
-                    second = flow_in_set(set);
-                    case (kind)
-                        0: begin
-                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
-                            void'(push(p, distance - 1, second, path_hop(p, 2, 1), 1'b0));
-                        end
-                        1: begin
-                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
-                            void'(push(p, distance - 1, first, path_hop(p, 1, 1), 1'b0));
-                        end
-                        2: begin
-                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
-                            void'(push(p, distance - 1, first, path_hop(p, other_path(1), 1), 1'b0));
-                        end
-                        default: begin
-                            for (int w = 0; w < 4; w++) begin
-                                fill[w] = flow_in_set(set);
-                                void'(push(p, 16, fill[w], path_hop(p, 1, 1), 1'b1));
-                            end
-                            void'(push(p, 20, first, path_hop(p, 1, 1), 1'b1));
-                            void'(push(p, distance - 1, second, path_hop(p, 1, 1), 1'b0));
-                        end
-                    endcase
-                    // probes show which ways survived
-                    void'(push(p, 24, first, path_hop(p, 1, 1), 1'b0));
-                    void'(push(p, 16, second, path_hop(p, 2, 1), 1'b0));
-                    if (kind == 3) begin
-                        for (int w = 0; w < 4; w++) void'(push(p, 16, fill[w], path_hop(p, 1, 1), 1'b0));
-                    end
+                for (int p = 0; p < 4; p++) begin
+                    set = distance * 16 + p * 3;
+                    first[p] = flow_in_set(set);
+                    second[p] = flow_in_set(set);
+                end
+
+                // set-up records
+                void'(push(2, 0, first[2], path_hop(2, 1, 1), 1'b1));
+                for (int w = 0; w < 4; w++) begin
+                    fill[3][w] = flow_in_set(distance * 16 + 9);
+                    void'(push(3, w == 0 ? 0 : RECORD_SPACING - 1, fill[3][w], path_hop(3, 1, 1), 1'b1));
+                end
+
+                // the pair at the distance
+                void'(push(0, RECORD_SPACING, first[0], path_hop(0, 1, 1), 1'b1));
+                void'(push(0, distance - 1, second[0], path_hop(0, 2, 1), 1'b0));
+                void'(push(1, RECORD_SPACING, first[1], path_hop(1, 1, 1), 1'b1));
+                void'(push(1, distance - 1, first[1], path_hop(1, 1, 1), 1'b0));
+                void'(push(2, RECORD_SPACING, first[2], path_hop(2, other_path(1), 1), 1'b1));
+                void'(push(2, distance - 1, first[2], path_hop(2, other_path(1), 1), 1'b0));
+                void'(push(3, RECORD_SPACING, first[3], path_hop(3, 1, 1), 1'b1));
+                void'(push(3, distance - 1, fill[3][0], path_hop(3, 1, 1), 1'b0));
+
+                // probes show which ways survived
+                void'(push(0, RECORD_SPACING, first[0], path_hop(0, 1, 1), 1'b0));
+                void'(push(0, RECORD_SPACING, second[0], path_hop(0, 2, 1), 1'b1));
+                void'(push(1, RECORD_SPACING, first[1], path_hop(1, 1, 1), 1'b0));
+                void'(push(2, RECORD_SPACING, first[2], path_hop(2, 1, 1), 1'b1));
+                void'(push(3, RECORD_SPACING, first[3], path_hop(3, 1, 1), 1'b0));
+                for (int w = 1; w < 4; w++) void'(push(3, RECORD_SPACING, fill[3][w], path_hop(3, 1, 1), 1'b0));
+                void'(push(3, RECORD_SPACING, fill[3][0], path_hop(3, 1, 1), 1'b1));
+
+                // the drop counters of each pattern, read with the pipes idle
+                wait_schedules();
+                cclk_cycles(30);
+                for (int p = 0; p < 4; p++) begin
+                    read_counter_live(p, DEDUP_DROPS);
+                    read_counter_live(p, OVERFLOW_DROPS);
                 end
             end
 
-            // dense bursts in one set: at most two records in six cycles
+            // dense bursts in one set
             for (int burst = 0; burst < 24; burst++) begin
+                int p;
                 p = burst % 4;
                 set = 100 + burst;
-                first = flow_in_set(set);
-                second = flow_in_set(set);
+                first[0] = flow_in_set(set);
+                second[0] = flow_in_set(set);
                 for (int i = 0; i < 6; i++) begin
-                    if (rng.chance(50)) void'(push(p, i == 0 ? 24 : 0, first, path_hop(p, int'(rng.below(2)), 1), 1'b0));
-                    else void'(push(p, i == 0 ? 24 : 0, second, path_hop(p, 3, int'(rng.below(2))), 1'b0));
+                    if (rng.chance(50)) void'(push(p, i == 0 ? 24 : 0, first[0], path_hop(p, int'(rng.below(2)), 1), 1'b0));
+                    else void'(push(p, i == 0 ? 24 : 0, second[0], path_hop(p, 3, int'(rng.below(2))), 1'b0));
                 end
             end
 
@@ -1292,8 +1555,8 @@ package ptg_bench_pkg;
 
         // Probe flows return after ages around the epoch steps while one background flow
         // fills the other cycles. The background is kept once per window, so probes are
-        // placed at least eight cycles from its refreshes, to avoid losing either to a busy
-        // builder or a full FIFO.
+        // placed at least RECORD_SPACING cycles from its refreshes, to avoid losing either
+        // to a full FIFO.
         flow_t  background [4];
         int     background_written [4];
         int     ageing_cycle [4];
@@ -1309,10 +1572,10 @@ package ptg_bench_pkg;
         function void place_probe(int p, int earliest, flow_t flow, int path, bit must_report);
             int target;
             int since;
-            target = earliest > ageing_cycle[p] + 8 ? earliest : ageing_cycle[p] + 8;
+            target = earliest > ageing_cycle[p] + RECORD_SPACING ? earliest : ageing_cycle[p] + RECORD_SPACING;
             forever begin
                 since = (target - background_written[p]) % window_setting[p];
-                if (since >= 8 && since <= window_setting[p] - 8) break;
+                if (since >= RECORD_SPACING && since <= window_setting[p] - RECORD_SPACING) break;
                 target++;
             end
             background_until(p, target);
@@ -1347,18 +1610,129 @@ package ptg_bench_pkg;
                         // the pipe idles until the probe returns, and the background resumes later
                         void'(push(p, returns[r] + p - 1, probe, path_hop(p, r % 2 == 0 ? 9 : other_path(9), 1), 1'b0));
                         ageing_cycle[p] += returns[r] + p;
-                        void'(push(p, 8, background[p], path_hop(p, 7, 1), 1'b0));
-                        ageing_cycle[p] += 9;
+                        void'(push(p, RECORD_SPACING - 1, background[p], path_hop(p, 7, 1), 1'b0));
+                        ageing_cycle[p] += RECORD_SPACING;
                         background_written[p] = ageing_cycle[p] - 1;
                     end else begin
                         place_probe(p, first + returns[r] + p, probe, r % 2 == 0 ? 9 : other_path(9), 1'b0);
                     end
                 end
+
+                // an expired way written again and read by the next candidates, at
+                // distances of one to six cycles
+                for (int distance = 1 + p % 2; distance <= 6; distance += 2) begin
+                    probe = plain_flow();
+                    place_probe(p, ageing_cycle[p] + 1, probe, 9, 1'b1);
+                    place_probe(p, ageing_cycle[p] + 140, probe, 9, 1'b1);
+                    background_until(p, ageing_cycle[p] + distance - 1);
+                    void'(push(p, 0, probe, path_hop(p, 9, 1), 1'b0));
+                    ageing_cycle[p]++;
+                end
                 background_until(p, ageing_cycle[p] + 20);
+            end
+            wait_schedules();
+            cclk_cycles(100);
+            for (int p = 0; p < 4; p++) epoch_sweep(p);
+            wait_schedules();
+            cclk_cycles(100);
+            for (int p = 0; p < 4; p++) begin
+                set_integrity(p, 8 * 5 + (p + 9) % 8, 17, 1'b0);
+                set_integrity(p, 8 * 11 + (p + 15) % 8, 19, 1'b1);
+                set_integrity(p, 8 * 2 + (p + 6) % 8, 21, 1'b0);
+                set_integrity(p, 8 * 14 + (p + 18) % 8, 25, 1'b1);
             end
 
             drain(300);
             final_checks();
+        endtask
+
+        // timed pushes on one pipe, from a list of capture cycles
+        function void push_timed(int p, int times [$], flow_t flows [$], int paths [$], int buckets [$], bit reports [$]);
+            int order [$];
+            int last;
+            order.delete();
+            foreach (times[i]) order.push_back(i);
+            order.sort() with (times[item]);
+            last = -RECORD_SPACING;
+            foreach (order[n]) begin
+                if (times[order[n]] == last) report_error($sformatf("pipe %0d: two timed candidates at cycle %0d", p, last));
+                void'(push(p, times[order[n]] - last - 1, flows[order[n]], path_hop(p, paths[order[n]], buckets[order[n]]), reports[order[n]]));
+                last = times[order[n]];
+            end
+        endfunction
+
+        // One flow in a set of each of the 16 epoch groups. Its repeat 36 ticks later
+        // has seen one or two epoch advances and is dropped, and its return 144 ticks
+        // later is expired, although its 7-bit age reads 16.
+        task epoch_sweep(int p);
+            int times [$];
+            flow_t flows [$];
+            int paths [$];
+            int buckets [$];
+            bit reports [$];
+            flow_t flow;
+            for (int group = 0; group < 16; group++) begin
+                flow = flow_in_set(8 * group + (p + group) % 8);
+                times.push_back(32 * group);
+                flows.push_back(flow);
+                paths.push_back(9);
+                buckets.push_back(1);
+                reports.push_back(1'b1);
+                times.push_back(32 * group + 36);
+                flows.push_back(flow);
+                paths.push_back(9);
+                buckets.push_back(1);
+                reports.push_back(1'b0);
+                times.push_back(32 * group + 144);
+                flows.push_back(flow);
+                paths.push_back(9);
+                buckets.push_back(1);
+                reports.push_back(1'b1);
+            end
+            push_timed(p, times, flows, paths, buckets, reports);
+        endtask
+
+        // Four flows fill one set and are written again in turn, so that every write
+        // masks out the other way of its macro. Each is then probed one tick before
+        // and at the end of its window, which an age off by any stamp bit would move.
+        // The rewrites are an odd number of ticks apart, so that low stamp bits differ.
+        task set_integrity(int p, int set, int spacing, bit backwards);
+            int times [$];
+            flow_t flows [$];
+            int paths [$];
+            int buckets [$];
+            bit reports [$];
+            flow_t flow [4];
+            int written;
+            for (int w = 0; w < 4; w++) begin
+                flow[w] = flow_in_set(set);
+                times.push_back(16 * w);
+                flows.push_back(flow[w]);
+                paths.push_back(20 + w);
+                buckets.push_back((w + set) % 4);
+                reports.push_back(1'b1);
+            end
+            for (int n = 0; n < 4; n++) begin
+                int w;
+                w = backwards ? 3 - n : n;
+                written = 64 + spacing * n;
+                times.push_back(written);
+                flows.push_back(flow[w]);
+                paths.push_back(30 + w);
+                buckets.push_back((w + set) % 4);
+                reports.push_back(1'b0);
+                times.push_back(written + window_setting[p] - 1);
+                flows.push_back(flow[w]);
+                paths.push_back(30 + w);
+                buckets.push_back((w + set) % 4);
+                reports.push_back(1'b0);
+                times.push_back(written + window_setting[p]);
+                flows.push_back(flow[w]);
+                paths.push_back(30 + w);
+                buckets.push_back((w + set) % 4);
+                reports.push_back(1'b0);
+            end
+            push_timed(p, times, flows, paths, buckets, reports);
         endtask
 
         function void cdc_clocks();
@@ -1373,8 +1747,11 @@ package ptg_bench_pkg;
         task run_cdc_ratio();
             default_settings();
             start_up();
+            // part of the slot round trip is counted in cclk cycles, so at other clock
+            // rates only the builder's three cycles bound the record spacing
             for (int p = 0; p < 4; p++) begin
                 pipes[p].overflow_allowed = 1'b1;
+                pipes[p].gap_min = 3;
                 sparse_stream(p, p == 3 ? 80 : 160, p == 0 ? 5 : 3);
             end
             ready_percent = 60;
@@ -1403,6 +1780,7 @@ package ptg_bench_pkg;
             bit [31:0] strobe_mask;
             bit [31:0] old_value;
             int same_edge;
+            axi_request second;
 
             default_settings();
             cclk_cycles(6);
@@ -1515,36 +1893,261 @@ package ptg_bench_pkg;
                 if (read.read_data != 0 || read.response != OKAY) report_error($sformatf("pipe %0d in reset: counter read %08x answered %0d", p, read.read_data, read.response));
             end
 
-            // settings and traffic, with counter reads under it
+            // a second write waits while the response of the first is held
+            overlap_writes = 1'b1;
+            bready_enable = 1'b0;
+            write = issue_write(template_address(9), 32'h1111_1111, 4'hF);
+            second = issue_write(template_address(10), 32'h2222_2222, 4'hF);
+            aclk_cycles(12);
+            if (write.accepted_edge < 0 || second.accepted_edge >= 0) begin
+                report_error($sformatf("with a response held, writes accepted at aclk edges %0d and %0d", write.accepted_edge, second.accepted_edge));
+            end
+            bready_enable = 1'b1;
+            wait_request(second);
+            overlap_writes = 1'b0;
+            read_register(template_address(9), value);
+            if (value != 32'h1111_1111) report_error($sformatf("first of two overlapped writes read back %08x", value));
+            read_register(template_address(10), value);
+            if (value != 32'h2222_2222) report_error($sformatf("second of two overlapped writes read back %08x", value));
+
+            // settings written under traffic, one pipe at a time
             set_enable(1'b0);
             enable_setting = 1'b0;
+            for (int p = 0; p < 4; p++) begin
+                shift_setting[p] = 5;
+                window_setting[p] = 63;
+                threshold_setting[p] = '{24'd100, 24'd1000, 24'd10000};
+                rate_setting[p] = 16'h4000;
+                depth_setting[p] = 16'h2000;
+            end
             write_settings();
             set_enable(1'b1);
             release_pipes();
+            for (int p = 0; p < 4; p++) check_settings_under_traffic(p);
+
+            // counter reads and template writes under traffic
             for (int p = 0; p < 4; p++) steady_stream(p, 700, 6, 40, 0, 20);
             for (int p = 0; p < 4; p++) pipes[p].overflow_allowed = 1'b1;
             for (int i = 0; i < 24; i++) begin
                 read_counter_live(i % 4, (i / 4) % 4);
                 cclk_cycles(int'(rng.below(20)));
+                if (i % 6 == 5) begin
+                    write_register(template_address(4 + 2 * (i / 6)), 32'(rng.next()));
+                    cclk_cycles(TEMPLATE_SETTLE + 8);
+                end
             end
             drain(300);
             final_checks();
         endtask
 
-        // each pipe reset alone in mid-traffic
+        task wait_pipe(int p, int cycles);
+            while (schedule[p].size() > 0 || driven[p] != null) @(posedge bus.pclk[p]);
+            pclk_cycles(p, cycles);
+        endtask
+
+        // Every candidate captured from the third pclk edge after cfg_valid rises uses
+        // the new setting, which is within four aclk cycles and three pclk cycles of the
+        // write's handshake. The task returns one pclk cycle before that edge, so that a
+        // candidate pushed then is captured on it.
+        task settings_write(int p, bit [11:0] address, bit [31:0] data, output axi_request write);
+            realtime bound;
+            write = issue_write(address, data, 4'hF);
+            wait_request(write);
+            if (write.response != OKAY) report_error($sformatf("write of %03x answered %0d", address, write.response));
+            note_write(write);
+            bound = write.accepted_at + 8.0 * clock_period_ns[4] + 3.0 * clock_period_ns[p];
+            while ($realtime + clock_period_ns[p] < bound) @(posedge bus.pclk[p]);
+        endtask
+
+        function longint pipe_tick(int p);
+            pipe_life life;
+            life = pipes[p].current();
+            return life.ticks[life.ticks.size() - 1];
+        endfunction
+
+        // Probes before the handshake see the old setting and probes after the bound the
+        // new one, each chosen so that the two give different outcomes. The pipe is set
+        // to a window of 63 and a tick of 32 cycles.
+        task check_settings_under_traffic(int p);
+            flow_t flow;
+            axi_request write;
+            longint stamp;
+            longint first_edge;
+            longint last_edge;
+
+            // LAT_T1 from 1000 to 50000 ns moves a latency of 2000 ns from bucket 2 to 1
+            flow = plain_flow();
+            void'(push(p, 0, flow, hop_with_latency(p, 2, 40'd2000), 1'b1));
+            wait_pipe(p, 40);
+            void'(push(p, 0, flow, hop_with_latency(p, 2, 40'd2000), 1'b0));
+            wait_pipe(p, 8);
+            settings_write(p, threshold_address(p, 1), 32'd50000, write);
+            void'(push(p, 0, flow, hop_with_latency(p, 2, 40'd2000), 1'b1));
+            wait_pipe(p, RECORD_SPACING);
+
+            // a window of 2 ticks keeps a repeat that 63 dropped
+            flow = plain_flow();
+            void'(push(p, 0, flow, path_hop(p, 1, 1), 1'b1));
+            wait_pipe(p, 120);
+            void'(push(p, 0, flow, path_hop(p, 1, 1), 1'b0));
+            wait_pipe(p, 8);
+            settings_write(p, filter_address(p), 32'h0000_0502, write);
+            void'(push(p, 0, flow, path_hop(p, 1, 1), 1'b1));
+            wait_pipe(p, RECORD_SPACING);
+
+            // A tick of 64 cycles and a window of 4 ticks, with ages counted partly in the
+            // old ticks. The write is placed where neither tick length has a tick, so the
+            // edge at which the partition takes the new shift changes no count.
+            flow = plain_flow();
+            while (pipes[p].current().edges() % 64 != 0) @(posedge bus.pclk[p]);
+            void'(push(p, 0, flow, path_hop(p, 3, 1), 1'b1));
+            wait_pipe(p, 4);
+            stamp = pipes[p].current().captured[pipes[p].current().captured.size() - 1].stamp;
+            while (pipes[p].current().edges() % 64 != 34) @(posedge bus.pclk[p]);
+            first_edge = pipes[p].current().edges();
+            settings_write(p, filter_address(p), 32'h0000_0604, write);
+            pclk_cycles(p, 2);
+            last_edge = pipes[p].current().edges();
+            if (last_edge / 64 != first_edge / 64 || last_edge % 64 > 62) begin
+                report_error($sformatf("pipe %0d: tick shift write spread over edges %0d to %0d", p, first_edge, last_edge));
+            end
+            while (pipe_tick(p) < stamp + 3) @(posedge bus.pclk[p]);
+            pclk_cycles(p, 20);
+            void'(push(p, 0, flow, path_hop(p, 3, 1), 1'b0));
+            while (pipe_tick(p) < stamp + 4) @(posedge bus.pclk[p]);
+            pclk_cycles(p, 20);
+            void'(push(p, 0, flow, path_hop(p, 3, 1), 1'b1));
+            wait_pipe(p, RECORD_SPACING);
+
+            // LAT_T0 from 100 to 5000 ns: a new flow captured during the reload is in
+            // the old or the new bucket, and one after it in the new
+            for (int t = 0; t < 3; t++) threshold_alternative[p][t] = threshold_setting[p][t];
+            threshold_alternative[p][0] = 24'd5000;
+            alternative_until[p] = 1.0e12;
+            write = issue_write(threshold_address(p, 0), 32'd5000, 4'hF);
+            while (write.accepted_edge < 0) @(posedge bus.cclk);
+            flow = plain_flow();
+            void'(push(p, 0, flow, hop_with_latency(p, 4, 40'd500), 1'b1));
+            wait_request(write);
+            threshold_alternative[p] = threshold_setting[p];
+            note_write(write);
+            alternative_until[p] = write.accepted_at + 8.0 * clock_period_ns[4] + 3.0 * clock_period_ns[p];
+            wait_pipe(p, RECORD_SPACING);
+            while ($realtime < alternative_until[p]) @(posedge bus.pclk[p]);
+            flow = plain_flow();
+            void'(push(p, 0, flow, hop_with_latency(p, 4, 40'd500), 1'b1));
+            wait_pipe(p, RECORD_SPACING);
+        endtask
+
+        function hop_t hop_with_latency(int p, int path, bit [39:0] latency);
+            hop_t hop;
+            hop = path_hop(p, path, 1);
+            hop.latency = latency;
+            return hop;
+        endfunction
+
+        // A write with no strobe still restarts the reload of the pipe's settings. A pipe
+        // released while cfg_valid is low keeps its reset settings (thresholds 0, so
+        // every latency is in bucket 3) until the qualifier is back.
+        task check_reload_without_strobe(int p);
+            axi_request write;
+            flow_t flow;
+            realtime handshake;
+            bit [23:0] thresholds [3];
+            int window;
+            candidate c;
+
+            capture_hold[p] = 1'b1;
+            pipe_reset_request[p] = 1'b1;
+            pclk_cycles(p, 30);
+            write = issue_write(filter_address(p), 32'hFFFF_FFFF, 4'h0);
+            while (write.accepted_edge < 0) @(posedge bus.cclk);
+            handshake = write.accepted_at;
+            pclk_cycles(p, 2);
+
+            thresholds = threshold_setting[p];
+            window = window_setting[p];
+            threshold_setting[p] = '{24'd0, 24'd0, 24'd0};
+            window_setting[p] = 0;
+            flow = plain_flow();
+            void'(push(p, 2, flow, hop_with_latency(p, 5, 40'd10), 1'b1));
+            pipe_release_request[p] = 1'b1;
+            while (schedule[p].size() > 0 || driven[p] != null) @(posedge bus.pclk[p]);
+            @(posedge bus.pclk[p]);
+            threshold_setting[p] = thresholds;
+            window_setting[p] = window;
+            wait_request(write);
+            if (write.response != OKAY) report_error($sformatf("write with no strobe to FILTER %0d answered %0d", p, write.response));
+
+            if (pipes[p].current().captured.size() == 0) begin
+                report_error($sformatf("pipe %0d: the reload probe was not captured", p));
+                return;
+            end
+            c = pipes[p].current().captured[0];
+            if (c.captured_at < handshake + 3.0 * clock_period_ns[p] || c.captured_at > handshake + 6.0 * clock_period_ns[p]) begin
+                report_error($sformatf("pipe %0d: the reload probe was captured %0.2f ns after the write, outside its window",
+                                       p, c.captured_at - handshake));
+            end
+
+            // from the fourth aclk cycle and third pclk cycle on, the settings are back
+            flow = plain_flow();
+            void'(push(p, 20, flow, hop_with_latency(p, 6, 40'd10), 1'b1));
+            wait_schedules();
+            check_discards(p, discards_seen[p], 1'b1);
+        endtask
+
+        // each pipe reset alone, in traffic and after it
+        int unsigned discards_seen [4];
+        bit          discards_tracked;
+
+        task check_discards(int p, int unsigned previous, bit idle);
+            bit [31:0] value;
+            read_register(discards_address(p), value);
+            if (value < previous || value > previous + 1 || (idle && value != previous)) begin
+                report_error($sformatf("queue %0d DISCARDS went from %0d to %0d over a pipe reset%s", p, previous, value,
+                                       idle ? " with no record in transfer" : ""));
+            end
+            discards_seen[p] = value;
+        endtask
+
+        // A pipe reset at every offset from a record's capture, so that some land while
+        // the record crosses to its queue. At least one must be seen as discarded.
+        task cut_records(int p);
+            int unsigned first;
+            first = discards_seen[p];
+            for (int offset = 8; offset <= 28; offset++) begin
+                void'(push(p, 0, plain_flow(), path_hop(p, offset, 1), 1'b0));
+                while (schedule[p].size() > 0 || driven[p] != null) @(posedge bus.pclk[p]);
+                pclk_cycles(p, offset);
+                pipe_reset_request[p] = 1'b1;
+                pclk_cycles(p, 20);
+                pipe_release_request[p] = 1'b1;
+                pclk_cycles(p, 30);
+                check_discards(p, discards_seen[p], 1'b0);
+            end
+            $display("pipe %0d: %0d of 21 resets cut a record", p, discards_seen[p] - first);
+            if (discards_seen[p] == first) report_error($sformatf("pipe %0d: no reset cut a record on its way to the queue", p));
+        endtask
+
         task run_reset_pipe();
             int victim;
             bit [31:0] value;
             axi_request read;
             flow_t probe [3];
             flow_t repeat_flow;
+            bit idle;
 
             default_settings();
+            for (int p = 0; p < 4; p++) shift_setting[p] = 0;
             start_up();
-            for (int p = 0; p < 4; p++) sparse_stream(p, 90, 14);
+            discards_tracked = 1'b1;
+            for (int p = 0; p < 4; p++) sparse_stream(p, 60, RECORD_SPACING - 1);
             cclk_cycles(300);
 
             for (int p = 0; p < 4; p++) begin
+                // a pipe reset with no record in transfer discards nothing
+                capture_hold[p] = 1'b1;
+                pclk_cycles(p, 40);
                 pipe_reset_request[p] = 1'b1;
                 pclk_cycles(p, 4);
                 read_register(STATUS, value);
@@ -1558,7 +2161,6 @@ package ptg_bench_pkg;
                 pclk_cycles(p, 30);
 
                 // release with candidates next to the first edge that captures
-                capture_hold[p] = 1'b1;
                 @(posedge bus.pclk[p]);
                 for (int i = 0; i < 3; i++) probe[i] = plain_flow();
                 repeat_flow = plain_flow();
@@ -1580,21 +2182,31 @@ package ptg_bench_pkg;
                 pipe_release_request[p] = 1'b1;
                 aclk_cycles(2);
                 read_counter_live(p, CANDIDATES);
+                check_discards(p, discards_seen[p], 1'b1);
                 cclk_cycles(200);
             end
             wait_schedules();
+            for (int p = 0; p < 4; p++) check_reload_without_strobe(p);
+            fork
+                cut_records(0);
+                cut_records(1);
+                cut_records(2);
+                cut_records(3);
+            join
 
             // dense traffic, with resets at random points of the record transfers
             for (int p = 0; p < 4; p++) begin
                 pipes[p].overflow_allowed = 1'b1;
-                steady_stream(p, 1500, 4, 6, 0, 20);
+                steady_stream(p, 3600, 4, 6, 0, 20);
             end
-            for (int i = 0; i < 8; i++) begin
-                cclk_cycles(rng.range(60, 140));
-                victim = int'(rng.below(4));
+            for (int i = 0; i < 28; i++) begin
+                cclk_cycles(rng.range(40, 100));
+                victim = i % 4;
+                idle = pclk_count[victim] - last_capture_cycle[victim] > 40;
                 pipe_reset_request[victim] = 1'b1;
                 pclk_cycles(victim, rng.range(20, 32));
                 pipe_release_request[victim] = 1'b1;
+                check_discards(victim, discards_seen[victim], idle);
             end
             drain(300);
             final_checks();
@@ -1608,12 +2220,9 @@ package ptg_bench_pkg;
 
             default_settings();
             start_up();
-            // Traffic stays sparse so that no FIFO fills before the reset. The model can
-            // then tell records lost in the reset from overflow drops.
-            for (int p = 0; p < 4; p++) begin
-                pipes[p].overflow_allowed = 1'b1;
-                sparse_stream(p, 110, 10);
-            end
+            // Traffic stays sparse, so no FIFO fills outside the resets and the model can
+            // tell records lost in a reset from overflow drops.
+            for (int p = 0; p < 4; p++) sparse_stream(p, 80, RECORD_SPACING - 1);
             cclk_cycles(350);
 
             early = issue_read(template_address(3));
@@ -1637,10 +2246,10 @@ package ptg_bench_pkg;
             core_release_request = 1'b1;
             wait_request(write);
             if (write.aborted || write.response != OKAY) report_error("write across the core release failed");
-            note_write(template_address(6), 32'hC0DE_0006, 4'hF);
+            note_write(write);
             cclk_cycles(400);
 
-            // a second reset with egress held off
+            // a second reset with egress held off, which cuts a report
             ready_percent = 0;
             cclk_cycles(100);
             core_reset_request = 1'b1;
@@ -1841,6 +2450,8 @@ package ptg_bench_pkg;
             ready_percent = 100;
             next_tag = 1;
             axi_forced_low = 1'b1;
+            write_handshake_edge = -10;
+            read_handshake_edge = -10;
             ids_known = 1'b0;
 
             if (crc32_of_text("123456789") != 32'hCBF4_3926) report_error("model CRC-32 self-test failed");
@@ -2006,6 +2617,7 @@ module towhee_ptg_tb;
     end
 
     always @(posedge bus.cclk) bench.core_edge();
+
 
     always @(negedge bus.cclk) begin
         bench.core_drive();
