@@ -29,21 +29,26 @@ Levels
    * - Pipe partition
      - ``ptg_pipe``
      - ``u_pipe0`` to ``u_pipe3``
-     - 25,000 each
+     - 27,500 each as placed (run 02), planned at 25,000
      - 2 x ``fakeregfile_128x64`` (flow table)
    * - Top
      - ``towhee_ptg``
      - 1
-     - 17,000 at the top level
+     - 37,300 at the top level as placed (run 03), planned at 17,000
      - 8 x ``fakeram_256x128`` (report queues)
 
-The planned total is about 117,000 cells as placed, with 16 macros. The cell
-counts are planning figures and are replaced by the first synthesis.
+The customer's estimate is about 117,000 cells as placed, with 16 macros.
+The first synthesis (run 01) gave 25,268 cells for the partition at depth 4
+and 27,355 for the top's own logic, and placement (runs 02 and 03) 27,441 and
+37,310, so the design as placed is about 147,000 cells without taps. The
+sizes in the table are corrected to these placed figures. Most of the
+difference at the top comes from the buffers on the four 640-bit capture buses
+and the header preparation for back-to-back reports.
 
 The partition is hardened once and placed four times, and its RTL has no
 parameter that the top overrides. The sizing parameter is ``FIFO_DEPTH`` of
-``ptg_cdc_fifo`` (4 or 6 beats, default 6). It is set after the first
-synthesis, to the depth that brings the placed total nearest 117,000 cells.
+``ptg_cdc_fifo`` (4 or 6 beats). It was set to 4 after the first synthesis,
+because depth 4 brings the placed total nearest 117,000 cells (run 01).
 Depth 4 builds three 258-bit entries fewer than depth 6 and halves the record
 rate of a pipe that has the collector port to itself (see Record FIFO).
 
@@ -865,7 +870,8 @@ area is about 5,710 um2.
 At 52% utilization the core is 5,710 / 0.52 = 10,980 um2, and at 1.6:1 it is
 132.6 um wide by 82.9 um high (2,455 sites, 307 rows). Utilization is measured
 on the placed design, and the outline is derived again by the same rule from
-the first placed area.
+the first placed area. At depth 4 the placed area gave a core of 131.166 um by
+82.08 um, placed at 51.9% and 1.598:1 (run 02), and the layout uses that.
 
 The capture register lies along the south edge, with the parser and CRC above
 it. The two table macros stand upright in the middle, mirrored so that their
