@@ -4,8 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before design work (rows DR-1 to
 DR-11), and its later changes were reviewed in the same way (rows R2-1 to
-R2-3). Each row gives a failing case, the fix now in the specification and what
-covers it. Bench runs are named by their ``+test`` argument. Layout runs and
+R2-3). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
+and placement runs found in the RTL and that changed the architecture, with
+the fix now in the specification. Each row gives a failing case, the fix and
+what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
 sign-off items marked not yet run have no result so far.
 
 .. list-table::
@@ -57,8 +59,9 @@ sign-off items marked not yet run have no result so far.
        so both records were sent again. A pipe reset released twelve stale
        beats because its flush and pointer reset crossed separately.
      - serious
-     - Either reset clears both FIFO sides, each released by its own domain,
-       and the write side reports full while either side is in reset.
+     - A reset of one side leaves the record counts in place, and the read
+       side skips the records left in the FIFO. The write side shows no free
+       slot while either side is in reset. Refined by R2-2 and R3-1.
      - bench runs test=reset_pipe and test=reset_core, checking that no
        duplicate, stale or partial record reaches the egress
    * - DR-6
@@ -122,8 +125,8 @@ sign-off items marked not yet run have no result so far.
        domain asynchronously.
      - serious
      - Both edges of every reset that enters a running domain are
-       synchronized. The resetting FIFO side holds its published count until
-       it sees the other side in reset.
+       synchronized. A FIFO count is cleared only while both sides are in
+       reset, each side seeing the other's reset flag, and otherwise holds.
      - bench runs test=reset_pipe and test=reset_core. Sign-off item:
        crossings check (not yet run).
    * - R2-3
@@ -136,3 +139,70 @@ sign-off items marked not yet run have no result so far.
      - bench run test=axi_regs, with the ``aclk_phase`` enable assertion that
        every bench run carries. Layout run: clock tree report (not yet run).
        Layout run: flat timing across the hierarchy (not yet run).
+   * - R3-1
+     - A core reset fell while the read side had loaded all three beats of a
+       record whose eop beat was not yet taken. The read count held through
+       the reset and the load count did not, so after the release the write
+       side saw one record in use for good. At depth 4 the pipe sent no more
+       records and counted every kept candidate as an overflow drop.
+     - serious
+     - While the read side is in its own reset its load count follows its
+       read count, so the loaded record is dropped with the rest and the
+       flush skips the read count past it.
+     - bench run test=reset_core, with exact overflow counts
+   * - R3-2
+     - After a pipe reset the queue saw the reset a cycle before or after the
+       FIFO read side, took the tail of a record that it had discarded and
+       pushed beats out of frame.
+     - serious
+     - The read side never cuts a record for a pipe reset. After a discard
+       the queue ignores ``rec_*`` beats until the next ``rec_sop``.
+     - bench runs test=reset_pipe, random1 and random2, with the queue's
+       framing assertion
+   * - R3-3
+     - A report granted and held by an egress stall took its header when its
+       beat was pushed. An AXI reset during the stall cleared
+       ``CTRL.enable`` and the report left with IP ID 0 and sequence 0.
+     - moderate
+     - A report takes its header, IP ID and sequence number at the edge after
+       its grant, and the counters advance there.
+     - bench run test=reset_axi
+   * - R3-4
+     - During an egress stall the granted queue held its single port for a
+       read in every cycle, so writes never had it. ``rec_ready`` stayed low
+       and the pipe counted overflow drops with the queue nearly empty.
+     - moderate
+     - Reads are made only in cycles in which the report pipeline moves on,
+       and the macro keeps its last read word through a stall.
+     - bench run test=reset_core, with exact overflow counts through an
+       egress stall
+   * - R3-5
+     - With 940 ps input and output budgets in a 1,882 ps ``aclk`` period, a
+       path from ``awvalid`` and ``wvalid`` to ``awready`` and ``wready``
+       has 2 ps before uncertainty and wire.
+     - serious
+     - The readies are registered, so both write channels complete at the
+       second edge at which both valids are high. The read data register
+       loads at the AR handshake, so ``rvalid`` follows in the next cycle.
+     - bench runs test=axi_regs and test=reset_axi
+   * - R3-6
+     - The egress outputs left through a choice of the two skid-buffer
+       entries, so the 425 ps output budget also covered the select net of
+       258 multiplexers. Synthesis missed the clock by 110 ps at
+       ``egr_data`` (run 01).
+     - moderate
+     - The head entry of the egress stage drives the ``egr_*`` outputs from
+       its flops, and ``egr_ready`` reaches only clock gates and a few flops.
+     - layout run 03 (placed top, the egress paths met). Bench run
+       test=workload.
+   * - R3-7
+     - The plan counted keep or drop six cycles after the capture register,
+       with one cycle in reserve. It settles in C6 and is first held by a
+       register at edge 7, which is the limit of seven cycles.
+     - minor
+     - No change, since seven cycles meet the limit. The specification
+       states that no cycle is left, so no stage can be added ahead of the
+       decision.
+     - bench run test=dedup_hazard (repeat on the next cycle), and the
+       counter reads of every run, whose model decides each candidate seven
+       pclk cycles after its capture

@@ -421,22 +421,29 @@ high. Valid never waits for ready, and once valid is high the beat with its sop
 and eop flags holds until it is taken. The partition offers only whole records
 and the top sends only whole reports, so while ready stays high the beats of
 one record or report follow in consecutive cycles. Back-to-back reports leave
-no idle cycle. The exceptions are a core reset, which cuts a report on
-``egr_*``, and a pipe reset, which can cut a record on that pipe's ``rec_*``.
+no idle cycle. The exception is a core reset, which lowers ``egr_valid`` and
+``rec_valid`` at the first ``cclk`` edge after its assertion and so cuts a
+report or record in transfer. A partition never cuts a record on ``rec_*`` for
+a pipe reset, but queue N may drop the rest of it (see Requests that meet).
+
+``rec_ready`` and ``egr_valid`` are registered, and ``egr_ready`` reaches only
+clock gates and flops of the egress stage.
 
 AXI4-Lite
 ---------
 
 The slave handles one transaction at a time in each direction.
 
-* ``awready`` and ``wready`` rise together in a cycle in which ``awvalid`` and
-  ``wvalid`` are both high and ``bvalid`` is low, so both channels complete at
-  the same edge. ``bvalid`` follows in the next cycle and holds until
-  ``bready``.
-* ``arready`` is high while no read is in progress. ``rvalid`` follows in the
-  next cycle, except for a pipe counter read, which waits for the status
-  handshake. That read completes within 16 ``aclk`` cycles at the nominal
-  clock rates.
+* ``awready`` and ``wready`` are registered and rise together in the cycle
+  after an edge at which ``awvalid`` and ``wvalid`` were both high and
+  ``bvalid`` was low, so both channels complete at the same edge, the second
+  at which both valids are high. ``bvalid`` follows in the next cycle and
+  holds until ``bready``. The address, data and strobes are taken at the
+  first of the two edges, and the master must hold them, as AXI requires.
+* ``arready`` is high while no read is in progress. The register is read at
+  the AR handshake from the address on the port, and ``rvalid`` follows in
+  the next cycle. A pipe counter read waits for the status handshake instead
+  and completes within 16 ``aclk`` cycles at the nominal clock rates.
 * The address is decoded from bits 11:2, and bits 1:0 are ignored.
 * ``wstrb`` enables bytes of RW registers. A write with no strobe set is
   answered OKAY and changes nothing.
@@ -534,7 +541,8 @@ registers are cleared only by ``s_axil_aresetn``.
      - ``REPORTS``
      - RO
      - 0 after ``crst_n``
-     - 31:0 reports of queue N whose eop beat has left the egress
+     - 31:0 reports of queue N whose eop beat has left the egress, counted one
+       ``cclk`` cycle after that beat is taken
    * - 0x20C + 0x10 x N
      - ``DISCARDS``
      - RO
@@ -558,10 +566,12 @@ Side effects
    * - Register
      - Effect
    * - ``CTRL``
-     - With enable set, queues whose buckets allow are granted. While enable is
-       0 no report is granted, a report already granted is completed, and the
-       IP ID and sequence counters load from ``IPID_START`` and
-       ``SEQ_START``.
+     - With enable set, queues whose buckets allow are granted, from the
+       second ``cclk`` edge after the write's ``aclk`` edge at the earliest.
+       While enable is 0 no report is granted, a report already granted is
+       completed, and the IP ID and sequence counters load from
+       ``IPID_START`` and ``SEQ_START``, which the first report after enable
+       is set carries.
    * - ``STATUS``
      - Shows each reset as seen through its synchronizer into ``aclk``.
    * - ``IPID_START``, ``SEQ_START``
@@ -575,7 +585,9 @@ Side effects
    * - ``RATE``, ``DEPTH``
      - Used by the token update through the ``cclk`` copy.
    * - ``TEMPLATE[i]``
-     - Sampled for each report when its header is built.
+     - Taken by a report at the ``cclk`` edge after its grant edge, from the
+       ``cclk`` copy, which loads the word at the ``cclk`` edge after the
+       write's ``aclk`` edge.
 
 Requests that meet
 ==================
@@ -623,18 +635,26 @@ requests can meet on one address or resource.
    * - ``CTRL.enable`` cleared during a report
      - The report is completed. No further report is granted.
    * - Template word written during a report
-     - A report takes its 64 header bytes from the ``cclk`` copy at one edge,
-       in the cycle after its grant, so a one-word write lands wholly in one
-       report or a later one. Reports granted after the write's B response
-       carry the new word, and a report whose first beat was offered before
-       the write's handshake carries the old one. For the reports between, the
-       order is free. A change of several words is seen word by word and
-       should be made while ``CTRL.enable`` is 0.
+     - A report takes its 64 header bytes from the ``cclk`` copy at the edge
+       after its grant edge, so a one-word write lands wholly in one report or
+       a later one. Let W be the ``cclk`` edge that coincides with the write's
+       ``aclk`` handshake edge. Reports with a grant edge after W carry the
+       new word and reports with a grant edge at W or before carry the old
+       one. A report's sop beat is taken at the third edge after its grant
+       edge at the earliest, and exactly then while ``egr_ready`` stays high.
+       With ``egr_ready`` held high, a report whose sop beat is taken at W+3
+       or earlier carries the old word and one taken at W+4 or later the new
+       word. A change of several words is seen word by word and should be
+       made while ``CTRL.enable`` is 0.
    * - Two or more queues eligible in one cycle
      - The grant goes to the first after the last queue granted.
    * - Queue read and record beat write in one cycle
      - The read has the port and the beat waits in the write buffer.
        ``rec_ready`` falls while the buffer is full.
+   * - Egress stall with a report granted
+     - The report keeps the header that it took after its grant. The granted
+       queue makes no read while the egress is held, so its writes have the
+       port and its intake goes on.
    * - Two candidates of one set within four cycles
      - Each is decided against the table as left by every earlier candidate,
        as the specification's section Updates in flight derives.
@@ -644,23 +664,29 @@ requests can meet on one address or resource.
      - Returns 0 at once with OKAY. A read already waiting when the pipe reset
        is seen completes the same way, and its request is dropped.
    * - ``prst_nN`` during capture and record traffic
-     - Candidates in partition N's pipeline are lost uncounted. A record that
-       queue N has partly received is discarded and counted in ``DISCARDS``.
-       Whole records in queue N are sent.
+     - Candidates in partition N's pipeline are lost uncounted. The partition
+       finishes a record in transfer on ``rec_*`` and drops the whole records
+       left in its FIFO. Queue N discards a record that it has partly
+       received, counts it in ``DISCARDS`` and ignores beats until the next
+       ``rec_sop``. Whole records in queue N are sent.
    * - ``crst_n`` during a report
      - ``egr_valid`` falls at the first ``cclk`` edge after the assertion, so
        the collector sees a report without its eop beat. The next report
        starts with sop after the release.
    * - ``crst_n`` during a record transfer
-     - Both FIFO sides and the queue are reset, and the record is lost.
+     - The FIFO read side and the queue are reset, the write side shows no
+       free slot until it sees the core reset flag fall, and the record is
+       lost. A record loaded onto ``rec_*`` but not taken is dropped with the
+       rest.
    * - ``crst_n`` during an AXI transfer
      - The transfer completes normally.
    * - ``s_axil_aresetn`` during an AXI transfer
      - The transfer ends without a response, and the master issues it again
        after the release.
    * - ``s_axil_aresetn`` during a report
-     - The report is completed. No new report is granted, because
-       ``CTRL.enable`` is 0.
+     - A report already granted is completed with the IP ID, sequence number
+       and template that it took after its grant. No new report is granted,
+       because ``CTRL.enable`` is 0.
    * - ``s_axil_aresetn`` during a status handshake
      - The request is dropped and the partition lowers ``sts_ack``. The next
        request waits for ``sts_ack`` to be seen low.

@@ -37,7 +37,8 @@ Levels
      - 37,300 at the top level as placed (run 03), planned at 17,000
      - 8 x ``fakeram_256x128`` (report queues)
 
-The customer's estimate is about 117,000 cells as placed, with 16 macros.
+The requirements estimate the block at about 117,000 cells as placed, with
+16 macros.
 The first synthesis (run 01) gave 25,268 cells for the partition at depth 4
 and 27,355 for the top's own logic, and placement (runs 02 and 03) 27,441 and
 37,310, so the design as placed is about 147,000 cells without taps. The
@@ -146,11 +147,15 @@ assertion that such an enable is never high in a cycle in which ``aclk_phase``
 is high.
 
 The top keeps a ``cclk`` copy of every register that ``cclk`` logic uses
-(``CTRL``, ``IPID_START``, ``SEQ_START``, ``RATE``, ``DEPTH`` and the
-template), loaded in every cycle in which ``aclk_phase`` is low. A value
-written at an ``aclk`` edge is taken by the copy one ``cclk`` cycle later, at
-the ``cclk`` edge between that ``aclk`` edge and the next, and registers fed
-from the copy take it at the following edge. ``cclk`` registers that ``aclk``
+(``CTRL``, ``IPID_START``, ``SEQ_START``, ``RATE``, ``DEPTH``, the template,
+and the template's part of the checksum update, ~C + ~L + 146 + ~I, which the
+register file works out at the edge that writes a template word). The copies
+are loaded in every cycle in which ``aclk_phase`` is low, once ``aclk`` runs.
+Every ``cclk`` register that loads from ``aclk`` registers sits behind a clock
+gate enabled by that load condition. A value written at an ``aclk`` edge is
+taken by the copy one ``cclk`` cycle later, at the ``cclk`` edge between that
+``aclk`` edge and the next, and registers fed from the copy take it at the
+following edge. ``cclk`` registers that ``aclk``
 logic reads (``REPORTS``, ``DISCARDS``) need nothing more, since the read
 samples them at one ``aclk`` edge with 736 ps of setup time.
 
@@ -165,35 +170,44 @@ Partition
      - Work
    * - C0
      - ``ptg_capture``
-     - capture register (641 flops at the south edge, gated by ``cap_valid``)
+     - capture register (640 data flops on a clock gated by ``cap_valid``
+       and a valid flop), parser, path digest
    * - C1
      - ``ptg_capture``
-     - parser, 296-bit key
-   * - C2, C3
+     - key register, first CRC stage, latency compared with the thresholds
+   * - C2
      - ``ptg_capture``
-     - CRC-32 of the key in two stages, path digest, latency bucket
+     - second CRC stage
    * - C3
-     - ``ptg_dedup``
-     - set index from the second CRC stage sampled by the read port of both
-       macros at the end of the cycle
+     - ``ptg_capture``
+     - lookup fields registered, the set index driving the read address of
+       both macros, which sample it at edge 4
    * - C4
      - ``ptg_dedup``
-     - table read, read data registered
+     - table word registered at edge 5, the candidate compared with the three
+       older updates in flight, epochs and live flops of the set read
    * - C5
      - ``ptg_dedup``
-     - the three older in-flight updates merged into the set
+     - ways compared, the three older updates merged, newest first
    * - C6
      - ``ptg_dedup``
-     - ways compared, the previous decision merged, keep or drop, way chosen,
-       update registered
+     - the previous decision merged, keep or drop, way chosen, decision and
+       update registered at edge 7
    * - C7 to C9
      - ``ptg_record``
-     - three record beats written into the FIFO
+     - counter pulses (C7), three record beats written into the FIFO at
+       edges 8, 9 and 10
 
-Keep or drop is decided in C6, six pclk cycles after the capture register, and
-the limit is seven cycles including the table read. The spare cycle is left
-for a fix that timing may need. The candidate travels beside the lookup in a
-clock-gated delay line of seven 640-bit stages inside ``ptg_record``.
+Edge 0 loads the capture register, and cycle Cn lies between edge n and edge
+n+1 of pclk. Keep or drop settles in C6 and is registered at edge 7, in the
+update register and the counter pulses, seven pclk cycles after the capture
+register. The limit is seven cycles including the table read, so the lookup
+meets it with no cycle to spare, and no stage can be added ahead of the
+decision. The update is written into the macro at edge 8.
+
+The candidate travels beside the lookup in six clock-gated 640-bit stages
+(C1 to C6) inside ``ptg_record``. An accepted candidate is copied at edge 7
+into a record register, from which its three beats are sent.
 
 Parser
 ------
@@ -284,7 +298,7 @@ with the lower way in bits 31:0.
    * - Way bits
      - Field
    * - 31
-     - written as 1, not used on read
+     - valid, written as 1
    * - 30:17
      - signature
    * - 16:9
@@ -294,22 +308,28 @@ with the lower way in bits 31:0.
    * - 6:0
      - time stamp, low 7 bits
 
-Beside the macros every way has a valid bit and a 2-bit epoch in flops (1,536
-flops). A pipe reset clears the valid bits, which empties the table at once
-without a sweep of the macros. A way counts as valid only when its valid flop
-is set, and a word left in a macro by an earlier run is not matched.
+Beside the macros every way has a live flop and a 2-bit epoch (512 and 1,024
+flops). A way counts as valid only when its live flop and bit 31 of its word
+are both set. The macros are never cleared. A pipe reset clears the live
+flops instead, which empties the table at once without a sweep of the macros,
+and a word left in a macro by an earlier run is not matched. The edge that
+writes a way sets its live flop and clears its epoch.
 
 Time is counted in ticks of 2^k pclk cycles, where k is the tick shift
 setting. A 16-bit prescaler counts pclk cycles, and the 16-bit tick counter
 advances in each cycle in which the low k bits of the prescaler are all ones
 (every cycle for k = 0). Both clear in a pipe reset. A candidate's time stamp
 is the tick counter value while it is in C0. The table stores its low seven
-bits and the record all sixteen.
+bits and the record all sixteen. The bucket uses the thresholds of the
+shadow registers in the candidate's C1 cycle. Every compare of one candidate
+with a way uses the window of the shadow register in its C4 cycle, including
+the compares with updates merged later.
 
 The age of a way is the candidate's stamp less the way's stamp, modulo 128.
-A way is expired when its epoch is 3. Epochs and valid bits are taken as they
-stand at the start of the candidate's C6 cycle, and the way contents as left
-by every earlier candidate, which the forwarding below makes true.
+A way is expired when its epoch is 3. Epochs and live flops are taken as they
+stand after the edge that starts the candidate's C6 cycle, and the way
+contents as left by every earlier candidate, which the forwarding below makes
+true.
 
 An IP candidate is decided by the first rule that applies.
 
@@ -342,19 +362,19 @@ An IP candidate is decided by the first rule that applies.
      - hit way
    * - hit, same digest and bucket, age below the window
      - dedup drop
-     - none
+     - 0, not recorded
      - none
 
 The hit way is the lowest valid way with an equal signature. The victim is
 the first invalid way, else the first expired way, else the way with the
 largest age, the lowest index winning a tie. A window of 0 never drops. A
-candidate that is not IP is kept with reason 4 and makes no table access. A
-kept candidate that the record builder cannot accept in its C6 cycle is an
-overflow drop and leaves the table unchanged.
+candidate that is not IP is kept with reason 4 and neither reads nor writes
+the table. A kept candidate that the record builder cannot accept in its C6
+cycle is an overflow drop and leaves the table unchanged.
 
-A kept candidate writes ``{1, signature, digest, bucket, stamp[6:0]}`` into one
-way, with the write mask covering that way's 32 bits only. Its valid bit is
-set and its epoch cleared on the same edge.
+An accepted IP candidate writes ``{1, signature, digest, bucket, stamp[6:0]}``
+into one way at edge 8, with the write mask covering that way's 32 bits only.
+Its live flop is set and its epoch cleared at the same edge.
 
 Updates in flight
 -----------------
@@ -380,15 +400,17 @@ same edge.
    * - 2
      - U-1
      - no
-     - C5, from the update register
+     - compared in C4 with A's fields while A is in C6, merged in C5 when the
+       update register shows that A wrote
    * - 3
      - U
      - no
-     - C5, from the first history register
+     - compared in C4 with the update register, merged in C5
    * - 4
      - U+1, the write edge
      - no, the old word is read
-     - C5, from the second history register
+     - compared in C4 with the register that holds the last update written,
+       merged in C5
    * - 5
      - U+2
      - yes
@@ -398,16 +420,18 @@ same edge.
      - yes
      - the macro
 
-Four updates are in flight. C5 merges the three older ones by set index,
-oldest first, and the newest update of a way wins. C6 merges the decision
-of the previous cycle last, and that loop lets a repeat on the next cycle see
-the update before it. Only updates that write are forwarded. A dedup drop, an
-overflow drop or a candidate that is not IP leaves its forwarding slot empty.
+Four updates are in flight. The three older ones are compared with the
+candidate in C4 and merged into the set in C5, newest first, so the newest
+update of a way wins. C6 merges the decision of the previous cycle last, and
+that loop lets a repeat on the next cycle see the update before it. Only
+updates that write are forwarded. A dedup drop, an overflow drop or a
+candidate that is not IP leaves its forwarding slot empty.
 
-The valid bits and epochs are read at the start of C6. For d of 2 or more the
-write edge U+1 lies at or before that point and the flops already show the
-update. For d = 1 it does not, and the way written by the previous decision
-counts as valid with epoch 0.
+The live flops and epochs are read in C4 and carried forward with the writes
+and epoch advances of the edges that start C5 and C6. For d of 2 or more the
+write edge U+1 lies at or before the start of B's C6 cycle and the flops
+already show the update. For d = 1 it does not, and the way written by the
+previous decision counts as valid with epoch 0.
 
 Ageing
 ------
@@ -444,11 +468,19 @@ dropped.
 Record builder
 --------------
 
-The builder accepts a kept candidate in C6 when no beat of an earlier record
-remains to be written after that cycle and the FIFO has a free record slot,
-counting records from their acceptance. It therefore accepts at most one
-record every three pclk cycles. The three beats are written into the FIFO in
+The builder accepts a kept candidate in its C6 cycle when the accept flag is
+set. The flag is a register, because it ends in the C6 decision loop. It is
+set for a cycle when no record was accepted in either of the two cycles
+before and the FIFO write side, in the cycle before, had a free record slot
+counting every record accepted until then. The builder therefore accepts at
+most one record every three pclk cycles, and the free slot that a read
+returns is seen one cycle late. The three beats are written into the FIFO in
 C7, C8 and C9.
+
+A kept candidate found with the flag clear is an overflow drop. The table is
+written only for an accepted IP candidate, so an overflow drop leaves it
+unchanged. The counter pulses are registered at edge 7: records accepted,
+dedup drops and overflow drops.
 
 Record layout
 -------------
@@ -497,23 +529,26 @@ Record FIFO
 clock gate per entry. Only whole records cross. The FIFO has
 ``FIFO_DEPTH / 3`` record slots, rounded down, which is one at depth 4 and two
 at depth 6. Only three entries per slot are built, because a fourth entry at
-depth 4 could not hold a whole record.
+depth 4 could not hold a whole record. The design is built at depth 4, with
+three entries and one slot.
 
 Each side keeps its beat addresses locally (slot times three plus beat, the
 slot being its record count modulo the slot count). Each side publishes a
 3-bit Gray count of whole records. The write side counts a record on the edge
 that writes its eop beat, and the read side on the edge at which ``rec_ready``
-takes its eop beat. The counts step by one record at a time and at least three
-cycles apart. Every published change is therefore one bit, and an assertion
-in the FIFO checks this on every edge. The write side is full when the records
-it has accepted, less the read count seen through its synchronizer, equal the
-slot count. The read side presents a record on the registered ``rec_*`` outputs
+takes its eop beat or skips the record in a flush. The counts step by at most
+one record per edge, so every published change is one bit, and an assertion
+in the FIFO checks this on every edge out of reset. The only other change is
+the clear of a count while both sides are in reset (see Record FIFO in
+reset). The write side is full when the records that it has written or is
+writing, less the read count seen through its synchronizer, equal the slot
+count. The read side loads a record onto the registered ``rec_*`` outputs
 when the synchronized write count is ahead of its own, one beat per cycle
 while ``rec_ready`` is high.
 
 The record rate follows from the round trip of a slot. The figures below are
-derived from the register stages, at equal pclk and cclk rates, and have not
-been measured.
+derived from the register stages, at equal pclk and cclk rates, with
+``rec_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -545,12 +580,16 @@ been measured.
 
 The fixed steps take 11 cycles and the two phases add up to one cycle at equal
 rates, or two when the clocks' edges align. The round trip is therefore 12 or
-13 cycles. At a depth of 4 a pipe sends one record per round trip, one every
-12 to 13 cycles.
-At a depth of 6 two records overlap, which gives one record every 6 to 6.5
-cycles and matches the limit of a single queue. With four pipes busy each pipe
-needs only one record every 20 cycles, which both depths carry. The rates
-assume that ``rec_ready`` stays high.
+13 cycles. At the built depth of 4 a pipe sends one record per round trip,
+one every 12 to 13 cycles. At a depth of 6 two records would overlap, which
+gives one record every 6 to 6.5 cycles. With four pipes busy each pipe needs
+only one record every 20 cycles, which both depths carry.
+
+At depth 4 and equal clock rates, two records of one pipe are accepted at
+least 12 pclk cycles apart. A kept candidate decided 16 or more cycles after
+the previous accepted record of its pipe is accepted while the queue has
+room. The 16 cycles allow the round trip and one record read of three cycles
+that holds the queue's port.
 
 Settings and status
 -------------------
@@ -571,9 +610,10 @@ it. The shadows hold the new values from the third pclk edge after
 The four status counters (candidates captured, records accepted, dedup drops
 and overflow drops) are 32 bits wide, wrap, and are cleared only by the pipe
 reset. Overflow drops include the candidates kept while the FIFO write side
-reports full. At every edge the candidates counted equal the records, the
-dedup drops and the overflow drops plus the candidates still in C0 to C6, of
-which there are at most seven.
+shows no free slot. A candidate is counted at edge 1 and its outcome at edge
+8. At every edge the candidates counted therefore equal the records, the dedup
+drops and the overflow drops plus the candidates in C1 to C7, of which there
+are at most seven.
 
 The counters are read by a four-phase handshake. The top raises ``sts_req``
 once its synchronized ``sts_ack`` is low. The partition synchronizes the
@@ -595,17 +635,26 @@ A record is admitted only when its three beats fit. A queue thus holds at
 most 85 records, and it offers only whole records to the arbiter.
 
 The macros are single-port. A read has priority, and writes take the other
-cycles through a two-beat write buffer. ``rec_ready`` is low while the buffer
-is full or the queue is in reset. Every beat passes the port twice, and a
-report costs six port cycles (three writes and three reads) and leaves in
-five. One queue alone therefore sustains at most one report every six cycles.
-The egress rate of one report every five cycles needs two or more pipes busy.
+cycles through a two-beat write buffer. Reads are made only in cycles in
+which the report being assembled moves on. While ``egr_ready`` holds the
+egress, a granted queue leaves its port to the writes, since the macro keeps
+its last read word, so its intake goes on. Every beat passes the port twice,
+and a report costs six port cycles (three writes and three reads) and leaves
+in five. One queue alone therefore sustains at most one report every six
+cycles. The egress rate of one report every five cycles needs two or more
+pipes busy.
 
-When a pipe reset reaches the queue through its synchronizer, a partly
-received record is discarded (write pointer back to the last record boundary,
-write buffer flushed) and counted in ``DISCARDS``. The queue then ignores
-``rec_*`` beats until the next ``rec_sop``. Whole records already in the queue
-are sent.
+``rec_ready`` is registered. It is low while the write buffer is full, while
+the queue holds 85 records and no record is in transfer, and while the queue
+is in reset or sees pipe N in reset.
+
+The queue sees ``prst_nN`` through its own two-flop synchronizer on ``cclk``.
+In the first cycle in which it sees the reset, a partly received record is
+discarded (write pointer back to the last record boundary, write buffer
+flushed) and counted in ``DISCARDS``, at most once per reset. The queue then
+ignores ``rec_*`` beats until the next ``rec_sop``, because the partition may
+still finish the record that the queue has discarded. Whole records already
+in the queue are sent.
 
 Arbiter and token buckets
 -------------------------
@@ -620,9 +669,12 @@ and G is 160 x 256 = 40,960 in a cycle in which the queue is granted and 0
 otherwise. The sum needs 25 bits before the minimum is taken. A queue is
 eligible when it holds a whole record, its tokens are at least 40,960 and
 ``CTRL.enable`` is set. The grant goes to the first eligible queue after the
-last granted one, starting with queue 0 after reset. A grant is made only when
-the assembly can take a report, which is at most once every five cycles. The
-check, grant and token update form a one-cycle loop on the registered counts.
+last granted one, starting with queue 0 after reset. A grant is made only in a
+cycle in which the report pipeline moves on, and only after four such cycles
+have passed since the previous grant, so grants are at least five cycles
+apart. The check, grant and token update form a one-cycle loop on the
+registered counts. The ``cclk`` edge that ends the granting cycle registers
+the grant and charges the tokens, and it is called the grant edge below.
 
 The line rate of the collector port is 32 bytes per cycle (one beat), which is
 ``RATE`` 0x2000. The sum of the four rates should not exceed it, or the egress
@@ -637,8 +689,14 @@ Assembly
 
 ``ptg_assembly`` sends two header beats taken from the template, then the
 record's three beats. The header of the next report is built while the
-current one is sent, and back-to-back reports leave no gap. The egress output
-stage is a two-entry skid buffer, which lets ``egr_ready`` drive only flops.
+current one is sent, and back-to-back reports leave no gap.
+
+The egress stage holds two beats. The head entry drives ``egr_valid``,
+``egr_sop``, ``egr_eop`` and ``egr_data`` from its flops, and the tail takes
+a beat that arrives while the head waits. ``egr_ready`` reaches only the
+clock gates of the two entries and a few flops, among them the registered
+advance that moves the report pipeline in every cycle that starts with the
+tail empty.
 
 Report layout
 -------------
@@ -689,6 +747,14 @@ The IP ID (16 bits) and the report sequence number (32 bits) are loaded from
 each advances by one per report, and a report carries the value before the
 advance.
 
+A report takes its header at the ``cclk`` edge after its grant edge: the
+template bytes from the ``cclk`` copy, the IP ID, the sequence number and the
+checksum worked out from them. Both counters advance at that edge. A template
+write, a change of ``CTRL.enable`` or an AXI reset after that edge does not
+reach the report. With ``egr_ready`` high the sop beat of a report is offered
+in the cycle after the second edge after its grant edge, and the five beats
+follow in consecutive cycles.
+
 The header checksum is updated incrementally by equation 3 of section 3 of RFC
 1624, Computation of the Internet Checksum via Incremental Update:
 
@@ -717,13 +783,13 @@ Throughput
    * - candidates into a partition
      - one per pclk cycle
    * - records from one partition
-     - one per three pclk cycles at most, and one per 6 to 6.5 cycles through
-       the FIFO at depth 6
+     - one per three pclk cycles at most in the builder, one per 12 to 13
+       cycles through the FIFO at depth 4
    * - egress, two or more pipes busy
      - one report per five ``cclk`` cycles
    * - egress, one pipe alone
-     - one report per six ``cclk`` cycles at best (queue port), and one per 6
-       to 6.5 cycles through the FIFO at depth 6 or 12 to 13 at depth 4
+     - one report per 12 to 13 cycles (FIFO at depth 4), never better than
+       one per six cycles (queue port)
 
 Resets
 ======
@@ -739,17 +805,21 @@ A reset that enters a domain that keeps running (a pipe reset into ``cclk`` or
 ``aclk`` logic, the core reset into pclk or ``aclk`` logic, the AXI reset into
 ``cclk`` logic) passes through ``ptg_sync``, with both edges synchronized and
 no asynchronous clear, and it does not reach synchronous-reset flops of a
-running domain asynchronously. The FIFO side that resets first holds its
-published count until it sees the other side in reset, which keeps the other
-side from seeing a multi-bit step. The write side reports full while either
-side is in reset, as seen through its synchronizers.
+running domain asynchronously. In each partition the pclk and ``cclk`` sides
+also publish their reset as a flag, a register loaded from the synchronized
+reset at every edge of its own clock. The flag is set at the first edge after
+the assertion and cleared at edge 3 after the release. Each flag crosses into
+the other domain through ``ptg_sync``, and the FIFO orders its count changes
+against it.
 
 The clocks must run while a reset is held, since the logic behind the
 synchronizers is cleared by clock edges. Flops behind a clock gate hold only
 data, which needs no reset, and a control flop behind a gate has its gate
 enabled while the domain is in reset. A reset must stay low for at least 8
 ``aclk`` cycles (16 ``cclk`` cycles) at the nominal clock rates, so that every
-domain it enters sees it before it ends.
+domain it enters sees it before it ends. The FIFO needs this in particular,
+because each side's reset flag must be sampled by the other side's
+synchronizer before it falls.
 
 In the tables below, edge n is the n-th rising edge of the named clock after
 the reset input rises. Edges 1 and 2 release the two synchronizer stages, and
@@ -758,18 +828,50 @@ an input handshake completes. An output that offers a transfer can first be
 valid in the cycle after edge 3, and its first transfer is at edge 4 at the
 earliest.
 
+Record FIFO in reset
+--------------------
+
+The record counts never jump on a reset of one side. A count is cleared only
+while both sides are in reset, each side seeing the other's reset flag.
+Otherwise a count holds through its own side's reset, and the clear is the
+only change of more than one bit, made while the other side is held.
+
+The write side takes no beat and shows no free slot while its synchronized
+pipe reset is low, while its own flag is set, and while it sees the core
+reset flag. A record that it has partly written when it enters that state is
+dropped, and its beats never count. Kept candidates that find the accept
+flag clear because of it are overflow drops.
+
+On a pipe reset, as seen through the pipe reset flag, the read side first
+finishes a record that it has started on ``rec_*``, since it never cuts a
+record for a pipe reset. It then skips every whole record still in the FIFO,
+up to the write count that it sees until one cycle after the flag falls, and
+then resumes.
+
+On a core reset, ``rec_valid``, ``rec_sop`` and ``rec_eop`` clear at the first
+``cclk`` edge after the assertion. A record that the read side has loaded but
+not handed over is dropped, since its load count falls back to its read count
+while the side is in reset. After the release the read side skips every record
+written before the write side saw the core reset flag. A record accepted just
+before the write side sees the flag can lose its beats in the FIFO. It is
+counted in ``RECORDS`` and takes a sequence number, but it never reaches
+``rec_*``.
+
 Pipe reset
 ----------
 
 ``prst_nN`` alone clears partition N's pclk logic: the capture and lookup
-pipeline, the valid bits and epochs, the prescaler and tick counter, the record
-builder with its sequence number and drop count, the status counters and
-snapshot, and the setting shadows. The macros keep their contents, which the
-cleared valid bits hide. Both sides of the FIFO are reset, the read side
-through ``ptg_sync`` on ``cclk``. A record partly sent to queue N is discarded
-there and counted in ``DISCARDS``. While the pipe is in reset, ``STATUS`` bit
-N reads 1 and a status read of pipe N completes at once with zero. The other
-pipes and the top carry on.
+pipeline, the live flops and epochs, the prescaler and tick counter, the
+record builder with its sequence number and drop count, the status counters
+and snapshot, and the setting shadows. The macros keep their contents, which
+the cleared live flops hide. The FIFO write side drops a record that it has
+partly written, and the read side finishes a record in transfer and skips the
+records left in the FIFO, as given under Record FIFO in reset. Queue N
+discards a record that it has partly received, counts it in ``DISCARDS`` and
+drops beats until the next ``rec_sop``, so the tail that the read side
+finishes is lost when the queue sees the reset first. While the pipe is in
+reset, ``STATUS`` bit N reads 1 and a status read of pipe N completes at once
+with zero. The other pipes and the top carry on.
 
 The shadows take their reset values (window 0, tick shift 0, thresholds 0)
 while the reset is held. With ``cfg_valid`` high they load the current
@@ -783,14 +885,12 @@ settings at edge 3, and every candidate captured after the reset uses them.
    * - ``capN_valid``, ``capN_data``
      - pclkN edge 3, and the candidate is counted
    * - ``rec_*`` of partition N
-     - ``rec_valid`` no earlier than the cycle after ``cclk`` edge 3 of its
-       read side, in practice when the first record has been written
+     - ``rec_ready`` of queue N is high again from the cycle after ``cclk``
+       edge 3. ``rec_valid`` of a new record follows once the partition has
+       written it, after the read side's skip.
    * - status reads of pipe N
      - an AR handshake at ``aclk`` edge 3 or later gets a snapshot taken after
        the reset
-
-Until the write side sees the read side out of reset, it reports full, and a
-candidate kept in that time is counted as an overflow drop.
 
 Core reset
 ----------
@@ -800,12 +900,17 @@ are lost), the token counts and round-robin pointer, the assembly with its IP
 ID and sequence counters, the egress stage, ``REPORTS``, ``DISCARDS`` and the
 ``cclk`` copies of the registers. ``egr_valid`` falls at the first ``cclk``
 edge after the assertion, and a report being sent is cut without its eop
-beat. Both sides of every partition's FIFO are reset, the write side through
-``ptg_sync`` on pclk, and the records in them are lost (they were already
-counted as records). While a write side reports full, the partition counts
-kept candidates as overflow drops. The flow tables, pipe counters, registers,
+beat. The read side of every partition's FIFO is reset, and the write side
+shows no free slot while it sees the core reset flag. The records in the FIFO
+are lost, although they were already counted as records (see Record FIFO in
+reset). While a write side shows no free slot, the partition counts kept
+candidates as overflow drops. The flow tables, pipe counters, registers,
 ``aclk``, ``aclk_phase`` and the AXI port carry on. ``STATUS`` bit 4 reads 1,
 and ``REPORTS`` and ``DISCARDS`` read 0 while the reset is held.
+
+The first report after the release carries ``IPID_START`` and ``SEQ_START``,
+because the ``cclk`` copy of ``CTRL.enable`` is set one load after the other
+copies and the counters load their start values until then.
 
 .. list-table::
    :header-rows: 1
@@ -817,8 +922,10 @@ and ``REPORTS`` and ``DISCARDS`` read 0 while the reset is held.
        report also waits for a whole record and for 40,960 / RATE cycles of
        tokens.
    * - ``rec_*`` into the queues
-     - ``rec_ready`` completes a beat at ``cclk`` edge 3 at the earliest, and
-       ``rec_valid`` is first offered in the cycle after edge 3
+     - ``rec_ready`` and ``rec_valid`` are first high in the cycle after
+       ``cclk`` edge 3, so the first beat moves at edge 4 at the earliest.
+       A new record follows once the write side has seen the core reset flag
+       fall.
    * - ``capN_*``
      - not affected
    * - AXI
@@ -834,9 +941,8 @@ asynchronous assertion, and a transfer in progress ends without a response.
 take their reset values only at the third ``aclk`` edge after the assertion,
 which keeps the partitions from loading a value that is changing.
 ``cfg_valid`` rises at edge 3 after the release, and the partitions reload the
-reset values. With
-``CTRL.enable`` cleared no new report is granted, and a report in progress is
-completed. A status handshake in flight is dropped, and the next one starts
+reset values. With ``CTRL.enable`` cleared no new report is granted, and a
+report already granted is completed with the header it took after its grant. A status handshake in flight is dropped, and the next one starts
 only when the synchronized ``sts_ack`` is low. ``cclk`` logic and the pipes
 carry on.
 
@@ -845,8 +951,13 @@ carry on.
 
    * - Port
      - First transfer after ``s_axil_aresetn`` rises
-   * - AW, W and AR channels
-     - ``aclk`` edge 3, with the ready outputs free to rise after edge 2
+   * - AR channel
+     - ``aclk`` edge 3
+   * - AW and W channels
+     - ``aclk`` edge 3 for a write whose two valids are high at edge 2, the
+       earliest edge at which a master may show them. The ready register is
+       not held by the reset, and valids seen at edge 2 raise the readies
+       after it.
    * - B and R channels
      - in the cycle after the handshake that they answer
    * - ``cfg_*`` to the partitions
@@ -861,8 +972,10 @@ Partition outline
 
 The partition's standard-cell area is planned from its flops. About 10,000 of
 the 25,000 planned cells are flops (the capture register 641, the delay line
-4,480, the FIFO 1,548 and the valid and epoch bits 1,536, the rest in the
-parser, CRC, table stages and counters). At 0.365 um2 per scan flop (SDFHx1)
+and record register 4,480, the FIFO 1,548 at depth 6 and the live and epoch
+flops 1,536, the rest in the parser, CRC, table stages and counters). At
+depth 4 the FIFO has 774 and the partition synthesized to 9,357 flops
+(run 01). At 0.365 um2 per scan flop (SDFHx1)
 they take about 3,650 um2, and the other 15,000 cells at about 0.10 um2 each
 take 1,500 um2. With the two macros (2 x 8.36 x 33.6 = 562 um2) the placed
 area is about 5,710 um2.
@@ -961,17 +1074,76 @@ within a domain stays within 80 ps. The macros' clock pins are on the register
 tree of their domain and get no deliberate advance, because an advance set at
 one corner breaks skew or hold at the other.
 
-Clock gates are ``ICGx*`` cells behind ``ptg_clock_gate``. Synchronizers are
-``ptg_sync`` with two stages. Every flop is scanned except the reset
-synchronizers. In the shift mode the timer may keep the scan flops' functional
-D arcs, which would time the functional crossings on ``tclk``. The constraints
-either show those arcs disabled or give each such path a written exception.
+Synchronizers are ``ptg_sync`` with two stages. Every flop is scanned except
+the reset synchronizers. In the shift mode the D-pin checks of the scan flops
+are disabled, which keeps the functional paths, crossings included, out of
+that mode.
 
-Each partition has four chains, each starting in its ``cclk`` flops and ending
-at a lockup latch before ``scan_out``. Top chain K starts at ``scan_in[K]``,
-passes a segment of top flops and a lockup latch, and continues through chain
-K mod 4 of partition K/4. A lockup latch separates every change of clock tree
-within a chain, and no chain ends on the first stage of a synchronizer.
+Clock gates are ``ICGx*`` cells behind ``ptg_clock_gate``, in the groups
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Gates
+     - Gated registers
+   * - partition
+     - ``ptg_capture``
+     - 4
+     - C0 to C3 stages
+   * - partition
+     - ``ptg_dedup``
+     - 21
+     - 16 groups of eight sets of live and epoch flops, C4, C5 and C6
+       fields, update register, last written update
+   * - partition
+     - ``ptg_record``
+     - 7
+     - six delay-line stages, record register
+   * - partition
+     - ``ptg_cdc_fifo``
+     - 4
+     - three entries, read data register
+   * - partition
+     - ``ptg_pipe_ctrl``
+     - 2
+     - setting shadows, status snapshot
+   * - top
+     - ``ptg_queue``, four
+     - 12
+     - write buffer head and tail, read data register
+   * - top
+     - ``ptg_assembly``
+     - 4
+     - ``cclk`` copies, report header, egress head and tail
+   * - top
+     - ``ptg_arbiter``
+     - 1
+     - ``cclk`` copies of the token settings and enable
+   * - top
+     - ``ptg_regs``
+     - 28
+     - filter registers and ``cfg_*`` outputs per pipe (8), token registers
+       per queue (4), template words (16)
+   * - top
+     - ``ptg_aclk_gen``
+     - 1
+     - ``aclk`` itself
+
+The partition has 38 gates and the top 46 of its own.
+
+Each partition has four chains. Chain k starts at ``scan_in[k]``, passes the
+k-th quarter (west to east) of the partition's ``cclk`` flops, a lockup latch
+on the ``cclk`` tree, the k-th quarter of its pclk flops and a lockup latch on
+the pclk tree, and ends at ``scan_out[k]``. Top chain K starts at
+``scan_in[K]``, passes a share of the top's ``aclk`` flops, a lockup latch,
+a share of the top's ``cclk`` flops and a lockup latch placed beside the
+partition's scan pin, and continues through chain K mod 4 of partition K/4 to
+``scan_out[K]``. A lockup latch separates every change of clock tree within a
+chain, and no chain ends on the first stage of a synchronizer. ``scan_out``
+is tied low in the RTL, and the chains exist only in the placed netlist.
 
 Budgets
 =======
@@ -1027,7 +1199,7 @@ flops lie within 40 ps of that mean. Every input is driven by
      - 941 - 425 - 30 - 40 = 446 ps from the clock
    * - ``egr_ready``
      - 425 ps
-     - 446 ps to the skid buffer's flops
+     - 446 ps to the egress stage's clock gates and flops
    * - AXI4-Lite, in and out
      - 940 ps of ``aclk``
      - 1,882 - 940 - 30 - 40 = 872 ps
@@ -1040,9 +1212,55 @@ flops lie within 40 ps of that mean. Every input is driven by
 
 The paths from the ``cfg_*`` and ``cfg_valid`` registers to the first
 partition flop, and from the ``sts_*`` snapshot to the top's first flop, carry
-a maximum delay of 1.8 ns. The reason is that a ``cfg_*`` value changes two
-``aclk`` cycles (3.76 ns) after ``cfg_valid`` falls, while the partition may
-still load for up to two pclk cycles (1.88 ns) after it sees the fall.
+a maximum delay of 1.8 ns, 470 ps of it inside the partition and 1,330 ps at
+the top. The reason is that a ``cfg_*`` value changes two ``aclk`` cycles
+(3.76 ns) after ``cfg_valid`` falls, while the partition may still load for up
+to two pclk cycles (1.88 ns) after it sees the fall.
+
+The partition's own port budgets also count from the mean clock arrival at
+its port registers, with the same drivers and loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Mode
+     - Budget
+     - Reason
+   * - ``cap_valid``, ``cap_data``
+     - func, pclk
+     - valid 345 ps, held 20 ps
+     - the top's 330 and 25 ps, less 15 ps for the top's port buffer and
+       wire and 5 ps of clock-to-data wire skew, since the partition pins lie
+       right above the top's ports
+   * - ``rec_*``
+     - func, ``cclk``
+     - 470 ps in and out
+     - half a period on each side of the boundary
+   * - ``cfg_*``, ``sts_req``, ``sts_ack``, ``sts_*``
+     - func, asynchronous
+     - 470 ps to or from the first or last flop, hold cut
+     - the partition's share of the 1.8 ns crossing bound
+   * - ``prst_n``, ``crst_n``
+     - func, asynchronous
+     - 470 ps to the reset synchronizers, 941 ps through them into the
+       synchronous resets, hold cut
+     - half a period for the wire, and a period through the synchronizers'
+       clear pins because a reset is held for 16 cycles at least
+   * - ``scan_in``, ``scan_out``
+     - func, ``cclk``
+     - 470 ps
+     - idle while ``scan_en`` is low
+   * - every port
+     - shift, ``tclk``
+     - 1.6 ns in and out
+     - the top's 1.5 ns plus 0.1 ns for its wiring to the partition
+
+At the top the reset paths through the synchronizers' clear pins get one
+``aclk`` period (1,882 ps), because the top's ``aclk`` registers are among
+them and a reset is held for eight ``aclk`` cycles at least. The top's
+``scan_out`` follows a partition's last lockup latch on pclk and is cut from
+the functional mode, since only the tester reads it.
 
 Hold
 ----

@@ -1,0 +1,250 @@
+======================
+Towhee-PTG integration
+======================
+
+The chip holds two instances of ``towhee_ptg``, each serving four of the eight
+egress pipes. An instance takes the capture buses of its four pipes on its
+south edge, under the partition of each pipe, and has its core clock, report
+egress, AXI4-Lite slave and test ports on its north edge. The two instances
+share no signal. Each has its own pipe clocks, core clock, resets, egress
+stream, register port and scan chains. Behaviour at the ports is given in the
+Towhee-PTG interface description and the Towhee-PTG specification, and the
+figures below are taken from them.
+
+Hand-off views
+==============
+
+The views are built from a clean checkout by ``make layout-pipe`` and
+``make layout-top`` into ``build/``, and none of them is committed. The
+partition ``ptg_pipe`` is hardened once and placed four times inside the top,
+so the top's GDS already holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``build/towhee_ptg/final.gds``
+     - The partition's ``build/ptg_pipe/final.gds`` is merged in. The
+       ``fakeram_256x128`` and ``fakeregfile_128x64`` macros are abstracts
+       without drawn layout in the PDK, so their cells are empty.
+   * - DEF
+     - ``build/towhee_ptg/final.def``
+     - routed, with the partitions as placed instances
+   * - netlist
+     - ``build/towhee_ptg/final.v``, ``build/ptg_pipe/final.v``
+     - Fillers are left out. Scan chains are stitched, so ``scan_out`` is
+       driven here although the RTL ties it low.
+   * - SPEF
+     - ``build/towhee_ptg/final.spef``, ``build/ptg_pipe/final.spef``
+     - One extraction per level with the PDK's RC rules. The timing of the
+       slow, typical and fast corners is run on it.
+   * - LEF
+     - ``build/ptg_pipe/ptg_pipe.lef``
+     - partition abstract, written with the slow timing view
+   * - Liberty
+     - ``build/ptg_pipe/ptg_pipe_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Partition timing views, one session per corner, from the routed
+       partition and its SPEF. The macros have a typical view only, so
+       figures that pass through them are estimates at the other corners.
+   * - SDC
+     - ``constraints/towhee_ptg_func.sdc``, ``constraints/towhee_ptg_shift.sdc``
+     - One file per mode, committed, with ``ptg_pipe_func.sdc`` and
+       ``ptg_pipe_shift.sdc`` for the partition. The ``*_flow.sdc`` files
+       serve only the layout's repair of both modes.
+   * - clock latencies
+     - ``build/LEVEL/clock_latency.txt``
+     - minimum, mean and maximum sink arrival per clock at the slow corner,
+       without derates
+   * - scan chains
+     - ``build/LEVEL/scan_chains.txt``
+     - the flops of each chain by clock domain
+
+The Makefile does not yet build a LEF or Liberty view of ``towhee_ptg``
+itself. Until it does, the chip must read the top's netlist and SPEF with the
+partition's views, or run flat.
+
+The SDC files take the mean clock arrival at the port registers from an SDC
+procedure of the sign-off installation (``at_mean_arrival``), since the port
+budgets count from it. A chip-level run without that procedure must set the
+port delays against the same arrival, which the clock latency files give.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Insertion delay from the block pin
+   * - ``pclk0`` to ``pclk3``
+     - south edge, under each partition
+     - 941 ps
+     - 595 ps
+   * - ``cclk``
+     - middle of the north edge
+     - 941 ps
+     - 595 ps
+   * - ``aclk``
+     - none, ``cclk`` divided by two inside the block
+     - 1,882 ps
+     - 420 ps, counted from the ``cclk`` pin
+
+The block's trees are built to these insertion delays, not only under them,
+because the port budgets assume that the pipes' launch trees and the
+neighbours' ``cclk`` trees are 595 ps long and the neighbours' ``aclk`` trees
+420 ps long. A neighbour whose tree differs shifts the data window at the port
+by the difference. Skew is held to 80 ps within a domain and 100 ps across
+the hierarchy. The pipe clocks are asynchronous to each other and to ``cclk``.
+
+``aclk`` has no port. The AXI master and any other ``aclk`` neighbour make
+their own ``aclk`` by dividing ``cclk`` by two and align their dividers to
+``aclk_phase``, which is registered on ``cclk`` and high in the ``cclk``
+cycle that ends with a rising edge of ``aclk``. The block's divider runs on
+through a reset of ``crst_n`` or ``s_axil_aresetn`` alone, and it is held,
+with ``aclk`` stopped, only while both are low. After such a reset the
+neighbours must realign to ``aclk_phase``. The two instances have dividers of
+their own, and the phase of one says nothing about the other's.
+
+Ports and budgets
+=================
+
+Port budgets count from the mean clock arrival at the block's port registers.
+Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
+driving 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget
+   * - ``capN_valid``, ``capN_data[639:0]``
+     - south, under partition N, in bit order
+     - ``pclkN``
+     - valid 330 ps and held 25 ps after the clock
+   * - ``egr_valid``, ``egr_sop``, ``egr_eop``, ``egr_data[255:0]``
+     - north
+     - ``cclk``
+     - output 425 ps
+   * - ``egr_ready``
+     - north
+     - ``cclk``
+     - input 425 ps
+   * - ``s_axil_*``
+     - north, west part
+     - ``aclk``
+     - 940 ps in and out
+   * - ``aclk_phase``
+     - middle of the north edge
+     - ``cclk``
+     - output 470 ps
+   * - ``prst_n0`` to ``prst_n3``, ``crst_n``, ``s_axil_aresetn``
+     - south and north
+     - asynchronous
+     - none, each released through a synchronizer in every domain it enters
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north, west part
+     - ``tclk``
+     - 1.5 ns of the 5 ns period, in and out
+   * - ``test_mode``, ``scan_en``
+     - north, west part
+     - static
+     - held by the chip in the functional mode and by the tester in shift
+
+The top's capture pins repeat the x positions of the partition pins that they
+feed, so each pipe's bus is routed straight up into its partition.
+``crst_n``, ``cclk`` and ``aclk_phase`` stand at the middle of the north
+edge, with the egress pins on either side of them.
+
+Resets
+======
+
+Every reset is active low and asynchronous, and each domain's logic leaves
+reset at the third edge of its clock after the release. The chip may assert
+and release the six resets in any order, with the following rules:
+
+* The clocks must run while a reset is held.
+* A reset must stay low for at least 16 ``cclk`` cycles (8 ``aclk`` cycles)
+  at the nominal clock rates.
+* ``test_mode`` must be low in the functional mode, because it bypasses the
+  reset synchronizers.
+* The AXI master keeps its valids low while ``s_axil_aresetn`` is low, as AXI
+  requires. A write or read whose valids are first high at ``aclk`` edge 2
+  after the release completes at edge 3.
+
+At power-up all six resets are held together. The registers are then
+programmed (template, token rates and depths, filter settings and the start
+values) before ``CTRL.enable`` is set. A pipe reset reloads that pipe's
+settings by itself, and a core reset leaves the registers as they are. The
+effect of each reset alone, in traffic, is given in the specification's
+section Resets.
+
+Scan
+====
+
+Each instance has 16 chains, ``scan_in[K]`` to ``scan_out[K]``. In the shift
+mode ``test_mode`` and ``scan_en`` are both 1, and the tester drives one shift
+clock ``tclk`` of 200 MHz on all five clock ports, ``pclk0`` to ``pclk3`` and
+``cclk``. The ``aclk`` clock gate passes every edge while ``test_mode`` is 1.
+The reset synchronizers are not scanned and are bypassed by the reset ports,
+so the tester must hold the reset ports high.
+
+Chain K starts with a share of the top's ``aclk`` flops, then a lockup latch
+and a share of the top's ``cclk`` flops, then a lockup latch placed beside
+the scan pin of partition K/4. It continues through that partition's chain
+K mod 4, which passes ``cclk`` flops, a lockup latch, pclk flops and a last
+lockup latch on the pclk tree, and ends at ``scan_out[K]``. Every change of
+clock tree within a chain has a lockup latch (``DLLx1_ASAP7_75t_R``). The
+output ``scan_out[K]`` is therefore launched by the falling edge of the
+partition's clock through a latch that is open while that clock is low. In
+the functional mode ``scan_out`` is cut from timing, since only the tester
+reads it.
+
+Power
+=====
+
+The supplies are ``VDD`` and ``VSS``. The top's power pins are on M9, in a
+mesh on M8 and M9 at a pitch of 43.2 um, which reaches the partitions' M5
+straps through M6 and M7. Static IR drop is limited to 2.5% per rail for the
+block. Because the drops of the two levels add, the limit is shared as 1.0%
+inside each partition and 1.5% at the top, which is 7.0 mV and 10.5 mV at
+0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power for IR analysis
+     - Count per instance
+     - Total per instance
+   * - ``fakeram_256x128``
+     - 2.5 mW
+     - 8 (two per queue)
+     - 20.0 mW
+   * - ``fakeregfile_128x64``
+     - 1.2 mW
+     - 8 (two per partition)
+     - 9.6 mW
+
+The standard-cell power of the block is taken from the activity of the
+testbench's sustained workload run and is not given yet.
+
+Status
+======
+
+Both levels have been synthesized and placed (runs 01 to 03 in ``runs/``). The placed sizes are a
+partition core of 131.166 um by 82.08 um and a top of 570.0 um by 226.5 um,
+and the placed figures rest on estimated wires and typical-only macro models,
+so they are estimates.
+
+Clock trees, hold repair, routing and sign-off are in progress. The insertion
+delays, skews, hold-buffer areas, extracted timing, IR drop, DRC and LVS of the
+routed levels will follow in the run records, and none of them is measured
+yet. No shift simulation through the stitched chains has been run. The block
+is not signed off.
