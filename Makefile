@@ -89,8 +89,14 @@ ci: tools-present
 	$(MAKE) place-top
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-top
 
-# every level from a clean checkout to GDS, then sign-off
+# every level from a clean checkout to GDS, then sign-off and the project's
+# own checks; both levels and the checks run whatever the first verdict is,
+# and the target fails if any of them failed
 signoff: layout-pipe layout-top
-	signoff run signoff/ptg_pipe.toml
-	signoff run signoff/towhee_ptg.toml
+	status=0; \
+	signoff run signoff/ptg_pipe.toml --out $(BUILD)/signoff/ptg_pipe || status=1; \
+	signoff run signoff/towhee_ptg.toml --out $(BUILD)/signoff/towhee_ptg || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

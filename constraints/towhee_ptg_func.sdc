@@ -94,10 +94,9 @@ set_max_delay 1882 -ignore_clock_latency -from $resets -to [all_registers -data_
 # hold is left to the reset synchronizers
 set_false_path -hold -from $resets
 
-# The assertion of s_axil_aresetn forces the AXI outputs low through gates.
-# Their 940 ps output budget counts against a path delay bound, so the bound
-# is that budget plus the same 470 ps.
-set_max_delay 1410 -ignore_clock_latency -from [get_ports s_axil_aresetn] -to $axi_outputs
+# The assertion of s_axil_aresetn forces the AXI outputs low through the
+# clear pin of its synchronizer, an arc that the timer does not propagate, so
+# no bound is set on that path and the outputs keep their 940 ps budget.
 
 set settings [get_pins {u_pipe*/cfg_* u_pipe*/sts_req}]
 # Settings and status requests are held or handshaken into the partitions.
