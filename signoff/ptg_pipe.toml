@@ -88,3 +88,15 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 to = ["u_fifo.out_data", "u_fifo.out_sop", "u_fifo.out_eop"]
 reason = "FIFO words, written before the write count that publishes their record and read only once the synchronized count shows it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout flow puts at each change of clock tree in a scan chain, transparent while the clock of the segment before them is low"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries a chain only in the shift mode; in the functional mode nothing reads it"

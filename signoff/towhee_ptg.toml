@@ -78,3 +78,8 @@ scheme = "reset"
 from = ["crst_n", "s_axil_aresetn", "prst_n0", "prst_n1", "prst_n2", "prst_n3"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released by a two-flop reset synchronizer, or taken through a two-flop synchronizer, in each domain of the top that it enters"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout flow puts at each change of clock tree in a scan chain, transparent while the clock of the segment before them is low"
