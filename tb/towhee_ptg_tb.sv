@@ -592,6 +592,14 @@ package ptg_bench_pkg;
                 next_arvalid = !read_now.address_done;
                 next_araddr = read_now.address;
             end
+
+            // payloads are garbage while their valid is low
+            if (!next_awvalid) next_awaddr = 12'(rng.next());
+            if (!next_wvalid) begin
+                next_wdata = 32'(rng.next());
+                next_wstrb = 4'(rng.next());
+            end
+            if (!next_arvalid) next_araddr = 12'(rng.next());
         endfunction
 
         function void core_edge();
@@ -1041,9 +1049,12 @@ package ptg_bench_pkg;
             foreach (counter_reads[i]) begin
                 life = pipes[counter_reads[i].pipe].current();
                 if (life.number != counter_reads[i].life) continue;
+                // The snapshot is taken where sts_ack rises. The top sees that through two
+                // aclk synchronizer stages, takes the value and raises rvalid, so the
+                // snapshot is at least three aclk cycles older than the R transfer.
                 slack = 3.0 * clock_period_ns[counter_reads[i].pipe];
                 low = life.count_at(counter_reads[i].which, counter_reads[i].accepted_at - slack);
-                high = life.count_at(counter_reads[i].which, counter_reads[i].completed_at);
+                high = life.count_at(counter_reads[i].which, counter_reads[i].completed_at - 6.0 * clock_period_ns[4]);
                 if (counter_reads[i].value < low || counter_reads[i].value > high) begin
                     report_error($sformatf("pipe %0d counter %0d read %0d under traffic, expected %0d to %0d",
                                            counter_reads[i].pipe, counter_reads[i].which, counter_reads[i].value, low, high));
@@ -1051,24 +1062,28 @@ package ptg_bench_pkg;
             end
         endfunction
 
-        task final_checks();
-            bit [31:0] value;
+        // the pipe's counters against the model, once every candidate is resolved
+        task check_pipe_counters(int p);
             bit [31:0] counts [4];
             pipe_life life;
+            for (int which = 0; which < 4; which++) read_register(counter_address(p, which), counts[which]);
+            pipes[p].settle(counts[RECORDS]);
+            life = pipes[p].current();
+            if (counts[CANDIDATES] != life.candidates) report_error($sformatf("pipe %0d CANDIDATES %0d, expected %0d", p, counts[CANDIDATES], life.candidates));
+            if (counts[RECORDS] != life.records) report_error($sformatf("pipe %0d RECORDS %0d, expected %0d", p, counts[RECORDS], life.records));
+            if (counts[DEDUP_DROPS] != life.dedup_drops) report_error($sformatf("pipe %0d DEDUP_DROPS %0d, expected %0d", p, counts[DEDUP_DROPS], life.dedup_drops));
+            if (counts[OVERFLOW_DROPS] != life.overflow_drops) report_error($sformatf("pipe %0d OVERFLOW_DROPS %0d, expected %0d", p, counts[OVERFLOW_DROPS], life.overflow_drops));
+            $display("pipe %0d: %0d candidates, %0d records (%0d lost to a core reset), %0d dedup drops, %0d overflow drops, %0d lost to pipe resets, %0d offered in reset",
+                     p, life.candidates, life.records, life.lost_records, life.dedup_drops, life.overflow_drops, pipes[p].reset_lost, not_captured[p]);
+            $display("pipe %0d: records by reason %0d %0d %0d %0d %0d", p, life.reasons[0], life.reasons[1], life.reasons[2], life.reasons[3], life.reasons[4]);
+        endtask
+
+        task final_checks();
+            bit [31:0] value;
 
             if (in_report) report_error("a report was left unfinished");
             for (int p = 0; p < 4; p++) begin
-                if (release_edges[p] < 3) continue;
-                for (int which = 0; which < 4; which++) read_register(counter_address(p, which), counts[which]);
-                pipes[p].settle(counts[RECORDS]);
-                life = pipes[p].current();
-                if (counts[CANDIDATES] != life.candidates) report_error($sformatf("pipe %0d CANDIDATES %0d, expected %0d", p, counts[CANDIDATES], life.candidates));
-                if (counts[RECORDS] != life.records) report_error($sformatf("pipe %0d RECORDS %0d, expected %0d", p, counts[RECORDS], life.records));
-                if (counts[DEDUP_DROPS] != life.dedup_drops) report_error($sformatf("pipe %0d DEDUP_DROPS %0d, expected %0d", p, counts[DEDUP_DROPS], life.dedup_drops));
-                if (counts[OVERFLOW_DROPS] != life.overflow_drops) report_error($sformatf("pipe %0d OVERFLOW_DROPS %0d, expected %0d", p, counts[OVERFLOW_DROPS], life.overflow_drops));
-                $display("pipe %0d: %0d candidates, %0d records (%0d lost to a core reset), %0d dedup drops, %0d overflow drops, %0d lost to pipe resets, %0d offered in reset",
-                         p, life.candidates, life.records, life.lost_records, life.dedup_drops, life.overflow_drops, pipes[p].reset_lost, not_captured[p]);
-                $display("pipe %0d: records by reason %0d %0d %0d %0d %0d", p, life.reasons[0], life.reasons[1], life.reasons[2], life.reasons[3], life.reasons[4]);
+                if (release_edges[p] >= 3) check_pipe_counters(p);
             end
             for (int q = 0; q < 4; q++) begin
                 read_register(reports_address(q), value);
@@ -1415,6 +1430,18 @@ package ptg_bench_pkg;
             start_up();
             protocols = '{8'd6, 8'd17, 8'd1, 8'd47};
 
+            // Candidates that are not IP carry the CRC of the all-zero key but make no
+            // table access, so four IP flows in that key's set all stay.
+            for (int q = 0; q < 4; q++) begin
+                flow_t fill [4];
+                for (int w = 0; w < 4; w++) begin
+                    fill[w] = flow_in_set(int'(key_crc('0) & 32'h7F));
+                    void'(push(q, RECORD_SPACING - 1, fill[w], path_hop(q, w, 1), 1'b1));
+                end
+                for (int n = 0; n < 4; n++) void'(push(q, RECORD_SPACING - 1, random_flow(0, 0), path_hop(q, 8 + n, 1), 1'b1));
+                for (int w = 0; w < 4; w++) void'(push(q, RECORD_SPACING - 1, fill[w], path_hop(q, w, 1), 1'b0));
+            end
+
             // IPv4 across every IHL, tagged and untagged, and each protocol
             for (int vlan = 0; vlan < 2; vlan++) begin
                 for (int ihl = 0; ihl < 16; ihl++) begin
@@ -1476,58 +1503,99 @@ package ptg_bench_pkg;
             final_checks();
         endtask
 
-        // A second candidate of one set follows a written update at distances of one to
-        // six cycles. Only one record can be in the FIFO, so the second is told apart by
-        // being dropped as a repeat or kept and counted as an overflow drop, and probes
-        // afterwards show which ways were written. Each pipe runs its own pattern:
-        //   0  new flow, then another new flow of the set
-        //   1  new flow, then its repeat
-        //   2  flow on a new path, then its repeat on that path
-        //   3  full set, new flow evicts the oldest way, then the evicted flow returns
+        // A candidate of one set follows a written update at distances of one to six
+        // cycles, with the update in each of the four ways. Only one record can be in
+        // the FIFO, so the second is told apart by being dropped as a repeat or kept and
+        // counted as an overflow drop, and probes afterwards show which ways were
+        // written. The patterns:
+        //   repeat    new flow, then its repeat
+        //   path      flow on a new path, then its repeat on that path
+        //   evicted   full set, a new flow evicts the oldest way, then the evicted flow returns
+        function void hazard_pattern(int p, int kind, int set, int way, int distance);
+            flow_t first;
+            flow_t evicted;
+            flow_t fill [$];
+            for (int w = 0; w < (kind == 2 ? 4 : way); w++) begin
+                fill.push_back(flow_in_set(set));
+                void'(push(p, RECORD_SPACING, fill[w], path_hop(p, 1, 1), 1'b1));
+            end
+            first = flow_in_set(set);
+            case (kind)
+                0: begin
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, distance - 1, first, path_hop(p, 1, 1), 1'b0));
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b0));
+                end
+                1: begin
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, other_path(1), 1), 1'b1));
+                    void'(push(p, distance - 1, first, path_hop(p, other_path(1), 1), 1'b0));
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                end
+                default: begin
+                    evicted = fill[0];
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, distance - 1, evicted, path_hop(p, 1, 1), 1'b0));
+                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b0));
+                    for (int w = 1; w < 4; w++) void'(push(p, RECORD_SPACING, fill[w], path_hop(p, 1, 1), 1'b0));
+                    void'(push(p, RECORD_SPACING, evicted, path_hop(p, 1, 1), 1'b1));
+                end
+            endcase
+        endfunction
+
+        function bit hazard_set_used(int p, int set);
+            for (int distance = 1; distance <= 6; distance++) begin
+                for (int way = 0; way < 4; way++) begin
+                    for (int offset = 0; offset < 2; offset++) begin
+                        if ((distance * 21 + way * 5 + p * 37 + offset) % 128 == set) return 1'b1;
+                    end
+                end
+                if ((distance * 21 + p * 37 + 3) % 128 == set) return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+        // The four ways are filled in order and three are written again, oldest first
+        // after the victim or newest first, so that the victim is the oldest way and
+        // the others are ordered both ways round. A new flow then evicts the victim.
+        function void victim_pattern(int p, int set, int victim, bit descending);
+            flow_t fill [4];
+            int way;
+            for (int w = 0; w < 4; w++) begin
+                fill[w] = flow_in_set(set);
+                void'(push(p, RECORD_SPACING, fill[w], path_hop(p, 1, 1), 1'b1));
+            end
+            for (int n = 0; n < 3; n++) begin
+                way = descending ? (victim + 3 - n) % 4 : (victim + 1 + n) % 4;
+                void'(push(p, RECORD_SPACING, fill[way], path_hop(p, other_path(1), 1), 1'b1));
+            end
+            void'(push(p, RECORD_SPACING, flow_in_set(set), path_hop(p, 1, 1), 1'b1));
+            for (int w = 0; w < 4; w++) begin
+                if (w != victim) void'(push(p, RECORD_SPACING, fill[w], path_hop(p, other_path(1), 1), 1'b0));
+            end
+            void'(push(p, RECORD_SPACING, fill[victim], path_hop(p, 1, 1), 1'b1));
+        endfunction
+
         task run_dedup_hazard();
-            flow_t first [4];
-            flow_t second [4];
-            flow_t fill [4][4];
+            flow_t first;
+            flow_t second;
             int set;
 
             default_settings();
             for (int i = 0; i < 4; i++) shift_setting[i] = 3;
             start_up();
 
+            // each pipe runs every pattern, in sets of its own
             for (int distance = 1; distance <= 6; distance++) begin
                 for (int p = 0; p < 4; p++) begin
-                    set = distance * 16 + p * 3;
-                    first[p] = flow_in_set(set);
-                    second[p] = flow_in_set(set);
+                    for (int way = 0; way < 4; way++) begin
+                        hazard_pattern(p, 0, (distance * 21 + way * 5 + p * 37) % 128, way, distance);
+                        hazard_pattern(p, 1, (distance * 21 + way * 5 + p * 37 + 1) % 128, way, distance);
+                    end
+                    hazard_pattern(p, 2, (distance * 21 + p * 37 + 3) % 128, 0, distance);
                 end
 
-                // set-up records
-                void'(push(2, 0, first[2], path_hop(2, 1, 1), 1'b1));
-                for (int w = 0; w < 4; w++) begin
-                    fill[3][w] = flow_in_set(distance * 16 + 9);
-                    void'(push(3, w == 0 ? 0 : RECORD_SPACING - 1, fill[3][w], path_hop(3, 1, 1), 1'b1));
-                end
-
-                // the pair at the distance
-                void'(push(0, RECORD_SPACING, first[0], path_hop(0, 1, 1), 1'b1));
-                void'(push(0, distance - 1, second[0], path_hop(0, 2, 1), 1'b0));
-                void'(push(1, RECORD_SPACING, first[1], path_hop(1, 1, 1), 1'b1));
-                void'(push(1, distance - 1, first[1], path_hop(1, 1, 1), 1'b0));
-                void'(push(2, RECORD_SPACING, first[2], path_hop(2, other_path(1), 1), 1'b1));
-                void'(push(2, distance - 1, first[2], path_hop(2, other_path(1), 1), 1'b0));
-                void'(push(3, RECORD_SPACING, first[3], path_hop(3, 1, 1), 1'b1));
-                void'(push(3, distance - 1, fill[3][0], path_hop(3, 1, 1), 1'b0));
-
-                // probes show which ways survived
-                void'(push(0, RECORD_SPACING, first[0], path_hop(0, 1, 1), 1'b0));
-                void'(push(0, RECORD_SPACING, second[0], path_hop(0, 2, 1), 1'b1));
-                void'(push(1, RECORD_SPACING, first[1], path_hop(1, 1, 1), 1'b0));
-                void'(push(2, RECORD_SPACING, first[2], path_hop(2, 1, 1), 1'b1));
-                void'(push(3, RECORD_SPACING, first[3], path_hop(3, 1, 1), 1'b0));
-                for (int w = 1; w < 4; w++) void'(push(3, RECORD_SPACING, fill[3][w], path_hop(3, 1, 1), 1'b0));
-                void'(push(3, RECORD_SPACING, fill[3][0], path_hop(3, 1, 1), 1'b1));
-
-                // the drop counters of each pattern, read with the pipes idle
+                // the drop counters after each distance, read with the pipes idle
                 wait_schedules();
                 cclk_cycles(30);
                 for (int p = 0; p < 4; p++) begin
@@ -1536,16 +1604,28 @@ package ptg_bench_pkg;
                 end
             end
 
+            // full sets whose oldest way is each of the four in turn
+            for (int p = 0; p < 4; p++) begin
+                int n;
+                n = 0;
+                for (int set = 0; set < 100 && n < 8; set++) begin
+                    if (hazard_set_used(p, set)) continue;
+                    victim_pattern(p, set, n % 4, n / 4);
+                    n++;
+                end
+            end
+            wait_schedules();
+
             // dense bursts in one set
             for (int burst = 0; burst < 24; burst++) begin
                 int p;
                 p = burst % 4;
                 set = 100 + burst;
-                first[0] = flow_in_set(set);
-                second[0] = flow_in_set(set);
+                first = flow_in_set(set);
+                second = flow_in_set(set);
                 for (int i = 0; i < 6; i++) begin
-                    if (rng.chance(50)) void'(push(p, i == 0 ? 24 : 0, first[0], path_hop(p, int'(rng.below(2)), 1), 1'b0));
-                    else void'(push(p, i == 0 ? 24 : 0, second[0], path_hop(p, 3, int'(rng.below(2))), 1'b0));
+                    if (rng.chance(50)) void'(push(p, i == 0 ? 24 : 0, first, path_hop(p, int'(rng.below(2)), 1), 1'b0));
+                    else void'(push(p, i == 0 ? 24 : 0, second, path_hop(p, 3, int'(rng.below(2))), 1'b0));
                 end
             end
 
@@ -1630,20 +1710,41 @@ package ptg_bench_pkg;
                 end
                 background_until(p, ageing_cycle[p] + 20);
             end
-            wait_schedules();
-            cclk_cycles(100);
-            for (int p = 0; p < 4; p++) epoch_sweep(p);
-            wait_schedules();
-            cclk_cycles(100);
             for (int p = 0; p < 4; p++) begin
                 set_integrity(p, 8 * 5 + (p + 9) % 8, 17, 1'b0);
                 set_integrity(p, 8 * 11 + (p + 15) % 8, 19, 1'b1);
                 set_integrity(p, 8 * 2 + (p + 6) % 8, 21, 1'b0);
                 set_integrity(p, 8 * 14 + (p + 18) % 8, 25, 1'b1);
             end
+            reset_pipes();
+
+            // The words of those sets stay in the macros through the reset, and must
+            // not be matched: each flow comes back as new.
+            for (int p = 0; p < 4; p++) begin
+                foreach (kept_flows[p][i]) void'(push(p, RECORD_SPACING - 1, kept_flows[p][i], path_hop(p, kept_paths[p][i], kept_buckets[p][i]), 1'b1));
+            end
+            for (int p = 0; p < 4; p++) begin
+                for (int way = 0; way < 4; way++) stale_victim(p, 8 * (7 + 2 * way) + (p + 1) % 8, way);
+            end
+            reset_pipes();
+            for (int p = 0; p < 4; p++) table_sweep(p);
 
             drain(300);
             final_checks();
+        endtask
+
+        // every pipe reset once it is idle, its counters checked first
+        task reset_pipes();
+            wait_schedules();
+            cclk_cycles(100);
+            for (int p = 0; p < 4; p++) check_pipe_counters(p);
+            for (int p = 0; p < 4; p++) pipe_reset_request[p] = 1'b1;
+            cclk_cycles(40);
+            for (int p = 0; p < 4; p++) pipe_release_request[p] = 1'b1;
+            for (int p = 0; p < 4; p++) begin
+                while (release_edges[p] < 3) @(posedge bus.pclk[p]);
+            end
+            cclk_cycles(40);
         endtask
 
         // timed pushes on one pipe, from a list of capture cycles
@@ -1661,41 +1762,83 @@ package ptg_bench_pkg;
             end
         endfunction
 
-        // One flow in a set of each of the 16 epoch groups. Its repeat 36 ticks later
-        // has seen one or two epoch advances and is dropped, and its return 144 ticks
-        // later is expired, although its 7-bit age reads 16.
-        task epoch_sweep(int p);
+        // Every way of every set is written in turn, in slots of 24 cycles, which keeps
+        // the four pipes under the egress rate. Each flow is repeated 36 ticks after its
+        // write, past one or two epoch advances, and is dropped. It returns 146 ticks
+        // after the write, expired with a 7-bit age of 18, two cycles behind the next
+        // write, so it is kept and counted as an overflow drop. The pipe is reset first,
+        // so that the writes fill each set's ways in order.
+        task table_sweep(int p);
+            flow_t by_set [128][$];
+            flow_t flows [512];
+            flow_t flow;
+            int filled;
+            int set;
             int times [$];
-            flow_t flows [$];
+            flow_t timed [$];
             int paths [$];
             int buckets [$];
             bit reports [$];
-            flow_t flow;
-            for (int group = 0; group < 16; group++) begin
-                flow = flow_in_set(8 * group + (p + group) % 8);
-                times.push_back(32 * group);
-                flows.push_back(flow);
-                paths.push_back(9);
-                buckets.push_back(1);
-                reports.push_back(1'b1);
-                times.push_back(32 * group + 36);
-                flows.push_back(flow);
-                paths.push_back(9);
-                buckets.push_back(1);
-                reports.push_back(1'b0);
-                times.push_back(32 * group + 144);
-                flows.push_back(flow);
-                paths.push_back(9);
-                buckets.push_back(1);
-                reports.push_back(1'b1);
+            filled = 0;
+            while (filled < 512) begin
+                flow = plain_flow();
+                set = int'(flow_crc(flow) & 32'h7F);
+                if (by_set[set].size() < 4) begin
+                    by_set[set].push_back(flow);
+                    filled++;
+                end
             end
-            push_timed(p, times, flows, paths, buckets, reports);
+            for (int n = 0; n < 512; n++) flows[n] = by_set[n % 128][n / 128];
+            for (int n = 0; n < 518; n++) begin
+                if (n < 512) begin
+                    times.push_back(24 * n);
+                    timed.push_back(flows[n]);
+                    reports.push_back(1'b1);
+                end
+                if (n >= 1 && n <= 512) begin
+                    times.push_back(24 * n + 12);
+                    timed.push_back(flows[n - 1]);
+                    reports.push_back(1'b0);
+                end
+                if (n >= 6) begin
+                    times.push_back(24 * n + 2);
+                    timed.push_back(flows[n - 6]);
+                    reports.push_back(1'b0);
+                end
+            end
+            foreach (times[i]) begin
+                paths.push_back(9);
+                buckets.push_back(1);
+            end
+            push_timed(p, times, timed, paths, buckets, reports);
         endtask
 
         // Four flows fill one set and are written again in turn, so that every write
         // masks out the other way of its macro. Each is then probed one tick before
         // and at the end of its window, which an age off by any stamp bit would move.
         // The rewrites are an odd number of ticks apart, so that low stamp bits differ.
+        // A full set in which the ways below the given one were written again 48 ticks
+        // or less before a new flow, and the rest 176 or more before it. The new flow
+        // takes the first expired way, and probes of the four flows show which it was.
+        function void stale_victim(int p, int set, int first_expired);
+            flow_t fill [4];
+            for (int w = 0; w < 4; w++) begin
+                fill[w] = flow_in_set(set);
+                void'(push(p, RECORD_SPACING - 1, fill[w], path_hop(p, 40 + w, 1), 1'b1));
+            end
+            for (int w = 0; w < first_expired; w++) begin
+                void'(push(p, w == 0 ? 176 - 16 * first_expired : RECORD_SPACING - 1, fill[w], path_hop(p, other_path(40 + w), 1), 1'b1));
+            end
+            void'(push(p, first_expired == 0 ? 176 : RECORD_SPACING - 1, flow_in_set(set), path_hop(p, 45, 1), 1'b1));
+            for (int w = 0; w < 4; w++) begin
+                void'(push(p, RECORD_SPACING - 1, fill[w], path_hop(p, w < first_expired ? other_path(40 + w) : 40 + w, 1), 1'b0));
+            end
+        endfunction
+
+        flow_t  kept_flows [4][$];
+        int     kept_paths [4][$];
+        int     kept_buckets [4][$];
+
         task set_integrity(int p, int set, int spacing, bit backwards);
             int times [$];
             flow_t flows [$];
@@ -1733,6 +1876,11 @@ package ptg_bench_pkg;
                 reports.push_back(1'b0);
             end
             push_timed(p, times, flows, paths, buckets, reports);
+            for (int w = 0; w < 4; w++) begin
+                kept_flows[p].push_back(flow[w]);
+                kept_paths[p].push_back(30 + w);
+                kept_buckets[p].push_back((w + set) % 4);
+            end
         endtask
 
         function void cdc_clocks();
@@ -2148,7 +2296,17 @@ package ptg_bench_pkg;
                 // a pipe reset with no record in transfer discards nothing
                 capture_hold[p] = 1'b1;
                 pclk_cycles(p, 40);
+                check_pipe_counters(p);
+
+                // A read that waits for the status handshake when the pipe reset comes
+                // completes with zero, or with the idle count if the snapshot came first.
+                read = issue_read(counter_address(p, CANDIDATES));
+                while (read.accepted_edge < 0) @(posedge bus.cclk);
                 pipe_reset_request[p] = 1'b1;
+                wait_request(read);
+                if (read.response != OKAY || (read.read_data != 0 && read.read_data != pipes[p].current().candidates)) begin
+                    report_error($sformatf("pipe %0d: a counter read across its reset gave %08x, answered %0d", p, read.read_data, read.response));
+                end
                 pclk_cycles(p, 4);
                 read_register(STATUS, value);
                 if (!value[p]) report_error($sformatf("STATUS %02x with pipe %0d in reset", value[4:0], p));
@@ -2278,8 +2436,8 @@ package ptg_bench_pkg;
             for (int p = 0; p < 4; p++) sparse_stream(p, 60, 16);
             cclk_cycles(300);
 
-            // A granted queue keeps its port while egress is stalled, so overflow drops are
-            // allowed in this run.
+            // overflow drops are allowed in this run, since a queue whose report is
+            // stalled may hold off its record writes
             for (int p = 0; p < 4; p++) pipes[p].overflow_allowed = 1'b1;
 
             // a write response held waiting when the reset comes
@@ -2343,14 +2501,34 @@ package ptg_bench_pkg;
             end
             wait_schedules();
             drain(200);
+            for (int p = 0; p < 4; p++) check_pipe_counters(p);
+
+            // Pipes released just after the AXI reset has lowered cfg_valid keep their
+            // reset settings (no window, every latency in bucket 3, a tick per cycle),
+            // although cfg_* still hold the old values for three aclk edges.
+            for (int p = 0; p < 4; p++) pipe_reset_request[p] = 1'b1;
+            cclk_cycles(24);
             axi_reset_request = 1'b1;
-            aclk_cycles(10);
-            axi_release_request = 1'b1;
-            aclk_cycles(12);
+            while (bus.s_axil_aresetn) @(posedge bus.cclk);
             for (int p = 0; p < 4; p++) begin
                 window_setting[p] = 0;
                 for (int t = 0; t < 3; t++) threshold_setting[p][t] = 24'd0;
+                pipe_release_request[p] = 1'b1;
             end
+            for (int p = 0; p < 4; p++) begin
+                while (release_edges[p] < 3) @(posedge bus.pclk[p]);
+            end
+            cclk_cycles(40);
+            for (int p = 0; p < 4; p++) begin
+                flow = plain_flow();
+                void'(push(p, 0, flow, hop_with_latency(p, 1, 40'd10), 1'b1));
+                void'(push(p, 20, flow, hop_with_latency(p, 1, 40'd10), 1'b1));
+                void'(push(p, 20, flow, hop_with_latency(p, 1, 40'd10), 1'b1));
+            end
+            wait_schedules();
+            cclk_cycles(40);
+            axi_release_request = 1'b1;
+            aclk_cycles(12);
             enable_setting = 1'b0;
             rate_setting[0] = 16'h4000;
             write_register(rate_address(0), 32'h4000);
@@ -2569,9 +2747,13 @@ module towhee_ptg_tb;
     for (genvar i = 0; i < 4; i++) begin : pipe_side
         initial begin
             bus.pclk[i] = 1'b0;
-            prst_n[i] = 1'b0;
             cap_valid[i] = 1'b0;
             cap_data[i] = '0;
+            // the reset falls just after time zero, so that its asynchronous
+            // clears act from any start state
+            prst_n[i] = 1'b1;
+            #(0.001ns);
+            prst_n[i] = 1'b0;
             wait (bus.clocks_go);
             #(real'(bus.clock_start_ps[i]) / 1000.0);
             forever begin
@@ -2594,8 +2776,8 @@ module towhee_ptg_tb;
 
     initial begin
         bus.cclk = 1'b0;
-        crst_n = 1'b0;
-        s_axil_aresetn = 1'b0;
+        crst_n = 1'b1;
+        s_axil_aresetn = 1'b1;
         egr_ready = 1'b0;
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
@@ -2606,6 +2788,9 @@ module towhee_ptg_tb;
         s_axil_araddr = '0;
         s_axil_wdata = '0;
         s_axil_wstrb = '0;
+        #(0.001ns);
+        crst_n = 1'b0;
+        s_axil_aresetn = 1'b0;
         wait (bus.clocks_go);
         #(real'(bus.clock_start_ps[4]) / 1000.0);
         forever begin

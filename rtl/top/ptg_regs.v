@@ -38,7 +38,7 @@ module ptg_regs (
     output wire [95:0]  cfg_lat_t2
 );
 
-    function [31:0] merge;
+    function automatic [31:0] merge;
         input [31:0] old_value;
         input [31:0] new_value;
         input [3:0]  strobe;
