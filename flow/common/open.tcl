@@ -3,15 +3,32 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set design $::env(LEVEL)
 
-# libraries
-foreach lib $corner_libs {
-  read_liberty $lib
-}
-foreach master $macro_masters {
-  read_liberty [lindex [macro_views $master] 1]
-}
-if {[info exists ::env(BLOCK_LIB)]} {
-  read_liberty $::env(BLOCK_LIB)
+# libraries, one corner or several
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [corner_libraries $name] {
+      read_liberty -corner $name $lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $name [lindex [macro_views $master] 1]
+    }
+    if {[info exists ::env(BLOCK_VIEWS)]} {
+      read_liberty -corner $name [format $::env(BLOCK_VIEWS) $name]
+    }
+  }
+} else {
+  foreach lib $corner_libs {
+    read_liberty $lib
+  }
+  foreach master $macro_masters {
+    read_liberty [lindex [macro_views $master] 1]
+  }
+  if {[info exists ::env(BLOCK_VIEWS)]} {
+    read_liberty [format $::env(BLOCK_VIEWS) $corner]
+  } elseif {[info exists ::env(BLOCK_LIB)]} {
+    read_liberty $::env(BLOCK_LIB)
+  }
 }
 
 # design
@@ -32,6 +49,18 @@ if {[file extension $::env(INPUT)] eq ".v"} {
   read_db $::env(INPUT)
 }
 
+# the partition's own clock latencies, which the top's constraints count in
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set channel [open [file dirname $::env(BLOCK_VIEWS)]/clock_latency.txt]
+  set block_latency {}
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 5 && ![string match #* $line]} {
+      dict set block_latency [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $channel
+}
+
 # a constraint that matches nothing is only a warning to the timer, so the
 # stage stops on it here
 if {![info exists skip_constraints]} {
@@ -46,6 +75,10 @@ if {![info exists skip_constraints]} {
 
 source $rc_tcl
 set_dont_use $dont_use_cells
+# The delay cells are freed for hold repair, which pads with about two thirds
+# of the area of plain buffers then. HB4xp67 stays barred, because the router
+# reaches its input only with an M1 corner spacing fault.
+unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67*}]
 
 proc save_stage {name} {
   global build_dir
@@ -58,6 +91,7 @@ proc report_stage {name} {
   set report $build_dir/reports/$name.rpt
   file mkdir [file dirname $report]
   tee -quiet -file $report {report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+  tee -quiet -append -file $report {report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1}
   tee -quiet -append -file $report {report_tns -digits 1}
   tee -quiet -append -file $report {report_wns -digits 1}
   tee -quiet -append -file $report {report_design_area}
@@ -66,7 +100,7 @@ proc report_stage {name} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -74,8 +108,8 @@ proc report_stage {name} {
       incr slvt
     }
   }
-  set summary [format "%s: worst slack %.1f ps, tns %.1f ps, %d cells, %.1f%% slvt" $name \
-    [worst_slack -max] [total_negative_slack -max] $cells [expr {100.0 * $slvt / $cells}]]
+  set summary [format "%s: worst slack %.1f ps, tns %.1f ps, hold %.1f ps, %d cells, %.1f%% slvt" $name \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $cells [expr {100.0 * $slvt / $cells}]]
   puts $summary
   set channel [open $report a]
   puts $channel $summary

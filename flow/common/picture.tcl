@@ -13,8 +13,14 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $::env(INPUT)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
+if {[info exists ::env(ROUTED)]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} else {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 

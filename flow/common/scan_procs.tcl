@@ -224,3 +224,137 @@ proc feed_block_input {inst pin_name net} {
     remove_unloaded $driver
   }
 }
+
+# The next element of a chain on a net: a scan flop's SI, a lockup latch's D,
+# a partition's scan input or a port, reached through buffers and inverters.
+# Returns {kind iterm_or_bterm buffers}.
+proc chain_next {net {depth 0}} {
+  global lockup_cell
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return [list port $bterm {}]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      return [list flop $iterm {}]
+    }
+    if {$master eq $lockup_cell && $pin eq "D"} {
+      return [list latch $iterm {}]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      return [list block $iterm {}]
+    }
+  }
+  if {$depth >= 6} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach item [$inst getITerms] {
+      if {[$item getIoType] eq "OUTPUT"} {
+        set found [chain_next [$item getNet] [expr {$depth + 1}]]
+        if {[llength $found] > 0} {
+          lassign $found kind end buffers
+          return [list $kind $end [concat $inst $buffers]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives nothing"
+}
+
+# Reorders the flops between two lockup latches (or a port) by the leaf of
+# the clock tree that drives them, so that a shift path seldom leaves its
+# leaf. Hold then needs padding only where the chain moves to another leaf.
+proc restitch_by_leaf {start_net} {
+  set net $start_net
+  set segment {}
+  set buffers {}
+  set segment_input ""
+  set moved 0
+  while {1} {
+    set found [chain_next $net]
+    if {[llength $found] == 0} {
+      error "the chain from [$start_net getName] breaks at net [$net getName]"
+    }
+    lassign $found kind end path
+    lappend buffers {*}$path
+    if {$kind eq "flop"} {
+      if {$segment_input eq ""} {
+        set segment_input [$end getNet]
+      }
+      set flop [$end getInst]
+      lappend segment $flop
+      set net [[$flop findITerm QN] getNet]
+      continue
+    }
+    if {[llength $segment] > 1} {
+      set ordered [keep_sync_inside [order_by_leaf $segment]]
+      set previous $segment_input
+      foreach flop $ordered {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+      }
+      $end disconnect
+      $end connect $previous
+      incr moved [llength $segment]
+    }
+    if {$kind ne "latch"} {
+      break
+    }
+    set net [output_net [$end getInst]]
+    set segment {}
+    set segment_input ""
+  }
+  remove_idle_buffers $buffers
+  return $moved
+}
+
+proc order_by_leaf {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set leaders {}
+  dict for {name members} $groups {
+    lappend leaders [lindex [order_by_location $members] 0]
+  }
+  set ordered {}
+  foreach leader [order_by_location $leaders] {
+    set name [[[$leader findITerm CLK] getNet] getName]
+    lappend ordered {*}[order_by_location [dict get $groups $name]]
+  }
+  return $ordered
+}
+
+proc remove_idle_buffers {buffers} {
+  foreach inst [lreverse $buffers] {
+    set net [output_net $inst]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}

@@ -16,7 +16,10 @@ set height [expr {[[$ram0 getMaster] getHeight] / double($dbu)}]
 # of 2.16 um keeps their M4 pins on tracks
 set y [snap [expr {$core_middle_y - $height / 2.0}] 2.16]
 set x0 [snap [expr {$core_middle_x - $table_gap / 2.0 - $width}] 0.432]
-set x1 [snap [expr {$core_middle_x + $table_gap / 2.0}] 0.432]
+# The east macro is set half an M3 pitch off that grid, so that no M3 track
+# runs through its pin column. On the grid, the router reached two of its
+# pins only through the macro's supply shapes.
+set x1 [expr {[snap [expr {$core_middle_x + $table_gap / 2.0}] 0.432] + 0.018}]
 place_macro -macro_name [$ram0 getName] -location [list $x0 $y] -orientation MY -exact
 place_macro -macro_name [$ram1 getName] -location [list $x1 $y] -orientation R0 -exact
 

@@ -43,3 +43,32 @@ set place_density 0.5
 
 # pictures
 set picture_groups {u_queue* u_arbiter.* u_assembly.* u_axil.* u_aclk_gen.* u_core_reset.* u_axi_reset.*}
+
+# clock trees
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_trim_cell BUFx2_ASAP7_75t_R
+set aclk_gate_pattern {u_aclk_gen.*}
+# Insertion windows from the cclk pin, in ps, on the placement estimate,
+# which comes out 20 to 40 ps slower than the routed tree at this level. The
+# cclk window holds the top's own sinks, and aclk leads cclk by about 175 ps.
+set insertion_windows {cclk {580 610} aclk {430 460}}
+set partition_clocks {pclk0 pclk pclk1 pclk pclk2 pclk pclk3 pclk cclk cclk}
+# the partition trunk runs this far above the partitions' north pins, and
+# brings their registers to within this many ps before the top's latest sink
+set trunk_lift 3.0
+set trunk_margin 45
+
+# Trim windows on the routed trees, in ps, and the cells in front of which
+# the delay goes: the tree builder's root, the aclk gate and the partition
+# trunk.
+set trim_windows {cclk {560 590} aclk {400 435}}
+set trim_roots {cclk clkbuf_0_cclk aclk u_aclk_gen.*u_icg partitions cclk_trunk*}
+
+# repair
+set hold_margin 5
+
+# eco
+set removal_margin 10
+set removal_cell HB2xp67_ASAP7_75t_R

@@ -1,0 +1,94 @@
+# pipe and core clocks
+create_clock -name pclk -period 941 [get_ports pclk]
+create_clock -name cclk -period 941 [get_ports cclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The layout repairs both modes from this file. scan_en is left free, so the
+# shift paths into SI are timed and get hold repair beside the functional
+# ones. test_mode stays low, because in the shift mode it only bypasses the
+# reset synchronizers, whose paths end at D pins that the shift mode does
+# not check.
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+# The timing views are written without the drivers, which the model would
+# otherwise count into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The table macros have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set pclk_mean [at_mean_arrival pclk]
+set cclk_mean [at_mean_arrival cclk]
+
+# capture interface, pclk
+set capture [get_ports {cap_valid cap_data[*]}]
+set_input_delay {*}$pclk_mean -max 345 $capture
+set_input_delay {*}$pclk_mean -min 20 $capture
+
+# record interface, cclk
+set_input_delay {*}$cclk_mean -max 470 [get_ports rec_ready]
+set_input_delay {*}$cclk_mean -min 0 [get_ports rec_ready]
+set records [get_ports {rec_valid rec_sop rec_eop rec_data[*]}]
+set_output_delay {*}$cclk_mean -max 470 $records
+set_output_delay {*}$cclk_mean -min 0 $records
+
+# settings and status, from and to the top's aclk registers
+set settings [get_ports {cfg_* sts_req}]
+set_input_delay 0 -clock pclk $settings
+set status [get_ports -filter "direction == output" sts_*]
+set_output_delay 0 -clock pclk $status
+# Settings and the status request are held or handshaken and synchronized
+# into pclk here, within 470 ps of the specification's 1.8 ns bound.
+set_max_delay 470 -ignore_clock_latency -from $settings
+# hold is left to the synchronizers
+set_false_path -hold -from $settings
+# the status snapshot and its acknowledge, within the same share
+set_max_delay 470 -ignore_clock_latency -to $status
+# hold is left to the top's synchronizers
+set_false_path -hold -to $status
+
+# resets
+set_input_delay 0 -clock pclk [get_ports prst_n]
+set_input_delay 0 -clock cclk [get_ports crst_n]
+set resets [get_ports {prst_n crst_n}]
+# Both resets are asserted asynchronously and released through their own
+# domain's reset synchronizer, so only the wire to them is bounded.
+set_max_delay 470 -ignore_clock_latency -from $resets
+# A reset is held for sixteen cycles at least, so the paths through the
+# synchronizers' clear pins into the synchronous resets get one period.
+set_max_delay 941 -ignore_clock_latency -from $resets -to [all_registers -data_pins]
+# hold is left to the reset synchronizers
+set_false_path -hold -from $resets
+
+# scan
+# scan_en is static in the functional mode and has 1.6 ns of the 5 ns test
+# period in the shift mode, so any delay from the mean arrival that meets
+# both clocks will do. It enters both trees' registers.
+set_input_delay {*}$cclk_mean 0 [get_ports scan_en]
+set_input_delay {*}$pclk_mean 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$cclk_mean -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$cclk_mean -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$cclk_mean -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$cclk_mean -min 0 [get_ports {scan_out[*]}]
+
+# pclk and cclk crossings
+# The FIFO's Gray counts and held entries, the reset flags and the lockup
+# latches between the chains' segments cross between the asynchronous pclk
+# and cclk, and their skew is bounded by one period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks cclk]
+# hold is left to the synchronizers, the qualifying counts and the lockups
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks cclk]
+# the same crossings from cclk back to pclk
+set_max_delay 941 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks pclk]
+# hold is left to the synchronizers, the qualifying counts and the lockups
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks pclk]
