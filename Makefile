@@ -77,8 +77,10 @@ early: early-pipe early-top
 early-pipe: place-pipe
 	signoff run signoff/ptg_pipe.toml --early $(PIPE_PLACED_DEF) --out $(BUILD)/early/ptg_pipe
 
-early-top: place-top
-	signoff run signoff/towhee_ptg.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/early/towhee_ptg
+# The top is judged on its synthesized netlist here, because its placement
+# waits for the routed partition's views.
+early-top: $(TOP)/synth.v
+	signoff run signoff/towhee_ptg.toml --early $(TOP)/synth.v --out $(BUILD)/early/towhee_ptg
 
 # checks of every landing
 ci: tools-present
@@ -86,10 +88,8 @@ ci: tools-present
 	signoff run signoff/towhee_ptg.toml --only $(CI_CHECKS) --out $(BUILD)/ci/towhee_ptg
 	$(MAKE) place-pipe
 	$(MAKE) equiv
-	$(MAKE) place-top
 	$(MAKE) early
 	$(MAKE) floorplan-check
-	$(MAKE) floorplan-check-top
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks; both levels and the checks run whatever the first verdict is,
