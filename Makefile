@@ -15,7 +15,7 @@ FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
 PIPE_PLACED_DEF ?= $(PIPE)/3_3_detail_place.def
 PIPE_PLACED_NETLIST ?= $(PIPE)/3_3_detail_place.v
 TOP_PLACED_DEF ?= $(TOP)/3_3_detail_place.def
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all synth-pipe synth-top early early-pipe early-top equiv equiv-synth ci signoff FORCE
 
