@@ -11,6 +11,7 @@ FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
 -include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
 
 PIPE_PLACED_DEF ?= $(PIPE)/3_3_detail_place.def
 PIPE_PLACED_NETLIST ?= $(PIPE)/3_3_detail_place.v
@@ -99,4 +100,5 @@ signoff: layout-pipe layout-top
 	signoff run signoff/ptg_pipe.toml --out $(BUILD)/signoff/ptg_pipe || status=1; \
 	signoff run signoff/towhee_ptg.toml --out $(BUILD)/signoff/towhee_ptg || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	exit $$status

@@ -1,0 +1,35 @@
+BUILD ?= build
+STA ?= sta
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_CASES_DIR ?= tests/cases/flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS TT FF
+FLAT_JOBS ?= 8
+
+.PHONY: flat-timing flat-timing-fail
+
+# $(call flat_session,MODE,CORNER,LOG,ENVIRONMENT)
+flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BUILD=$(BUILD) $(4) \
+  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(3) 2>&1
+
+# one session for each mode and corner, FLAT_JOBS at a time
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(FLAT_JOBS) -L 1 sh -c '$(call flat_session,$$0,$$1,$(FLAT_DIR)/$$0_$$1.log); status=$$?; \
+	    grep "^flat_timing" $(FLAT_DIR)/$$0_$$1.log; \
+	    [ $$status -eq 0 ] && grep -q "^flat_timing: PASS" $(FLAT_DIR)/$$0_$$1.log'
+
+# $(call flat_expect_fail,NAME,ENVIRONMENT,TEXT) passes when the session exits non-zero and prints TEXT
+define flat_expect_fail
+@$(call flat_session,func,TT,$(FLAT_DIR)/$(1).log,$(2)); status=$$?; \
+  grep "^flat_timing" $(FLAT_DIR)/$(1).log; \
+  if [ $$status -eq 0 ]; then echo "$(1) passed a bad input"; exit 1; fi; \
+  if ! grep -q -e '$(3)' $(FLAT_DIR)/$(1).log; then echo "$(1) failed, but without '$(3)'"; exit 1; fi
+endef
+
+flat-timing-fail:
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_expect_fail,fail_missing_spef,FLAT_PIPE_SPEF=$(FLAT_CASES_DIR)/ptg_pipe_missing.spef,flat_timing: FAIL cannot read)
+	$(call flat_expect_fail,fail_period_500,FLAT_SDC=$(FLAT_CASES_DIR)/towhee_ptg_func_500ps.sdc,flat_timing: FAIL func TT.*setup -)
+	@echo "flat timing failed on every bad input"

@@ -1,0 +1,118 @@
+# towhee_ptg_func.sdc with every clock period cut from 941 to 500 ps, made by sed
+# pipe clocks, one per partition
+foreach pipe {0 1 2 3} {
+    create_clock -name pclk$pipe -period 500 [get_ports pclk$pipe]
+}
+
+# core clock
+create_clock -name cclk -period 500 [get_ports cclk]
+
+# The AXI clock is cclk through the clock gate in u_aclk_gen, which passes
+# every other high phase, so it rises on cclk edges 1 and 5 and falls on edge 2.
+create_generated_clock -name aclk -source [get_ports cclk] -edges {1 2 5} \
+    [get_pins u_aclk_gen.*/GCLK]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional mode, test_mode held low by the chip
+set_case_analysis 0 [get_ports test_mode]
+# scan_en held low by the chip
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The queue macros have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set cclk_mean [at_mean_arrival cclk]
+set aclk_mean [at_mean_arrival aclk]
+
+# capture interfaces, each on its own pipe clock
+foreach pipe {0 1 2 3} {
+    set pclk_mean [at_mean_arrival pclk$pipe]
+    set capture [get_ports "cap${pipe}_valid cap${pipe}_data\[*\]"]
+    set_input_delay {*}$pclk_mean -max 330 $capture
+    set_input_delay {*}$pclk_mean -min 25 $capture
+}
+
+# report egress, cclk
+set_input_delay {*}$cclk_mean -max 425 [get_ports egr_ready]
+set_input_delay {*}$cclk_mean -min 0 [get_ports egr_ready]
+set egress [get_ports {egr_valid egr_sop egr_eop egr_data[*]}]
+set_output_delay {*}$cclk_mean -max 425 $egress
+set_output_delay {*}$cclk_mean -min 0 $egress
+set_output_delay {*}$cclk_mean -max 470 [get_ports aclk_phase]
+set_output_delay {*}$cclk_mean -min 0 [get_ports aclk_phase]
+
+# axi4-lite, aclk
+set axi_inputs [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*]
+    s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay {*}$aclk_mean -max 940 $axi_inputs
+set_input_delay {*}$aclk_mean -min 0 $axi_inputs
+set axi_outputs [get_ports -filter "direction == output" s_axil_*]
+set_output_delay {*}$aclk_mean -max 940 $axi_outputs
+set_output_delay {*}$aclk_mean -min 0 $axi_outputs
+
+# scan ports, idle in this mode
+set_input_delay {*}$cclk_mean -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$cclk_mean -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$cclk_mean -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$cclk_mean -min 0 [get_ports {scan_out[*]}]
+# scan_out follows the last lockup latch of a partition's chain, on that
+# partition's pclk, which only the tester reads, in the shift mode.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# aclk to cclk
+# Every cclk register that loads from an aclk register is enabled only in
+# the cclk cycle between two aclk edges (aclk_phase low), as an assertion in
+# ptg_aclk_gen checks. The edge that coincides with aclk never loads, so
+# hold is checked one cclk cycle earlier and setup keeps the full cycle.
+set_multicycle_path -hold -end 1 -from [get_clocks aclk] -to [get_clocks cclk]
+
+# resets
+foreach pipe {0 1 2 3} {
+    set_input_delay 0 -clock pclk$pipe [get_ports prst_n$pipe]
+}
+set_input_delay 0 -clock cclk [get_ports crst_n]
+set_input_delay 0 -clock aclk [get_ports s_axil_aresetn]
+set resets [get_ports {prst_n0 prst_n1 prst_n2 prst_n3 crst_n s_axil_aresetn}]
+# Every reset is asserted asynchronously and released through reset
+# synchronizers, here or in the partitions, so only a bound of half a period
+# on the wire to them is kept at each level.
+set_max_delay 470 -ignore_clock_latency -from $resets
+# The assertion also passes the synchronizers' clear pins into the synchronous
+# resets of the registers. A reset is held for eight aclk cycles at least, so
+# those paths get one aclk period.
+set_max_delay 1882 -ignore_clock_latency -from $resets -to [all_registers -data_pins]
+# hold is left to the reset synchronizers
+set_false_path -hold -from $resets
+
+# The assertion of s_axil_aresetn forces the AXI outputs low through the
+# clear pin of its synchronizer, an arc that the timer does not propagate, so
+# no bound is set on that path and the outputs keep their 940 ps budget.
+
+set settings [get_pins {u_pipe*/cfg_* u_pipe*/sts_req}]
+# Settings and status requests are held or handshaken into the partitions.
+# The specification bounds these crossings at 1.8 ns, under one aclk period,
+# and each partition keeps 470 ps of it from its pins to its first flops.
+set_max_delay 1330 -ignore_clock_latency -to $settings
+# hold is left to the partitions' synchronizers
+set_false_path -hold -to $settings
+
+set status [get_pins {u_pipe*/sts_ack u_pipe*/sts_candidates* u_pipe*/sts_records*
+    u_pipe*/sts_dedup_drops* u_pipe*/sts_overflow_drops*}]
+# The status snapshots and acknowledges leave the partitions on pclk and are
+# synchronized or qualified into aclk here, within the same 1.8 ns bound less
+# the partitions' 470 ps. Their paths start at the partitions' clock pins, so
+# they are named through the output pins.
+set_max_delay 1330 -ignore_clock_latency -through $status
+# hold is left to the synchronizers
+set_false_path -hold -through $status
