@@ -12,6 +12,7 @@ FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
+-include scripts/scan.mk
 
 PIPE_PLACED_DEF ?= $(PIPE)/3_3_detail_place.def
 PIPE_PLACED_NETLIST ?= $(PIPE)/3_3_detail_place.v
@@ -101,4 +102,5 @@ signoff: layout-pipe layout-top
 	signoff run signoff/towhee_ptg.toml --out $(BUILD)/signoff/towhee_ptg || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift || status=1; \
 	exit $$status
