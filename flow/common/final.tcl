@@ -11,9 +11,9 @@ write_verilog -remove_cells $filler_cells $build_dir/final.v
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-report_stage 6_final
+report_stage $::env(STAGE)
 foreach name $corners {
-  puts [format "6_final %s: worst slack %.1f ps, hold %.1f ps" $name \
+  puts [format "%s %s: worst slack %.1f ps, hold %.1f ps" $::env(STAGE) $name \
     [worst_slack -max -corner $name] [worst_slack -min -corner $name]]
 }
 

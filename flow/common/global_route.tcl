@@ -12,7 +12,14 @@ report_stage 5_1_routed
 # net that passes over the partitions against crosstalk, which no limit asks
 # for, and took 16,000 buffers at the top.
 global_route -start_incremental
-repair_timing -setup
+# A level may leave setup here within a margin, because the extracted routes
+# come out 20 to 45 ps better. At the top a setup repair on these routes
+# resized 13,800 cells and added 15,100 buffers even with no path failing.
+if {![info exists route_setup_margin]} {
+  repair_timing -setup
+} elseif {[worst_slack -max] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -226,12 +226,13 @@ proc feed_block_input {inst pin_name net} {
 }
 
 # The next element of a chain on a net: a scan flop's SI, a lockup latch's D,
-# a partition's scan input or a port, reached through buffers and inverters.
-# Returns {kind iterm_or_bterm buffers}.
+# a partition's scan input or a scan output port, reached through buffers and
+# inverters. Functional loads of the same net are passed by. Returns
+# {kind iterm_or_bterm buffers}.
 proc chain_next {net {depth 0}} {
   global lockup_cell
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       return [list port $bterm {}]
     }
   }
@@ -248,7 +249,7 @@ proc chain_next {net {depth 0}} {
     if {$master eq $lockup_cell && $pin eq "D"} {
       return [list latch $iterm {}]
     }
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       return [list block $iterm {}]
     }
   }

@@ -53,7 +53,7 @@ set aclk_gate_pattern {u_aclk_gen.*}
 # Insertion windows from the cclk pin, in ps, on the placement estimate,
 # which comes out 20 to 40 ps slower than the routed tree at this level. The
 # cclk window holds the top's own sinks, and aclk leads cclk by about 175 ps.
-set insertion_windows {cclk {580 610} aclk {430 460}}
+set insertion_windows {cclk {580 610} aclk {385 415}}
 set partition_clocks {pclk0 pclk pclk1 pclk pclk2 pclk pclk3 pclk cclk cclk}
 # the partition trunk runs this far above the partitions' north pins, and
 # brings their registers to within this many ps before the top's latest sink
@@ -63,11 +63,12 @@ set trunk_margin 45
 # Trim windows on the routed trees, in ps, and the cells in front of which
 # the delay goes: the tree builder's root, the aclk gate and the partition
 # trunk.
-set trim_windows {cclk {560 590} aclk {400 435}}
+set trim_windows {cclk {560 590} aclk {380 418}}
 set trim_roots {cclk clkbuf_0_cclk aclk u_aclk_gen.*u_icg partitions cclk_trunk*}
 
 # repair
 set hold_margin 5
+set route_setup_margin -25
 
 # eco
 set removal_margin 10
