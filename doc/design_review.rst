@@ -8,7 +8,7 @@ R2-3). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
 and placement runs found in the RTL and that changed the architecture, with
 the fix now in the specification. Each row gives a failing case, the fix and
 what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
-sign-off items marked not yet run have no result so far.
+sign-off items name the run record that holds their result.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ sign-off items marked not yet run have no result so far.
      - Each side publishes a Gray count of whole records over a power-of-two
        range and keeps beat addresses locally.
      - bench run test=cdc_ratio, with the one-bit-per-edge assertion in the
-       FIFO. Sign-off item: crossings check (not yet run).
+       FIFO. Sign-off item: crossings check, passed in run 04.
    * - DR-2
      - Flows A and B new in one empty set, B four cycles behind A. B's read is
        sampled on the edge that writes A's update and gets the old word.
@@ -90,15 +90,15 @@ sign-off items marked not yet run have no result so far.
      - ``aclk`` is ``cclk`` through an ICG near the root, enabled by an
        ordinary ``cclk`` toggle register. The balancing of the two trees was
        changed again by R2-3.
-     - layout run: clock tree insertion and skew report at every corner (not
-       yet run). Layout run: hold-buffer area report (not yet run).
+     - layout run: clock tree insertion and skew report at every corner, and
+       hold-buffer area report, both met in runs 04 and 05.
    * - DR-9
      - Clock cells are about 1.9 times slower at SS than at FF, so a macro
        clock advance set at one corner breaks skew or hold at the other.
      - moderate
      - No deliberate advance. Two hold buffers are budgeted for each macro
        input.
-     - layout run: hold-buffer area report per level (not yet run)
+     - layout run: hold-buffer area report per level, 2.73% and 4.16% (runs 04, 05)
    * - DR-10
      - Untagged IPv4 with IHL 12 has its ports at bytes 62 to 65, and tagged
        IHL 15 at bytes 78 to 81, beyond the capture.
@@ -112,7 +112,8 @@ sign-off items marked not yet run have no result so far.
      - minor
      - The constraints show those arcs disabled or give each such path a
        written exception.
-     - layout run: shift-mode timing at every corner (not yet run)
+     - layout run: shift-mode timing at every corner, run 04 (partition outputs
+       miss hold, listed as open) and run 05
    * - R2-1
      - With epochs advanced every 64 ticks, a flow idle for 128 to 191 ticks
        aliased to a fresh age and was dropped.
@@ -128,7 +129,7 @@ sign-off items marked not yet run have no result so far.
        synchronized. A FIFO count is cleared only while both sides are in
        reset, each side seeing the other's reset flag, and otherwise holds.
      - bench runs test=reset_pipe and test=reset_core. Sign-off item:
-       crossings check (not yet run).
+       crossings check, passed in run 04.
    * - R2-3
      - With ``cclk`` built near 420 ps, the egress and ``egr_ready`` were
        mistimed against the neighbours' 595 ps trees.
@@ -137,8 +138,8 @@ sign-off items marked not yet run have no result so far.
        ``aclk`` to ``cclk`` transfers load only in cycles in which
        ``aclk_phase`` is low.
      - bench run test=axi_regs, with the ``aclk_phase`` enable assertion that
-       every bench run carries. Layout run: clock tree report (not yet run).
-       Layout run: flat timing across the hierarchy (not yet run).
+       every bench run carries. Layout run: clock tree report, met in run 05.
+       Flat timing across the hierarchy, run 05 (one reset path open).
    * - R3-1
      - A core reset fell while the read side had loaded all three beats of a
        record whose eop beat was not yet taken. The read count held through

@@ -243,8 +243,9 @@ partition core of 131.166 um by 82.08 um and a top of 570.0 um by 226.5 um,
 and the placed figures rest on estimated wires and typical-only macro models,
 so they are estimates.
 
-Clock trees, hold repair, routing and sign-off are in progress. The insertion
-delays, skews, hold-buffer areas, extracted timing, IR drop, DRC and LVS of the
-routed levels will follow in the run records, and none of them is measured
-yet. No shift simulation through the stitched chains has been run. The block
-is not signed off.
+Both levels have since been routed to GDS (runs 04 and 05). The insertion
+delays, skews, hold-buffer areas and extracted timing of the routed levels are
+in those records, and the scan shift simulation passes every chain of both
+levels. The partition fails sign-off only on the shift-mode output hold of
+its ``rec_*`` outputs, and the top's sign-off verdict is not yet recorded.
+The block is not signed off.

@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS with 5%
+OCV and 30 ps uncertainty, hold is the worst hold slack over SS, TT and FF in
+both modes where it was measured. Area is standard-cell area without taps and
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+   * - 01
+     - both
+     - synthesis
+     - 0 (partition), -110 (top), estimates
+     - 
+     - not run
+     - 
+     - 
+     - 25,268 / 27,355 cells
+   * - 02
+     - ``ptg_pipe``
+     - detailed placement
+     - +30.8
+     - 0
+     - not run
+     - 0
+     - 
+     - 27,441 cells, 51.9% utilization
+   * - 03
+     - ``towhee_ptg``
+     - detailed placement
+     - 0.0
+     - 0
+     - not run
+     - 0
+     - 
+     - 37,310 cells
+   * - 04
+     - ``ptg_pipe``
+     - GDS, whole sign-off (FAIL on slack only)
+     - +89.0
+     - 0
+     - +2.3 func, -97.8 shift
+     - 0
+     - 0
+     - 30,185 cells, 5,251 um2
+   * - 05
+     - ``towhee_ptg``
+     - GDS, whole sign-off without its verdict
+     - +60.5
+     - 0
+     - +11.2 func, +17.0 shift
+     - 0
+     - 0 router violations
+     - 37,407 cells, 5,234 um2
+   * - 06
+     - both
+     - RTL freeze at 32c2fd9
+     -
+     -
+     -
+     -
+     -
+     - coverage 100% / 99.9% lines
