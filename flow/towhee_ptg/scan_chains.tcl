@@ -40,12 +40,14 @@ for {set k 0} {$k < 16} {incr k} {
   drive_port scan_out\[$k\] [[$pipe findITerm scan_out\[$pipe_chain\]] getNet]
 
   # The scan inputs drive nothing in the netlist, so they got no port buffer
-  # when the others did, and one is added at the pin.
+  # when the others did. One is added at the pin and kept from the repairs,
+  # which take out buffers that timing does not need.
   set port_pin [[lindex [[$block findBTerm scan_in\[$k\]] getBPins] 0] getBBox]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $port_buffer_cell -net [[port_net scan_in\[$k\]] getName] \
+  set port_buffer [insert_buffer -buffer_cell $port_buffer_cell -net [[port_net scan_in\[$k\]] getName] \
     -location [list [expr {[$port_pin xMin] / double($dbu)}] [expr {[$port_pin yMin] / double($dbu)}]] \
-    -buffer_name scan_in_buffer -net_name scan_in_buffered
+    -buffer_name scan_in_buffer -net_name scan_in_buffered]
+  set_dont_touch $port_buffer
   set line "chain $k: [join $counts {, }] flops, then [$pipe getName] chain $pipe_chain"
   puts $listing $line
   puts $line
