@@ -65,7 +65,9 @@ simulation (``make scan-shift``) passes all 16 top chains of 2,801 to 2,803
 flops.
 
 The sign-off run had not given its verdict when these figures were committed:
-its timing reports, DRC, grid and routing steps had finished, and its IR-drop
-and LVS steps were still running. Its verdict and its list of failing checks
+its timing reports, DRC and grid steps had finished. Its IR step logged a
+worst static drop of 38.3 mV, 5.48% of the supply, on both VDD and VSS
+(``Percentage drop : 5.48 %``), against the top's 1.5%, so the M8 and M9 mesh
+and its ties to the partitions' M5 pins need more metal. Its verdict and its list of failing checks
 are therefore not recorded here, and the top has no row in
 ``runs/signoff.csv`` yet.
