@@ -64,10 +64,22 @@ it, because the path ends at a partition pin that has no arc. The scan shift
 simulation (``make scan-shift``) passes all 16 top chains of 2,801 to 2,803
 flops.
 
-The sign-off run had not given its verdict when these figures were committed:
-its timing reports, DRC and grid steps had finished. Its IR step logged a
-worst static drop of 38.3 mV, 5.48% of the supply, on both VDD and VSS
-(``Percentage drop : 5.48 %``), against the top's 1.5%, so the M8 and M9 mesh
-and its ties to the partitions' M5 pins need more metal. Its verdict and its list of failing checks
-are therefore not recorded here, and the top has no row in
-``runs/signoff.csv`` yet.
+The sign-off run ended ``SIGNOFF FAIL``, failing equiv, rtl, crossings,
+placement, ir, slack, electrical, levels and record. The main lines:
+
+* ``hold/func/SS -0.44095 ns, cap3_data[114] to u_pipe3/cap_data[114]; 2564 of
+  18556 endpoints miss``. The pclkN ports reach no register of the top, so
+  the capture budget counts from the ideal clock edge while the partitions'
+  capture registers sit about 560 ps later.
+* ``drop/VDD 5.4781 % (at most 1.5), 38.3 mV at u_pipe3``, the same on VSS.
+* ``16 of 4056 macro inputs differ``: the partitions' ``scan_in`` pins, which
+  the RTL ties low and the flow stitches, are not listed as inserted.
+* ``352 crossings with no [[crossing]] entry``, through renamed register
+  copies of the settings qualifier.
+* ``check_placement gave no verdict`` on the band fence, and ten ``scan_in``
+  ports had no port buffer. The flow now removes the fence after placement
+  and keeps the scan input buffers.
+* ``levels``: the partition's own run fails; ``record``: no row yet.
+
+The top's LVS and DRC passed. A later run on the changed flow was still running
+when this record was written and is not reported here.
