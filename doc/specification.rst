@@ -113,7 +113,14 @@ alone.
 
 In the shift mode one SDC clock ``tclk`` is created on all five clock ports.
 ``test_mode`` drives the test enable of the ``aclk`` ICG, which then passes
-every edge. Every other clock gate has ``scan_en`` on its test enable.
+every edge. Every other clock gate has ``scan_en`` on its test enable. The
+constraints give the ``aclk`` tree a generated clock ``tclk_axi`` with the same
+edges at the top, and the partition's ``cclk`` pin a clock ``tclk_core`` with
+the same edges as ``tclk`` on its ``pclk`` pin. Each port's shift budget then
+counts from the registers of the tree that takes it. At the top the
+partition's ``cclk`` pin is fed about 250 ps after its ``pclk`` pin, which
+lines the two trees up, so a single clock at the partition's pins would
+misplace the record outputs by that much.
 
 aclk and cclk
 -------------

@@ -1,16 +1,16 @@
 name,figure,value
 ptg_pipe,bench_capture_cycles_per_candidate,1
 ptg_pipe,bench_egress_cycles_per_report,5
-ptg_pipe,cell_area_um2,5250.64
+ptg_pipe,cell_area_um2,5250.56
 ptg_pipe,core_area_um2,10766.1
 ptg_pipe,die_area_um2,11231.4
 ptg_pipe,excepted_endpoints,990
-ptg_pipe,exceptions,16
-ptg_pipe,hold_slack_ns,-0.097755
+ptg_pipe,exceptions,17
+ptg_pipe,hold_slack_ns,0.002261
 ptg_pipe,max_delays_ns,1.411
 ptg_pipe,period_ns,0.941
 ptg_pipe,power_mw,27.2688
 ptg_pipe,setup_slack_ns,0.089012
 ptg_pipe,synth_cells,25408
-ptg_pipe,timed_endpoints,29516
-ptg_pipe,wire_length_um,184775
+ptg_pipe,timed_endpoints,29512
+ptg_pipe,wire_length_um,184759

@@ -3,9 +3,10 @@ set corners {slow typical fast}
 set skip_constraints 1
 source $::env(FLOW_DIR)/common/open.tcl
 
-# The shift mode times the release of each reset port from the tester's
-# mean arrival, and the flow's own constraints leave that check out, so it
-# is mended here with the shift mode's sign-off constraints.
+# Reset release is checked here with the shift mode's sign-off constraints,
+# which the flow's own constraints leave out. The tester holds the resets
+# in that mode, so no removal check is expected and nothing is added unless
+# one appears.
 read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
 
