@@ -437,7 +437,7 @@ proc scan_successors {net} {
         lappend found [list lockup $inst]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|INV|HB|AND2)} $master] && $pin eq "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

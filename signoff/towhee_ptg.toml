@@ -38,7 +38,7 @@ reason = "every register is a 32-bit word, so the address decode reads bits 11 t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains through the partitions; the RTL ties scan_out low"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains through the partitions, each partition's scan input behind a gate that scan_en opens, so that it stays low in the functional mode as in the RTL; the RTL ties scan_out low"
 
 # Crossings into and out of the partitions. The partitions' own crossings
 # are checked by their own sign-off, so the entries into their pins are
@@ -52,15 +52,22 @@ reason = "each partition takes the raw reset into a two-flop reset synchronizer 
 
 [[crossing]]
 scheme = "other"
-from = ["u_axil.u_regs.cfg_valid", "u_axil.sts_req"]
+from = ["u_axil.u_regs.g_pipe[*].ready", "u_axi_reset.stage2", "u_axil.sts_req"]
 to = ["u_pipe*.cfg_valid", "u_pipe*.sts_req"]
-reason = "the settings qualifier and the status request, each through a two-flop synchronizer into the partition's pclk"
+reason = "the settings qualifier of each pipe (its ready register, forced low at once by the AXI reset, which releases only while ready is low) and the status request, each through a two-flop synchronizer into the partition's pclk"
 
 [[crossing]]
 scheme = "other"
-from = ["u_axil.u_regs.cfg_window", "u_axil.u_regs.cfg_tick_shift", "u_axil.u_regs.cfg_lat_t0", "u_axil.u_regs.cfg_lat_t1", "u_axil.u_regs.cfg_lat_t2"]
+from = ["u_axil.u_regs.g_pipe[*].window_copy", "u_axil.u_regs.g_pipe[*].tick_shift_copy", "u_axil.u_regs.g_pipe[*].lat_t0_copy", "u_axil.u_regs.g_pipe[*].lat_t1_copy", "u_axil.u_regs.g_pipe[*].lat_t2_copy"]
 to = ["u_pipe*.cfg_window", "u_pipe*.cfg_tick_shift", "u_pipe*.cfg_lat_t*"]
-reason = "held settings, which change only while cfg_valid is low and which the partition loads only while its synchronized cfg_valid is high"
+reason = "each pipe's copy of the held settings, which changes only while that pipe's cfg_valid is low and which the partition loads only while its synchronized cfg_valid is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pipe*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries a partition's chain only in the shift mode; in the functional mode nothing reads it"
 
 [[crossing]]
 scheme = "synchroniser"

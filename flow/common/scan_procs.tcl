@@ -226,8 +226,9 @@ proc feed_block_input {inst pin_name net} {
 }
 
 # The next element of a chain on a net: a scan flop's SI, a lockup latch's D,
-# a partition's scan input or a scan output port, reached through buffers and
-# inverters. Functional loads of the same net are passed by. Returns
+# a partition's scan input or a scan output port, reached through buffers,
+# inverters and the scan_en gates ahead of the partitions (input A).
+# Functional loads of the same net are passed by. Returns
 # {kind iterm_or_bterm buffers}.
 proc chain_next {net {depth 0}} {
   global lockup_cell
@@ -258,7 +259,9 @@ proc chain_next {net {depth 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} $master]
+        && !([string match AND2* $master] && [[$iterm getMTerm] getName] eq "A")} {
       continue
     }
     foreach item [$inst getITerms] {
