@@ -120,6 +120,9 @@ set_max_delay 470 -ignore_clock_latency -from $resets
 # A reset is held for eight aclk cycles at least, so the paths through the
 # synchronizers' clear pins into the synchronous resets get one aclk period.
 set_max_delay 1882 -ignore_clock_latency -from $resets -to [all_registers -data_pins]
+# The partitions' reset pins end at synchronizers that the timing views do
+# not show, so the same share is bounded at those pins by name.
+set_max_delay 470 -ignore_clock_latency -from $resets -to [get_pins {u_pipe*/crst_n u_pipe*/prst_n}]
 # hold is left to the reset synchronizers
 set_false_path -hold -from $resets
 

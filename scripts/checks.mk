@@ -17,8 +17,9 @@ CHECK_PIPE_LEF ?= $(CHECK_PIPE_VIEWS)/ptg_pipe.lef
 check_pipe_lib = $(CHECK_PIPE_VIEWS)/ptg_pipe_$(1).lib
 
 # extracted parasitics by level and corner, CHECK_SPEF_ptg_pipe_slow and so
-# on; without one the clock report estimates wires from the placement
-check_spef = $(CHECK_SPEF_$(1)_$(2))
+# on, by default the level's own extraction, which serves every corner because
+# the kit has one set of rules
+check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/$(1)/final.spef)
 
 .PHONY: checks xprop xprop-rtl xprop-netlist hold-buffers hold-buffers-pipe hold-buffers-top vt-share \
   vt-share-pipe vt-share-top floorplan-figures clock-report check-scripts-fail

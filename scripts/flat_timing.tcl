@@ -112,6 +112,11 @@ if {$mode eq "func"} {
   set_max_delay 1800 -ignore_clock_latency -through $status
   set_false_path -hold -through $status
 
+  # Each reset keeps both levels' shares flat, 470 ps to the partition pin and
+  # 470 ps from there to the partition's synchronizers.
+  set resets [get_ports {prst_n0 prst_n1 prst_n2 prst_n3 crst_n}]
+  set_max_delay 940 -ignore_clock_latency -from $resets -through [get_pins {u_pipe*/crst_n u_pipe*/prst_n}]
+
   # The partitions' FIFOs and synchronizers cross between pclk and cclk, which
   # the partition constraints bound at one period with hold left to the
   # synchronizers. The bound is set between the clocks, so it also covers
