@@ -32,4 +32,7 @@ flat-timing-fail:
 	@mkdir -p $(FLAT_DIR)
 	$(call flat_expect_fail,fail_missing_spef,FLAT_PIPE_SPEF=$(FLAT_CASES_DIR)/ptg_pipe_missing.spef,flat_timing: FAIL cannot read)
 	$(call flat_expect_fail,fail_period_500,FLAT_SDC=$(FLAT_CASES_DIR)/towhee_ptg_func_500ps.sdc,flat_timing: FAIL func TT.*setup -)
+	sed 's/-min 25 \$$capture/-min -700 $$capture/' constraints/towhee_ptg_func.sdc > $(FLAT_DIR)/towhee_ptg_func_early_capture.sdc
+	grep -q -- '-min -700 \$$capture' $(FLAT_DIR)/towhee_ptg_func_early_capture.sdc
+	$(call flat_expect_fail,fail_early_capture,FLAT_SDC=$(FLAT_DIR)/towhee_ptg_func_early_capture.sdc,flat_timing: FAIL func TT.*capture hold -)
 	@echo "flat timing failed on every bad input"

@@ -171,5 +171,28 @@ foreach {check delay} {setup max hold min} {
   }
   lappend summary [format "%s %.1f ps" $check $slack]
 }
+# The top's own sign-off times the capture ports from the ideal pclkN edge,
+# because it sees no register on pclkN, so their hold is reported here alone.
+if {$mode eq "func"} {
+  set paths [find_timing_paths -path_delay min -from [get_ports {cap*_valid cap*_data[*]}] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "$run: no capture hold path was reported"
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      fail "$run: no capture hold slack (got '$slack')"
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "flat_timing %s %s capture hold %8.1f ps" $mode $corner $worst]
+  if {$worst < 0} {
+    set verdict FAIL
+  }
+  lappend summary [format "capture hold %.1f ps" $worst]
+}
 puts "flat_timing: $verdict $run, worst [join $summary {, }]"
 exit [expr {$verdict ne "PASS"}]
