@@ -14,3 +14,19 @@ ptg_pipe,setup_slack_ns,0.089012
 ptg_pipe,synth_cells,25408
 ptg_pipe,timed_endpoints,29512
 ptg_pipe,wire_length_um,184759
+towhee_ptg,bench_capture_cycles_per_candidate,1
+towhee_ptg,bench_egress_cycles_per_report,5
+towhee_ptg,cell_area_um2,5220.38
+towhee_ptg,core_area_um2,127412
+towhee_ptg,die_area_um2,129128
+towhee_ptg,excepted_endpoints,1936
+towhee_ptg,exceptions,16
+towhee_ptg,hold_slack_ns,-0.444374
+towhee_ptg,max_delays_ns,3.682
+towhee_ptg,multicycles,1
+towhee_ptg,period_ns,0.941
+towhee_ptg,power_mw,161.358
+towhee_ptg,setup_slack_ns,0.045999
+towhee_ptg,synth_cells,22278
+towhee_ptg,timed_endpoints,31045
+towhee_ptg,wire_length_um,688126
