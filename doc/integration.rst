@@ -197,7 +197,9 @@ so the tester must hold the reset ports high.
 
 Chain K starts with a share of the top's ``aclk`` flops, then a lockup latch
 and a share of the top's ``cclk`` flops, then a lockup latch placed beside
-the scan pin of partition K/4. It continues through that partition's chain
+the scan pin of partition K/4 and an AND gate that passes the chain only
+while ``scan_en`` is high, so that the partition's scan input stays low in
+the functional mode as in the RTL. It continues through that partition's chain
 K mod 4, which passes ``cclk`` flops, a lockup latch, pclk flops and a last
 lockup latch on the pclk tree, and ends at ``scan_out[K]``. Every change of
 clock tree within a chain has a lockup latch (``DLLx1_ASAP7_75t_R``). The
@@ -209,9 +211,13 @@ reads it.
 Power
 =====
 
-The supplies are ``VDD`` and ``VSS``. The top's power pins are on M9, in a
-mesh on M8 and M9 at a pitch of 43.2 um, which reaches the partitions' M5
-straps through M6 and M7. Static IR drop is limited to 2.5% per rail for the
+The supplies are ``VDD`` and ``VSS``. The top's power pins are the M9
+straps, 1.6 um wide at a pitch of 43.2 um, over M8 straps at 10.8 um. Over
+each partition the top has its own stack down to the partition's M5 pins: an
+M8 strap pair every 6.0 um, an M7 pair over every M5 pin pair (5.4 um) and M6
+straps every 10.8 um, with a pair across the middle of the pins. Each queue
+macro has an M5 and an M7 pair over the middle of its M4 supply pins. Static
+IR drop is limited to 2.5% per rail for the
 block. Because the drops of the two levels add, the limit is shared as 1.0%
 inside each partition and 1.5% at the top, which is 7.0 mV and 10.5 mV at
 0.7 V.

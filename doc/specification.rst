@@ -1062,8 +1062,8 @@ the wiring.
 The top's north edge holds 404 pins (egress 260, AXI 107, ``cclk``,
 ``crst_n`` and ``aclk_phase``, test 34). On M5 at four tracks they span
 77.4 um above the egress and AXI logic. The top routes M1 to M7, and M8 and M9
-carry the power mesh, which reaches the partitions' M5 pins through M6 and M7
-straps.
+carry the power mesh, which reaches the partitions' M5 pins through M6, M7
+and M8 straps of their own over each partition.
 
 Clock trees and scan
 ====================
@@ -1146,8 +1146,8 @@ k-th quarter (west to east) of the partition's ``cclk`` flops, a lockup latch
 on the ``cclk`` tree, the k-th quarter of its pclk flops and a lockup latch on
 the pclk tree, and ends at ``scan_out[k]``. Top chain K starts at
 ``scan_in[K]``, passes a share of the top's ``aclk`` flops, a lockup latch,
-a share of the top's ``cclk`` flops and a lockup latch placed beside the
-partition's scan pin, and continues through chain K mod 4 of partition K/4 to
+a share of the top's ``cclk`` flops, a lockup latch placed beside the
+partition's scan pin and an AND gate on ``scan_en``, and continues through chain K mod 4 of partition K/4 to
 ``scan_out[K]``. A lockup latch separates every change of clock tree within a
 chain, and no chain ends on the first stage of a synchronizer. ``scan_out``
 is tied low in the RTL, and the chains exist only in the placed netlist.

@@ -72,3 +72,21 @@ macros.
      -
      -
      - coverage 100% / 99.9% lines
+   * - 07
+     - ``ptg_pipe``
+     - GDS, whole sign-off (PASS)
+     - +89.0
+     - 0
+     - +2.3 func, +2.3 shift
+     - 0
+     - 0
+     - 30,184 cells, 5,251 um2
+   * - 07
+     - ``towhee_ptg``
+     - GDS, whole sign-off (capture hold open, tool limit)
+     - +46.0
+     - 0
+     - -444 func on the capture pins, +7.3 shift
+     - 0
+     - 0
+     - 37,424 cells, 5,220 um2
