@@ -104,3 +104,22 @@ the partitions, about 560 ps later at SS. This stays pending as a tool limit.
 The partition's own run passes the same budget against its flops, and flat
 timing reports the capture hold across both levels at +58.1, +44.2 and
 +32.7 ps at SS, TT and FF.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run in a clean clone of 0fa27db with an empty HOME. It
+synthesized and laid out both levels, ran both whole sign-offs and the
+project's own checks. The partition ended SIGNOFF PASS and the top's figures
+equalled those above exactly::
+
+    setup_slack_ns 0.045999, hold_slack_ns -0.444374, ir_drop_pct 0.8484, power_mw 161.358
+    placed_cells 37424, cell_area_um2 5220.38, wire_length_um 688125.7, router_violations 0
+    SIGNOFF FAIL towhee_ptg (not signed off): 26 passed; failed: ir; open: slack, record
+
+The top's FAIL there comes from the ir row that the pending list of 0fa27db
+still held (ir passed at 0.85%), and the record row was open because the
+run table had no top row at that commit. Every own script passed: four-state
+simulation, hold buffers, SLVT share, floorplan figures, clock trees at three
+corners, flat timing in six mode and corner runs, and the scan shift through
+4 and 16 chains.
