@@ -82,7 +82,10 @@ Sign-off lines from the two runs::
 
 The top's FAIL in that run came only from the pending rows for ir and record,
 which the run itself closed (ir passed, and ``--record`` wrote the top's
-figures). Those rows were then removed.
+figures). Those rows were then removed, and a second whole run on the same
+layout ended::
+
+    SIGNOFF OPEN towhee_ptg (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
 The project's own checks on the same databases (``make checks``,
 ``make scan-shift``, ``make flat-timing``) all pass: hold buffers 2.73% and
