@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_capture_cycles_per_candidate"
 max = 1.0
+
+# outline at 52% utilization and 1.6:1, frozen with the rtl
+[[goal]]
+figure = "die_area_um2"
+max = 11240

@@ -85,3 +85,8 @@ max = 5.0
 [[goal]]
 figure = "bench_capture_cycles_per_candidate"
 max = 1.0
+
+# outline of the partition row, the queue pairs and the north band, frozen with the rtl
+[[goal]]
+figure = "die_area_um2"
+max = 129200
