@@ -28,3 +28,9 @@ endef
 
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,FOLDER,CLOCKS)
 equivalence = THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $1 $2 $3 $4 $5 $6
+
+# equivalence of the surviving ptg_aclk_gen mutant, and of copies of the module
+.PHONY: mutant-proof
+mutant-proof:
+	THREADS=2 SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/mutant_equiv.sh rtl/top/ptg_aclk_gen.v \
+	    rtl/common/ptg_clock_gate.v $(BUILD)/mutant_proof
