@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work (rows DR-1 to
 DR-11), and its later changes were reviewed in the same way (rows R2-1 to
 R2-3). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
 and placement runs found in the RTL and that changed the architecture, with
-the fix now in the specification. Each row gives a failing case, the fix and
-what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
+the fix now in the specification. Row M-1 is a mutant that survives the
+sign-off mutant check, settled by equivalence. Each row gives a failing case,
+the fix and what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
 sign-off items name the run record that holds their result.
 
 .. list-table::
@@ -207,3 +208,18 @@ sign-off items name the run record that holds their result.
      - bench run test=dedup_hazard (repeat on the next cycle), and the
        counter reads of every run, whose model decides each candidate seven
        pclk cycles after its capture
+   * - M-1
+     - A mutant of ``ptg_aclk_gen`` that sets the start flag ``started`` when
+       ``toggle`` is low, not high, survives the sign-off mutant check. It
+       sets the flag one cycle early, in the first cycle out of hold, and
+       ``aclk_phase`` masks ``cfg_load`` in the cycle that follows.
+     - none
+     - No change, since the mutant is equivalent. From one ``cclk`` cycle
+       with both resets low it is proved equal to the RTL at ``aclk``,
+       ``aclk_phase`` and ``cfg_load``, as is a flag set without condition.
+       A copy without the flag (``cfg_load`` is ``!toggle``) is proved
+       different, with ``cfg_load`` high in the first cycle after a hold and
+       during a hold. The reason to keep the condition is given in the
+       specification, section aclk and cclk.
+     - ``make mutant-proof``, which fails unless the mutant is proved equal
+       and the copy without the flag is proved different

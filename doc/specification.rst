@@ -166,6 +166,54 @@ following edge. ``cclk`` registers that ``aclk``
 logic reads (``REPORTS``, ``DISCARDS``) need nothing more, since the read
 samples them at one ``aclk`` edge with 736 ps of setup time.
 
+The load condition is ``cfg_load`` of ``ptg_aclk_gen``, high while
+``aclk_phase`` is low and the start flag ``started`` is set. While the divider
+is held no ``aclk`` edge occurs and the ``aclk`` registers may hold stale
+values, so the flag is cleared in the hold and set at the ``cclk`` edge that
+gives the first ``aclk`` edge (``toggle`` high). ``cfg_load`` is therefore low
+from the first ``cclk`` edge of a hold through the first cycle after it, and
+the copies first load at the end of the third cycle out of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the hold
+     - ``toggle`` (``aclk_phase``)
+     - ``started``
+     - ``cfg_load``
+     - Edge at the end of the cycle
+   * - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - 1
+     - 1
+     - 0
+     - 0
+     - first ``aclk`` edge, ``started`` is set
+   * - 2
+     - 0
+     - 1
+     - 1
+     - first copy load
+   * - 3
+     - 1
+     - 1
+     - 0
+     - second ``aclk`` edge
+
+The condition on ``toggle`` in the set term of ``started`` is redundant. The
+flag may be set at the end of cycle 0 or of cycle 1, because a flag set in
+cycle 0 is masked by ``aclk_phase`` in cycle 1, so the condition adds nothing
+to a plain set out of hold. The equivalence tool proves this from a hold of
+one ``cclk`` cycle, for the condition inverted (a mutant that survives the
+sign-off mutant check) and for an unconditional set. It also shows that
+``cfg_load`` without the flag (``!toggle``) is high in a hold after its first
+edge and in cycle 0 (``make mutant-proof``). The condition is kept, since the flag costs
+one flop either way and the condition as written names the event that the
+flag stands for.
+
 Partition
 =========
 
