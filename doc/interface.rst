@@ -668,7 +668,8 @@ requests can meet on one address or resource.
        finishes a record in transfer on ``rec_*`` and drops the whole records
        left in its FIFO. Queue N discards a record that it has partly
        received, counts it in ``DISCARDS`` and ignores beats until the next
-       ``rec_sop``. Whole records in queue N are sent.
+       ``rec_sop``. Whole records in queue N are sent. Which record is lost is
+       given under Records lost to a pipe reset.
    * - ``crst_n`` during a report
      - ``egr_valid`` falls at the first ``cclk`` edge after the assertion, so
        the collector sees a report without its eop beat. The next report
@@ -690,3 +691,58 @@ requests can meet on one address or resource.
    * - ``s_axil_aresetn`` during a status handshake
      - The request is dropped and the partition lowers ``sts_ack``. The next
        request waits for ``sts_ack`` to be seen low.
+
+Records lost to a pipe reset
+----------------------------
+
+A pipe reset loses at most one record that partition N has accepted. The FIFO
+holds one record at the built depth, and the builder accepts the next one only
+after the read count for the previous one has crossed back, so at most one
+accepted record is on its way to queue N when ``prst_nN`` falls. Candidates
+that the builder has not accepted by then are lost with the rest of the
+pipeline and are not records.
+
+Edges are counted from the fall of ``prst_nN``. Edge n is the n-th rising
+``cclk`` edge after the fall. Edge F is the second rising ``cclk`` edge after
+the first rising ``pclkN`` edge that follows the fall, which is when the FIFO
+read side sees the pipe reset flag. Queue N takes beats up to and including
+edge 3, and the read side loads no new sop beat after edge F. The record on
+its way (R) then meets exactly one of the outcomes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 30 15
+
+   * - Where R is
+     - Outcome
+     - ``DISCARDS``
+   * - its eop beat not yet written into the FIFO at the last ``pclkN`` edge
+       before the fall
+     - lost in the partition
+     - unchanged
+   * - whole in the FIFO, sop beat not loaded onto ``rec_*`` by edge F
+     - skipped by the read side, lost
+     - unchanged
+   * - queue N has taken its sop beat by edge 3 but not its eop beat
+     - discarded by queue N at edge 4, lost
+     - plus 1
+   * - sop beat loaded onto ``rec_*`` by edge F and not taken by edge 3
+     - held on ``rec_*`` through the reset and taken whole after it
+     - unchanged
+   * - all three beats taken by edge 3
+     - sent
+     - unchanged
+
+The records lost to one reset are therefore one in the first three rows and
+none in the last two. Only the third row is counted in ``DISCARDS``. The beats
+of that record that the read side hands over after the release are taken and
+dropped by queue N.
+
+For a record alone in its pipe, with ``rec_ready`` high and both clocks
+running at fixed periods, the builder accepts it at ``pclkN`` edge 7 after its
+capture edge and writes its eop beat at edge 10. The read side sees the write
+count at the second ``cclk`` edge after that ``pclkN`` edge, loads the sop
+beat at the next ``cclk`` edge, and queue N takes the three beats at the three
+edges after that. At equal clock rates edge F is edge 2 or 3 and never comes
+before the load of a lone whole record, so such a record is lost in the
+partition, discarded by the queue, held or sent, but not skipped.

@@ -646,6 +646,20 @@ the previous accepted record of its pipe is accepted while the queue has
 room. The 16 cycles allow the round trip and one record read of three cycles
 that holds the queue's port.
 
+At unequal clock rates, let r be the number of pclk cycles in one ``cclk``
+cycle. The fixed steps of the round trip take 6 pclk and 5 ``cclk`` cycles,
+and each of the two phases adds more than zero and up to one cycle of its
+clock. Two records of one pipe are therefore accepted more than 6 + 5r pclk
+cycles apart. A kept candidate decided 7 + 9r pclk cycles or more after the
+previous accepted record of its pipe is accepted while the queue has room,
+where 9r covers the ``cclk`` steps, their phase and the three-cycle record
+read. At r = 1 these bounds are the 12 and 16 cycles above. With pclk 6%
+faster than ``cclk`` (r = 1.064) records are at least 12 cycles apart and a
+candidate 17 cycles after the previous record is accepted. With pclk 6% slower
+(r = 0.943) the figures are 11 and 16. The egress rate does not depend on r
+and stays at one report every five cycles while two or more queues hold
+records.
+
 Settings and status
 -------------------
 

@@ -303,6 +303,7 @@ package ptg_model_pkg;
         bit          has_alternative;
         lookup_t     alternative;
         bit          must_report;
+        bit          must_not_report;
         realtime     captured_at;
         realtime     decided_at;
         int          outcome;
@@ -514,6 +515,9 @@ package ptg_model_pkg;
         realtime     overflow_from [$];
         realtime     overflow_to [$];
         int          gap_min;
+        int          spacing;
+        int          closest_records;
+        int          farthest_overflow;
         bit          core_reset_seen;
         int unsigned matched;
         int unsigned reset_lost;
@@ -523,6 +527,7 @@ package ptg_model_pkg;
             pipe_life first;
             this.pipe = pipe;
             gap_min = RECORD_GAP_MIN;
+            spacing = RECORD_SPACING;
             first = new(pipe, 0);
             lives.push_back(first);
         endfunction
@@ -589,7 +594,7 @@ package ptg_model_pkg;
                 budget--;
                 return;
             end
-            if (since >= RECORD_SPACING && !overflow_expected(x) && x.edge_index >= RESET_FULL_EDGES) begin
+            if (since >= spacing && !overflow_expected(x) && x.edge_index >= RESET_FULL_EDGES) begin
                 overflow_unexpected++;
                 report_error($sformatf("pipe %0d: no record for kept candidate %08x (reason %0d), and no overflow was expected",
                                        pipe, x.tag, d.reason));
@@ -598,6 +603,7 @@ package ptg_model_pkg;
                 report_error($sformatf("pipe %0d: candidate %08x (reason %0d, edge %0d, %0d edges after the last record) must give a record but was dropped",
                                        pipe, x.tag, d.reason, x.edge_index, x.edge_index - life.last_accept));
             end
+            if (since > farthest_overflow) farthest_overflow = int'(since);
             life.overflow_drop(x);
         endfunction
 
@@ -616,6 +622,9 @@ package ptg_model_pkg;
                 return;
             end
             c = by_tag[tag_of_record(record)];
+            if (c.must_not_report) begin
+                report_error($sformatf("pipe %0d: record for candidate %08x, which the pipe reset discards", pipe, c.tag));
+            end
             retire_old_lives(c.life);
             life = c.life;
 
@@ -652,6 +661,7 @@ package ptg_model_pkg;
                     d.way = -1;
                 end
                 busy = x.edge_index - life.last_accept < gap_min;
+                if (life.records > 0 && x.edge_index - life.last_accept < closest_records) closest_records = int'(x.edge_index - life.last_accept);
                 if (busy) begin
                     report_error($sformatf("pipe %0d: candidate %08x was accepted %0d cycles after the previous record",
                                            pipe, x.tag, x.edge_index - life.last_accept));
@@ -685,6 +695,86 @@ package ptg_model_pkg;
             end
         endfunction
     endclass
+
+    // Record spacing in pclk cycles, r being the pclk cycles in one cclk cycle.
+    // Records are more than 6 + 5r apart, and a kept candidate 7 + 9r or more
+    // after the previous record is accepted.
+    function automatic int gap_min_at(real r);
+        return int'($floor(6.0 + 5.0 * r)) + 1;
+    endfunction
+
+    function automatic int spacing_at(real r);
+        return int'($ceil(7.0 + 9.0 * r - 1.0e-6));
+    endfunction
+
+    // what a pipe reset does to a record accepted before it
+
+    localparam int FATE_NOT_RECORD = 0;
+    localparam int FATE_BUILDER = 1;
+    localparam int FATE_SKIPPED = 2;
+    localparam int FATE_QUEUE = 3;
+    localparam int FATE_HELD = 4;
+    localparam int FATE_SENT = 5;
+
+    function automatic string fate_name(int fate);
+        case (fate)
+            FATE_NOT_RECORD: return "not accepted";
+            FATE_BUILDER:    return "lost in the builder";
+            FATE_SKIPPED:    return "skipped in the FIFO";
+            FATE_QUEUE:      return "discarded by the queue";
+            FATE_HELD:       return "held on rec_* and sent";
+            default:         return "sent";
+        endcase
+    endfunction
+
+    function automatic bit fate_lost(int fate);
+        return fate == FATE_BUILDER || fate == FATE_SKIPPED || fate == FATE_QUEUE;
+    endfunction
+
+    // first edge of a clock strictly after a time, from one known edge
+    function automatic realtime edge_after(realtime known, real period, realtime at);
+        realtime edge_time;
+        edge_time = known + period * $floor((at - known) / period);
+        while (edge_time <= at + 0.0005) edge_time += period;
+        while (edge_time - period > at + 0.0005) edge_time -= period;
+        return edge_time;
+    endfunction
+
+    // A record captured at one pclk edge, alone in its pipe, with rec_ready high
+    // and the clocks at fixed periods. Accept at pclk edge 7, eop beat written
+    // at edge 10, the write count seen at the second cclk edge after it, the sop
+    // beat loaded at the next and the three beats taken at the three after. The
+    // queue takes beats up to cclk edge 3 after the reset falls, and the read
+    // side loads no new sop after the second cclk edge after the first pclk
+    // edge that follows the fall.
+    function automatic int reset_fate(realtime captured_at, real pipe_period, realtime core_known, real core_period, realtime reset_at);
+        realtime written;
+        realtime count_seen;
+        realtime loaded;
+        realtime first_take;
+        realtime last_take;
+        realtime queue_last;
+        realtime flag_seen;
+        if (captured_at + 7.0 * pipe_period > reset_at) return FATE_NOT_RECORD;
+        written = captured_at + 10.0 * pipe_period;
+        if (written > reset_at) return FATE_BUILDER;
+        count_seen = edge_after(core_known, core_period, written) + core_period;
+        loaded = count_seen + core_period;
+        first_take = loaded + core_period;
+        last_take = loaded + 3.0 * core_period;
+        queue_last = edge_after(core_known, core_period, reset_at) + 2.0 * core_period;
+        flag_seen = edge_after(core_known, core_period, edge_after(captured_at, pipe_period, reset_at)) + core_period;
+        if (last_take <= queue_last + 0.0005) return FATE_SENT;
+        if (first_take <= queue_last + 0.0005) return FATE_QUEUE;
+        if (loaded <= flag_seen + 0.0005) return FATE_HELD;
+        return FATE_SKIPPED;
+    endfunction
+
+    // The cclk copy of a template word written at aclk edge W changes at W + 1,
+    // and a report takes its header at the edge after its grant edge, three
+    // edges before its sop beat leaves with egr_ready high. A sop beat at W + 4
+    // or later carries the new word.
+    localparam int TEMPLATE_NEW_FROM_SOP = 4;
 
     // bench support
 

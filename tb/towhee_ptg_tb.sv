@@ -232,6 +232,7 @@ package ptg_bench_pkg;
         // core side state
 
         longint      cclk_count;
+        realtime     core_edge_at;
         bit          core_reset_request;
         bit          core_release_request;
         int          core_release_edges;
@@ -278,11 +279,30 @@ package ptg_bench_pkg;
         // leaves within TEMPLATE_SETTLE cycles, and before that each word may be either.
         localparam int TEMPLATE_SETTLE = 32;
 
+        // template writes judged by cycle
+        bit          template_exact;
+        bit [511:0]  template_base;
+        axi_request  template_writes [$];
+
+        function bit [511:0] template_by_cycle(longint sop_cycle);
+            bit [511:0] bits;
+            int word;
+            bits = template_base;
+            foreach (template_writes[i]) begin
+                if (template_writes[i].accepted_edge < 0) continue;
+                if (template_writes[i].accepted_cycle + TEMPLATE_NEW_FROM_SOP > sop_cycle) continue;
+                word = int'(template_writes[i].address[5:2]);
+                bits[511 - 32 * word -: 32] = template_writes[i].data;
+            end
+            return bits;
+        endfunction
+
         function bit [511:0] template_for(realtime sop_time, bit [511:0] header, bit [15:0] ip_id, bit [31:0] sequence_number, int pipe);
             bit [511:0] earlier;
             bit [511:0] later;
             bit [511:0] mixed;
             int differ [$];
+            if (template_exact) return template_by_cycle(sop_cycles[sop_cycles.size() - 1]);
             for (int i = 0; i < 64; i++) begin
                 earlier[511 - 8 * i -: 8] = template_earlier[i];
                 later[511 - 8 * i -: 8] = template_bytes[i];
@@ -608,6 +628,7 @@ package ptg_bench_pkg;
             bit [3:0] axi_write;
 
             cclk_count++;
+            core_edge_at = $realtime;
             aclk_edge = bus.aclk_phase;
             axi_read = {bus.s_axil_rdata, bus.s_axil_rresp, bus.s_axil_rvalid, bus.s_axil_arready};
             axi_write = {bus.s_axil_bvalid, bus.s_axil_bresp, bus.s_axil_awready};
@@ -1747,6 +1768,26 @@ package ptg_bench_pkg;
             cclk_cycles(40);
         endtask
 
+        // every pipe reset and reloaded with the default filter settings
+        task restart_pipes();
+            wait_schedules();
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b0;
+                pipe_reset_request[p] = 1'b1;
+            end
+            cclk_cycles(8);
+            for (int p = 0; p < 4; p++) begin
+                write_register(filter_address(p), {20'd0, 4'd1, 2'd0, 6'd63});
+                write_register(threshold_address(p, 0), 32'd100);
+                write_register(threshold_address(p, 1), 32'd1000);
+                write_register(threshold_address(p, 2), 32'd10000);
+            end
+            release_pipes();
+            if (discards_tracked) begin
+                for (int p = 0; p < 4; p++) check_discards(p, discards_seen[p], 1'b1);
+            end
+        endtask
+
         // timed pushes on one pipe, from a list of capture cycles
         function void push_timed(int p, int times [$], flow_t flows [$], int paths [$], int buckets [$], bit reports [$]);
             int order [$];
@@ -1911,6 +1952,13 @@ package ptg_bench_pkg;
             cclk_cycles(600);
             set_clock(4, 1.0);
             drain(300);
+            final_checks();
+
+            // pipe clocks just faster, then just slower, than cclk under full load
+            skew_phase("pclk_fast", 0.94);
+            skew_phase("pclk_slow", 1.06);
+            for (int p = 0; p < 4; p++) set_clock(p, 1.0);
+            cclk_cycles(20);
             final_checks();
         endtask
 
@@ -2086,6 +2134,10 @@ package ptg_bench_pkg;
             end
             drain(300);
             final_checks();
+
+            // template words written next to the grant edge
+            restart_pipes();
+            check_template_race();
         endtask
 
         task wait_pipe(int p, int cycles);
@@ -2368,6 +2420,10 @@ package ptg_bench_pkg;
             end
             drain(300);
             final_checks();
+
+            // resets placed against a single record
+            restart_pipes();
+            check_reset_fates();
         endtask
 
         // core reset alone in mid-traffic and across AXI accesses
@@ -2551,6 +2607,225 @@ package ptg_bench_pkg;
             final_checks();
         endtask
 
+        // pipe reset at a chosen distance from a record's capture
+
+        int          fate_count [6];
+        int unsigned discards_expected [4];
+        int unsigned reports_expected [4];
+        int unsigned records_lost;
+
+        // Records A and B leave well before the reset, and the pipe counters are
+        // checked with the pipe quiet. Record R follows, with repeats of B behind
+        // it that are dropped, and the reset falls at the pclk falling edge
+        // distance + 1/2 cycles after R's capture edge.
+        task reset_round(int p, int distance);
+            flow_t first;
+            flow_t second;
+            flow_t cut;
+            hop_t repeat_hop;
+            stimulus item;
+            candidate record;
+            int fate;
+            bit seen;
+            bit [31:0] value;
+
+            first = plain_flow();
+            second = plain_flow();
+            cut = plain_flow();
+            repeat_hop = path_hop(p, 1, 1);
+            void'(push(p, 0, first, path_hop(p, 3, 1), 1'b1));
+            void'(push(p, RECORD_SPACING - 1, second, repeat_hop, 1'b1));
+            reports_expected[p] += 2;
+            wait_pipe(p, 40);
+            check_pipe_counters(p);
+
+            item = push(p, 0, cut, path_hop(p, 2, 1), 1'b0);
+            for (int i = 0; i < distance; i++) void'(push(p, 0, second, repeat_hop, 1'b0));
+            do @(negedge bus.pclk[p]); while (!pipes[p].by_tag.exists(item.tag));
+            record = pipes[p].by_tag[item.tag];
+            repeat (distance) @(posedge bus.pclk[p]);
+            pipe_reset_request[p] = 1'b1;
+            while (pipe_reset_request[p]) @(posedge bus.pclk[p]);
+
+            fate = reset_fate(record.captured_at, clock_period_ns[p], core_edge_at, clock_period_ns[4], pipe_reset_at[p]);
+            fate_count[fate]++;
+            if (fate_lost(fate)) begin
+                records_lost++;
+                record.must_not_report = 1'b1;
+            end else if (fate == FATE_NOT_RECORD) begin
+                record.must_not_report = 1'b1;
+            end else begin
+                record.must_report = 1'b1;
+                reports_expected[p]++;
+            end
+            if (fate == FATE_QUEUE) discards_expected[p]++;
+
+            pclk_cycles(p, 24);
+            pipe_release_request[p] = 1'b1;
+            while (release_edges[p] < 3) @(posedge bus.pclk[p]);
+            cclk_cycles(120);
+
+            seen = record.outcome == ACCEPTED;
+            read_register(discards_address(p), value);
+            discards_seen[p] = value;
+            $display("pipe %0d: reset %0d.5 cycles after the capture of R: %s, record %s, DISCARDS %0d",
+                     p, distance, fate_name(fate), seen ? "sent" : "not sent", value);
+            if (seen == (fate_lost(fate) || fate == FATE_NOT_RECORD)) begin
+                report_error($sformatf("pipe %0d: record R %s, expected it to be %s", p, seen ? "sent" : "lost", fate_name(fate)));
+            end
+            if (value != discards_expected[p]) begin
+                report_error($sformatf("pipe %0d: DISCARDS %0d after a reset %0d.5 cycles after the capture, expected %0d",
+                                       p, value, distance, discards_expected[p]));
+            end
+        endtask
+
+        task reset_sweep(int p);
+            for (int distance = 5; distance <= 16; distance++) reset_round(p, distance);
+        endtask
+
+        task check_reset_fates();
+            for (int p = 0; p < 4; p++) begin
+                discards_expected[p] = discards_seen[p];
+                reports_expected[p] = reports_seen[p];
+            end
+            fork
+                reset_sweep(0);
+                reset_sweep(1);
+                reset_sweep(2);
+                reset_sweep(3);
+            join
+
+            // a new record in every pipe after its last reset
+            for (int p = 0; p < 4; p++) begin
+                void'(push(p, 0, plain_flow(), path_hop(p, 4, 1), 1'b1));
+                reports_expected[p]++;
+            end
+            drain(300);
+
+            for (int f = 0; f < 6; f++) $display("resets with the record %s: %0d", fate_name(f), fate_count[f]);
+            if (fate_count[FATE_BUILDER] + fate_count[FATE_SKIPPED] == 0 || fate_count[FATE_QUEUE] == 0 || fate_count[FATE_SENT] == 0) begin
+                report_error("the resets did not land before, inside and after a record's beats");
+            end
+            for (int q = 0; q < 4; q++) begin
+                if (reports_seen[q] != reports_expected[q]) begin
+                    report_error($sformatf("queue %0d sent %0d reports, expected %0d", q, reports_seen[q], reports_expected[q]));
+                end
+            end
+            $display("FIGURE reset_records_lost %0d", records_lost);
+            $display("FIGURE reset_queue_discards %0d", fate_count[FATE_QUEUE]);
+            final_checks();
+        endtask
+
+        // template words written while reports leave back to back
+
+        task check_template_race();
+            axi_request write;
+            int words [4];
+            int offsets [3];
+            longint grant_edge;
+
+            for (int i = 0; i < 64; i++) template_base[511 - 8 * i -: 8] = template_bytes[i];
+            template_exact = 1'b1;
+            for (int p = 0; p < 4; p++) begin
+                pipes[p].overflow_allowed = 1'b1;
+                steady_stream(p, 1800, 8, 24, 97, 20);
+            end
+            cclk_cycles(300);
+
+            // word 4 holds the IP ID, word 6 the checksum
+            words = '{4, 6, 2, 13};
+            for (int i = 0; i < 48; i++) begin
+                write = issue_write(template_address(words[i % 4]), 32'(rng.next()), 4'hF);
+                template_writes.push_back(write);
+                wait_request(write);
+                if (write.response != OKAY) report_error($sformatf("template write answered %0d", write.response));
+                cclk_cycles(int'(rng.below(7)));
+            end
+            wait_schedules();
+
+            // the grant edge of each report that left next to a write
+            offsets = '{0, 0, 0};
+            foreach (template_writes[i]) begin
+                for (int n = 1; n < sop_cycles.size(); n++) begin
+                    if (sop_cycles[n] - sop_cycles[n - 1] != 5) continue;
+                    grant_edge = sop_cycles[n] - 3;
+                    if (grant_edge >= template_writes[i].accepted_cycle - 1 && grant_edge <= template_writes[i].accepted_cycle + 1) begin
+                        offsets[int'(grant_edge - template_writes[i].accepted_cycle) + 1]++;
+                    end
+                end
+            end
+            $display("template writes: reports granted one cycle before, at and one cycle after a write: %0d %0d %0d",
+                     offsets[0], offsets[1], offsets[2]);
+            if (offsets[0] == 0 || offsets[1] == 0 || offsets[2] == 0) report_error("a grant offset from the template write was not reached");
+            drain(300);
+            final_checks();
+        endtask
+
+        task skew_phase(string name, real scale);
+            real ratio;
+            realtime window_start;
+            realtime window_end;
+            int first_index;
+            int last_index;
+            int uneven;
+            int order;
+            int low;
+            int high;
+            real figure;
+
+            for (int p = 0; p < 4; p++) begin
+                set_clock(p, scale + 0.003 * p);
+                ratio = clock_period_ns[4] / clock_period_ns[p];
+                pipes[p].overflow_allowed = 1'b0;
+                pipes[p].gap_min = gap_min_at(ratio);
+                pipes[p].spacing = spacing_at(ratio);
+                pipes[p].closest_records = 1000;
+                pipes[p].farthest_overflow = 0;
+                $display("%s: pipe %0d clock %0.3f ns against %0.3f ns, records %0d to %0d pclk cycles apart",
+                         name, p, clock_period_ns[p], clock_period_ns[4], pipes[p].gap_min, pipes[p].spacing);
+            end
+            cclk_cycles(20);
+            for (int p = 0; p < 4; p++) steady_stream(p, 1400, 8, 24, 97, 20);
+            window_start = $realtime;
+            wait_schedules();
+            window_end = $realtime;
+
+            first_index = -1;
+            last_index = -1;
+            foreach (sop_times[i]) begin
+                if (sop_times[i] >= window_start + 300.0 && sop_times[i] <= window_end) begin
+                    if (first_index < 0) first_index = i;
+                    last_index = i;
+                end
+            end
+            if (first_index < 0 || last_index - first_index < 100) begin
+                report_error($sformatf("%s: too few reports in the window", name));
+            end else begin
+                uneven = 0;
+                order = 0;
+                for (int i = first_index + 1; i <= last_index; i++) begin
+                    if (sop_cycles[i] - sop_cycles[i - 1] != 5) uneven++;
+                    // the pipe of a report is known once its eop beat has left
+                    if (i < sop_pipes.size() && sop_pipes[i] != (sop_pipes[i - 1] + 1) % 4) order++;
+                end
+                figure = real'(sop_cycles[last_index] - sop_cycles[first_index]) / real'(last_index - first_index);
+                $display("%s: %0d reports between cclk cycles %0d and %0d", name, last_index - first_index + 1, sop_cycles[first_index], sop_cycles[last_index]);
+                $display("FIGURE %s_egress_cycles_per_report %0.3f", name, figure);
+                if (uneven > 0) report_error($sformatf("%s: %0d reports not 5 cycles after the previous one", name, uneven));
+                if (order > 0) report_error($sformatf("%s: %0d reports out of round-robin order", name, order));
+            end
+            drain(400);
+            for (int p = 0; p < 4; p++) check_pipe_counters(p);
+            low = 1000;
+            high = 0;
+            for (int p = 0; p < 4; p++) begin
+                if (pipes[p].closest_records < low) low = pipes[p].closest_records;
+                if (pipes[p].farthest_overflow > high) high = pipes[p].farthest_overflow;
+            end
+            $display("FIGURE %s_record_spacing_min %0d", name, low);
+            $display("FIGURE %s_overflow_distance_max %0d", name, high);
+        endtask
+
         task run_random();
             int pipe_cycles;
             int victim;
@@ -2635,6 +2910,11 @@ package ptg_bench_pkg;
             if (crc32_of_text("123456789") != 32'hCBF4_3926) report_error("model CRC-32 self-test failed");
 
             if (test_name == "cdc_ratio") cdc_clocks();
+            // Fixed pipe clock phases keep every pclk edge at least 89 ps from a
+            // cclk edge, and give two pipes each order of the reset flag and queue.
+            if (test_name == "reset_pipe") begin
+                for (int p = 0; p < 4; p++) bus.clock_start_ps[p] = 180 + 215 * p;
+            end
             bus.clocks_go = 1'b1;
             fork
                 begin
