@@ -110,6 +110,238 @@ with ``aclk`` stopped, only while both are low. After such a reset the
 neighbours must realign to ``aclk_phase``. The two instances have dividers of
 their own, and the phase of one says nothing about the other's.
 
+Interface clock insertion
+=========================
+
+The port budgets assume that the neighbour's tree at each interface is as
+long as the figure in the table of clocks above, and they count from the mean
+clock arrival at the block's port registers. The port registers are the
+registers that the input ports reach first and those that launch the outputs,
+on the interface's own clock. Clock gates are left out, as in the mean
+arrival of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Port registers
+   * - capture, pipe N
+     - ``capN_valid``, ``capN_data[639:0]``
+     - ``pclkN``
+     - 641 in partition N
+   * - report egress
+     - ``egr_valid``, ``egr_sop``, ``egr_eop``, ``egr_data[255:0]``, ``egr_ready``, ``aclk_phase``
+     - ``cclk``
+     - 268
+   * - AXI4-Lite
+     - ``s_axil_*`` except ``s_axil_aresetn``
+     - ``aclk``
+     - 169
+
+``make -f scripts/flat.mk interface-clocks`` measures them flat, on both
+levels' netlists and SPEFs, one corner per session, into
+``build/interface_clocks/``. The figures below come from the run 07 layouts
+of the top and the partition. Insertion is the nominal arrival from the
+block's clock pin (``aclk`` from the ``cclk`` pin), and the arrival midway
+between the early and late derates differs from it by less than 1 ps. The
+figures are given at SS. At TT and FF each figure is scaled by the ratio of
+the interface's own mean insertion at that corner to that at SS, on the
+assumption that the neighbours' trees are built from the same PDK cells and
+scale alike. The gap is the figure less the mean.
+
+Each side is given as the worst slack of the sign-off constraints and the
+slack with the neighbour's tree at the figure. A tree of ours shorter than
+the figure makes the outputs leave early, which costs the neighbour hold and
+gives it setup, and data from a neighbour with the longer tree arrives late,
+which costs our setup and gives hold. The neighbour's tree takes the same
+derates as ours, late on the setup side and early on the hold side. The
+signed-off AXI input slacks also include a reconvergence credit between the
+reference register and the port registers (27.0 ps at SS, 17.9 ps at TT,
+13.2 ps at FF) that a neighbour's tree does not get. The target fails when a
+side misses at any corner, and it passes at all three.
+
+.. list-table:: Capture, ``pclkN``
+   :header-rows: 1
+
+   * - Corner
+     - Pipe
+     - Mean insertion (ps)
+     - Figure (ps)
+     - Gap (ps)
+     - Input setup, signed off / at figure (ps)
+     - Input hold, signed off / at figure (ps)
+   * - SS
+     - 0
+     - 539.7
+     - 595.0
+     - 55.3
+     - +247.5 / +203.6
+     - +58.2 / +121.0
+   * - SS
+     - 1
+     - 539.7
+     - 595.0
+     - 55.3
+     - +247.5 / +203.6
+     - +58.1 / +121.0
+   * - SS
+     - 2
+     - 539.7
+     - 595.0
+     - 55.3
+     - +247.6 / +203.7
+     - +58.1 / +120.9
+   * - SS
+     - 3
+     - 539.9
+     - 595.0
+     - 55.1
+     - +238.2 / +194.5
+     - +61.9 / +124.5
+   * - TT
+     - 0
+     - 377.6
+     - 416.2
+     - 38.7
+     - +346.2 / +315.6
+     - +44.3 / +86.1
+   * - TT
+     - 1
+     - 377.6
+     - 416.3
+     - 38.7
+     - +346.2 / +315.6
+     - +44.4 / +86.1
+   * - TT
+     - 2
+     - 377.6
+     - 416.2
+     - 38.7
+     - +346.3 / +315.6
+     - +44.2 / +85.9
+   * - TT
+     - 3
+     - 377.7
+     - 416.3
+     - 38.5
+     - +341.2 / +310.7
+     - +44.4 / +86.0
+   * - FF
+     - 0
+     - 285.5
+     - 314.7
+     - 29.2
+     - +398.4 / +376.5
+     - +32.8 / +63.1
+   * - FF
+     - 1
+     - 285.6
+     - 314.8
+     - 29.2
+     - +398.4 / +376.5
+     - +32.8 / +63.1
+   * - FF
+     - 2
+     - 285.5
+     - 314.7
+     - 29.2
+     - +398.5 / +376.5
+     - +32.7 / +63.0
+   * - FF
+     - 3
+     - 285.6
+     - 314.8
+     - 29.1
+     - +395.6 / +373.8
+     - +32.8 / +63.1
+
+.. list-table:: Report egress, ``cclk``
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion (ps)
+     - Figure (ps)
+     - Gap (ps)
+     - Input setup, signed off / at figure (ps)
+     - Input hold, signed off / at figure (ps)
+     - Output setup, signed off / at figure (ps)
+     - Output hold, signed off / at figure (ps)
+   * - SS
+     - 552.7
+     - 595.0
+     - 42.3
+     - +86.6 / +50.6
+     - +51.5 / +107.3
+     - +189.8 / +225.7
+     - +134.0 / +78.3
+   * - TT
+     - 384.8
+     - 414.3
+     - 29.5
+     - +204.6 / +180.3
+     - +36.1 / +71.7
+     - +281.0 / +305.2
+     - +88.9 / +53.3
+   * - FF
+     - 291.2
+     - 313.5
+     - 22.3
+     - +269.3 / +252.0
+     - +28.1 / +53.4
+     - +326.1 / +343.4
+     - +62.0 / +36.6
+
+.. list-table:: AXI4-Lite, ``aclk``
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion (ps)
+     - Figure (ps)
+     - Gap (ps)
+     - Input setup, signed off / at figure (ps)
+     - Input hold, signed off / at figure (ps)
+     - Output setup, signed off / at figure (ps)
+     - Output hold, signed off / at figure (ps)
+   * - SS
+     - 361.1
+     - 420.0
+     - 58.9
+     - +130.7 / +59.3
+     - +57.3 / +87.2
+     - +474.4 / +518.8
+     - +132.7 / +75.8
+   * - TT
+     - 249.5
+     - 290.3
+     - 40.7
+     - +349.3 / +301.5
+     - +37.8 / +57.4
+     - +625.4 / +655.2
+     - +84.9 / +47.5
+   * - FF
+     - 187.0
+     - 217.5
+     - 30.5
+     - +462.8 / +428.7
+     - +27.1 / +40.7
+     - +709.1 / +730.1
+     - +58.0 / +31.2
+
+Every interface closes with its neighbour at the figure, and the least
+margin is 31.2 ps on AXI output hold at FF. The trees should not be trimmed
+to the figures. The means lie 42 to 59 ps under them at SS, but the latest
+sinks already lie within 17 to 28 ps of the 595 ps and 420 ps caps,
+so the skew of the trees leaves no room to raise the mean to the figure
+without going over the caps. The top's trim stage pads the ``cclk`` root and
+the ``aclk`` gate until the latest sink is within 560 to 590 ps and 380 to
+418 ps, nominal at SS, and both are inside (574.0 ps and 391.8 ps). Moving the
+egress and AXI means onto their figures would take 42.3 ps more on the
+``cclk`` root and 58.9 ps more on the ``aclk`` gate, which puts the latest
+sinks near 616 ps and 451 ps. The gaps are therefore left in place and are
+covered by the slack above.
+
 Ports and budgets
 =================
 

@@ -36,3 +36,24 @@ flat-timing-fail:
 	grep -q -- '-min -700 \$$capture' $(FLAT_DIR)/towhee_ptg_func_early_capture.sdc
 	$(call flat_expect_fail,fail_early_capture,FLAT_SDC=$(FLAT_DIR)/towhee_ptg_func_early_capture.sdc,flat_timing: FAIL func TT.*capture hold -)
 	@echo "flat timing failed on every bad input"
+
+INTERFACE_DIR ?= $(BUILD)/interface_clocks
+INTERFACE_ENV ?=
+
+.PHONY: interface-clocks
+
+# $(call interface_session,CORNER)
+interface_session = env FLAT_MODE=func FLAT_CORNER=$(1) FLAT_BUILD=$(BUILD) \
+  INTERFACE_SS_MEANS=$(INTERFACE_DIR)/SS.means $(INTERFACE_ENV) \
+  $(STA) -no_init -no_splash -exit scripts/interface_clocks.tcl > $(INTERFACE_DIR)/$(1).log 2>&1
+
+# SS runs first, because the other corners scale the figures by its means.
+interface-clocks:
+	@mkdir -p $(INTERFACE_DIR)
+	@rm -f $(INTERFACE_DIR)/SS.means
+	@$(call interface_session,SS); status=$$?; \
+	  grep "^interface_clocks" $(INTERFACE_DIR)/SS.log; \
+	  [ $$status -eq 0 ] && grep -q "^interface_clocks: PASS" $(INTERFACE_DIR)/SS.log
+	@echo TT FF | tr ' ' '\n' | xargs -P 2 -L 1 sh -c '$(call interface_session,$$0); status=$$?; \
+	  grep "^interface_clocks" $(INTERFACE_DIR)/$$0.log; \
+	  [ $$status -eq 0 ] && grep -q "^interface_clocks: PASS" $(INTERFACE_DIR)/$$0.log'
