@@ -92,15 +92,21 @@ ci: tools-present
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) mutant-proof
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks; both levels and the checks run whatever the first verdict is,
-# and the target fails if any of them failed
-signoff: layout-pipe layout-top
+# and the target fails if any of them failed. The top's sign-off runs its
+# timing sessions one at a time, so the own checks run beside it.
+signoff: layout-pipe layout-top $(PIPE_LATENCY)
 	status=0; \
 	signoff run signoff/ptg_pipe.toml --out $(BUILD)/signoff/ptg_pipe || status=1; \
-	signoff run signoff/towhee_ptg.toml --out $(BUILD)/signoff/towhee_ptg || status=1; \
+	signoff run signoff/towhee_ptg.toml --out $(BUILD)/signoff/towhee_ptg > $(BUILD)/signoff/towhee_ptg.log 2>&1 & top=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) interface-clocks || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) mutant-proof || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/signoff/towhee_ptg.log; \
 	exit $$status

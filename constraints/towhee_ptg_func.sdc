@@ -35,11 +35,52 @@ set cclk_mean [at_mean_arrival cclk]
 set aclk_mean [at_mean_arrival aclk]
 
 # capture interfaces, each on its own pipe clock
+# At this level the capture flops sit inside the partitions' timing views, so
+# pclkN reaches no register here and its mean arrival would fall back to the
+# ideal edge. The pipe's launch tree matches the partition's capture tree, so
+# each interface is launched by a virtual clock with the pclkN waveform whose
+# source latency is the capture flops' insertion in the corner of the loaded
+# view: the arrival at the partition's clock pin here plus the arrival inside
+# the partition that the view step wrote for that corner. Without a partition
+# view, as in flat timing, the flops are seen and the mean arrival serves.
+set view [get_libs -quiet ptg_pipe_*]
+if {[llength $view] > 1} {
+    error "more than one partition view is loaded: [get_name $view]"
+}
+set launch_clocks [expr {[llength $view] == 1 && [info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$launch_clocks} {
+    set view_corner [string range [get_name $view] [string length ptg_pipe_] end]
+    set latency_file [file dirname [file dirname [file normalize [info script]]]]/build/ptg_pipe/ptg_pipe_$view_corner.latency
+    set channel [open $latency_file]
+    set inside {}
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "pclk"} {
+            set inside [lrange $line 1 2]
+        }
+    }
+    close $channel
+    if {[llength $inside] != 2} {
+        error "no pclk line in $latency_file"
+    }
+}
 foreach pipe {0 1 2 3} {
-    set pclk_mean [at_mean_arrival pclk$pipe]
     set capture [get_ports "cap${pipe}_valid cap${pipe}_data\[*\]"]
-    set_input_delay {*}$pclk_mean -max 330 $capture
-    set_input_delay {*}$pclk_mean -min 25 $capture
+    if {$launch_clocks} {
+        set pin [get_pins u_pipe$pipe/pclk]
+        create_clock -name pclk${pipe}_launch -period 941
+        set_clock_uncertainty -setup 30 [get_clocks pclk${pipe}_launch]
+        set_clock_uncertainty -hold 8 [get_clocks pclk${pipe}_launch]
+        set_clock_latency -source -early [expr {[get_property $pin arrival_min_rise] + [lindex $inside 0]}] \
+            [get_clocks pclk${pipe}_launch]
+        set_clock_latency -source -late [expr {[get_property $pin arrival_max_rise] + [lindex $inside 1]}] \
+            [get_clocks pclk${pipe}_launch]
+        set_input_delay -clock pclk${pipe}_launch -max 330 $capture
+        set_input_delay -clock pclk${pipe}_launch -min 25 $capture
+    } else {
+        set pclk_mean [at_mean_arrival pclk$pipe]
+        set_input_delay {*}$pclk_mean -max 330 $capture
+        set_input_delay {*}$pclk_mean -min 25 $capture
+    }
 }
 
 # report egress, cclk

@@ -54,6 +54,7 @@ TOP_PLACED_DEF := $(LAYOUT_BUILD)/towhee_ptg/3_3_detail_place.def
 # partition views for the top
 PIPE_LEF := $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe.lef
 PIPE_VIEWS := $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_$(corner).lib)
+PIPE_LATENCY := $(PIPE_VIEWS:.lib=.latency)
 views_env_towhee_ptg := BLOCK_LEF=$(abspath $(PIPE_LEF)) \
   BLOCK_VIEWS=$(abspath $(LAYOUT_BUILD)/ptg_pipe)/ptg_pipe_%s.lib
 views_towhee_ptg := $(PIPE_LEF) $(PIPE_VIEWS) $(LAYOUT_BUILD)/ptg_pipe/clock_latency.txt
@@ -88,8 +89,9 @@ $(LAYOUT_BUILD)/towhee_ptg_place.png: $(PIPE_LEF)
 FINAL_FILES = $(foreach file,final.def final.v final.spef clock_latency.txt,$(LAYOUT_BUILD)/$(1)/$(file))
 $(foreach level,ptg_pipe towhee_ptg,$(eval $(call FINAL_FILES,$(level)): $(LAYOUT_BUILD)/$(level)/$(LAST_STAGE_$(level)).odb))
 
-# partition views, one session per corner, from the routed partition
-$(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.lib: $(LAYOUT_BUILD)/ptg_pipe/6_final.odb flow/common/abstract.tcl $(FLOW_COMMON) \
+# partition views, one session per corner, from the routed partition, each
+# with the launch latency that the top's constraints count the capture from
+$(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.lib $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.latency: $(LAYOUT_BUILD)/ptg_pipe/6_final.odb flow/common/abstract.tcl $(FLOW_COMMON) \
     $(ROUTE_SDC_ptg_pipe)
 	FLOW_DIR=$(abspath flow) LEVEL=ptg_pipe BUILD_DIR=$(abspath $(LAYOUT_BUILD)/ptg_pipe) CORNER=$* \
 	  INPUT=$(abspath $<) SDC=$(abspath $(ROUTE_SDC_ptg_pipe)) \
@@ -97,7 +99,7 @@ $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.lib: $(LAYOUT_BUILD)/ptg_pipe/6_final.odb fl
 	  || { tail -n 30 $(LAYOUT_BUILD)/ptg_pipe/logs/abstract_$*.log; exit 1; }
 
 $(PIPE_LEF): $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_slow.lib
-.SECONDARY: $(PIPE_VIEWS)
+.SECONDARY: $(PIPE_VIEWS) $(PIPE_LATENCY)
 
 # GDS, the kit's cells and the partitions merged into the routed DEF
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
