@@ -58,6 +58,15 @@ so the top's GDS already holds it.
      - ``build/LEVEL/clock_latency.txt``
      - minimum, mean and maximum sink arrival per clock at the slow corner,
        without derates
+   * - launch latency
+     - ``build/ptg_pipe/ptg_pipe_CORNER.latency``
+     - Early and late ``pclk`` arrival, with derates, at the partition
+       register that its own constraints count the capture budget from,
+       written with each timing view in the same session. The top's
+       functional SDC adds it to the arrival at each partition's ``pclk``
+       pin as the source latency of a virtual launch clock per pipe
+       (``pclkN_launch``), because the capture flops are inside the views
+       and the pipe's launch tree matches their tree.
    * - scan chains
      - ``build/LEVEL/scan_chains.txt``
      - the flops of each chain by clock domain
@@ -114,8 +123,9 @@ Interface clock insertion
 =========================
 
 The port budgets assume that the neighbour's tree at each interface is as
-long as the figure in the table of clocks above, and they count from the mean
-clock arrival at the block's port registers. The port registers are the
+long as the figure in the table of clocks above, and they count from the
+register nearest the mean arrival of the interface's clock, which lies 4 to
+23 ps after the mean of the port registers at SS. The port registers are the
 registers that the input ports reach first and those that launch the outputs,
 on the interface's own clock. Clock gates are left out, as in the mean
 arrival of the constraints.
