@@ -16,12 +16,20 @@ ptg_pipe,timed_endpoints,29512
 ptg_pipe,wire_length_um,184759
 towhee_ptg,bench_capture_cycles_per_candidate,1
 towhee_ptg,bench_egress_cycles_per_report,5
+towhee_ptg,bench_pclk_fast_egress_cycles_per_report,5
+towhee_ptg,bench_pclk_fast_overflow_distance_max,15
+towhee_ptg,bench_pclk_fast_record_spacing_min,12
+towhee_ptg,bench_pclk_slow_egress_cycles_per_report,5
+towhee_ptg,bench_pclk_slow_overflow_distance_max,14
+towhee_ptg,bench_pclk_slow_record_spacing_min,11
+towhee_ptg,bench_reset_queue_discards,8
+towhee_ptg,bench_reset_records_lost,20
 towhee_ptg,cell_area_um2,5220.38
 towhee_ptg,core_area_um2,127412
 towhee_ptg,die_area_um2,129128
 towhee_ptg,excepted_endpoints,1936
 towhee_ptg,exceptions,16
-towhee_ptg,hold_slack_ns,-0.444374
+towhee_ptg,hold_slack_ns,0.007331
 towhee_ptg,max_delays_ns,3.682
 towhee_ptg,multicycles,1
 towhee_ptg,period_ns,0.941
