@@ -1,6 +1,14 @@
 name,figure,value
 ptg_pipe,bench_capture_cycles_per_candidate,1
 ptg_pipe,bench_egress_cycles_per_report,5
+ptg_pipe,bench_pclk_fast_egress_cycles_per_report,5
+ptg_pipe,bench_pclk_fast_overflow_distance_max,15
+ptg_pipe,bench_pclk_fast_record_spacing_min,12
+ptg_pipe,bench_pclk_slow_egress_cycles_per_report,5
+ptg_pipe,bench_pclk_slow_overflow_distance_max,14
+ptg_pipe,bench_pclk_slow_record_spacing_min,11
+ptg_pipe,bench_reset_queue_discards,8
+ptg_pipe,bench_reset_records_lost,20
 ptg_pipe,cell_area_um2,5250.56
 ptg_pipe,core_area_um2,10766.1
 ptg_pipe,die_area_um2,11231.4
