@@ -90,3 +90,12 @@ macros.
      - 0
      - 0
      - 37,424 cells, 5,220 um2
+   * - 08
+     - both
+     - clean-checkout ``make signoff``, whole sign-off (PASS at both levels)
+     - +89.0 (partition), +46.0 (top)
+     - 0
+     - +2.3 (partition), +7.3 (top), capture +31.5 at FF
+     - 0
+     - 0
+     - 30,184 / 37,424 cells, layouts of run 07
