@@ -61,10 +61,22 @@ views_towhee_ptg := $(PIPE_LEF) $(PIPE_VIEWS) $(LAYOUT_BUILD)/ptg_pipe/clock_lat
 
 stage_input = $(if $(filter NETLIST,$(2)),$(NETLIST_$(1)),$(LAYOUT_BUILD)/$(1)/$(2).odb)
 
+# A stage is redone when the content of one of its inputs changes, not its
+# date: the stage waits on a stamp that holds the hashes of its inputs and is
+# rewritten only when they differ.
+define input_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # level, stage, input, script, constraints
 define layout_step
-$(LAYOUT_BUILD)/$(1)/$(2).odb: $(3) flow/$(4) flow/$(1)/settings.tcl $(FLOW_COMMON) $(5) $(views_$(1)) \
-    $(subst LEVEL,$(1),$(extra_inputs_$(2)))
+$(LAYOUT_BUILD)/$(1)/stamps/$(2): $(3) flow/$(4) flow/$(1)/settings.tcl $(FLOW_COMMON) $(5) $(views_$(1)) \
+    $(subst LEVEL,$(1),$(extra_inputs_$(2))) FORCE
+	$$(input_stamp)
+
+$(LAYOUT_BUILD)/$(1)/$(2).odb: $(LAYOUT_BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(LAYOUT_BUILD)/$(1)/logs
 	FLOW_DIR=$(abspath flow) LEVEL=$(1) BUILD_DIR=$(abspath $(LAYOUT_BUILD)/$(1)) \
 	  STAGE=$(2) INPUT=$(abspath $(3)) SDC=$(abspath $(5)) SHIFT_SDC=$(abspath constraints/$(1)_shift.sdc) $(views_env_$(1)) \
@@ -91,15 +103,20 @@ $(foreach level,ptg_pipe towhee_ptg,$(eval $(call FINAL_FILES,$(level)): $(LAYOU
 
 # partition views, one session per corner, from the routed partition, each
 # with the launch latency that the top's constraints count the capture from
-$(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.lib $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.latency: $(LAYOUT_BUILD)/ptg_pipe/6_final.odb flow/common/abstract.tcl $(FLOW_COMMON) \
-    $(ROUTE_SDC_ptg_pipe)
+$(LAYOUT_BUILD)/ptg_pipe/stamps/abstract_%: $(LAYOUT_BUILD)/ptg_pipe/6_final.odb flow/common/abstract.tcl $(FLOW_COMMON) \
+    $(ROUTE_SDC_ptg_pipe) FORCE
+	$(input_stamp)
+
+$(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.lib $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_%.latency: $(LAYOUT_BUILD)/ptg_pipe/stamps/abstract_%
 	FLOW_DIR=$(abspath flow) LEVEL=ptg_pipe BUILD_DIR=$(abspath $(LAYOUT_BUILD)/ptg_pipe) CORNER=$* \
-	  INPUT=$(abspath $<) SDC=$(abspath $(ROUTE_SDC_ptg_pipe)) \
+	  INPUT=$(abspath $(LAYOUT_BUILD)/ptg_pipe/6_final.odb) SDC=$(abspath $(ROUTE_SDC_ptg_pipe)) \
 	  $(PNR) -exit -threads $(LAYOUT_THREADS) flow/common/abstract.tcl > $(LAYOUT_BUILD)/ptg_pipe/logs/abstract_$*.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_BUILD)/ptg_pipe/logs/abstract_$*.log; exit 1; }
 
 $(PIPE_LEF): $(LAYOUT_BUILD)/ptg_pipe/ptg_pipe_slow.lib
-.SECONDARY: $(PIPE_VIEWS) $(PIPE_LATENCY)
+.SECONDARY: $(PIPE_VIEWS) $(PIPE_LATENCY) $(foreach corner,slow typical fast,$(LAYOUT_BUILD)/ptg_pipe/stamps/abstract_$(corner)) \
+  $(foreach level,ptg_pipe towhee_ptg,$(LAYOUT_BUILD)/$(level)/stamps/gds)
+.PHONY: FORCE
 
 # GDS, the kit's cells and the partitions merged into the routed DEF
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
@@ -114,14 +131,17 @@ gds_files_towhee_ptg = $(CELL_GDS) $(abspath $(LAYOUT_BUILD)/ptg_pipe/final.gds)
 # The table and queue macros are abstracts without a drawn layout, so their
 # cells stay empty in the GDS.
 .SECONDEXPANSION:
-$(LAYOUT_BUILD)/%/final.gds: $(LAYOUT_BUILD)/%/$$(LAST_STAGE_$$*).odb flow/common/gds.py
+$(LAYOUT_BUILD)/%/stamps/gds: $(LAYOUT_BUILD)/%/$$(LAST_STAGE_$$*).odb flow/common/gds.py FORCE
+	$(input_stamp)
+
+$(LAYOUT_BUILD)/%/final.gds: $(LAYOUT_BUILD)/%/stamps/gds
 	klayout -zz -r flow/common/gds.py -rd technology=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	  -rd def_file=$(abspath $(LAYOUT_BUILD)/$*/final.def) -rd lefs="$(gds_lefs_$*)" -rd gds_files="$(gds_files_$*)" \
 	  -rd allow_empty="fakeregfile_* fakeram_*" -rd output=$(abspath $@) \
 	  > $(LAYOUT_BUILD)/$*/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -n 1 $(LAYOUT_BUILD)/$*/logs/gds.log
 
-$(LAYOUT_BUILD)/towhee_ptg/final.gds: $(LAYOUT_BUILD)/ptg_pipe/final.gds
+$(LAYOUT_BUILD)/towhee_ptg/stamps/gds: $(LAYOUT_BUILD)/ptg_pipe/final.gds $(PIPE_LEF)
 
 # pictures, cells by unit when placed and with their wires when routed
 $(LAYOUT_BUILD)/%_place.png: $(LAYOUT_BUILD)/%/3_3_detail_place.odb flow/common/picture.tcl
