@@ -1,0 +1,125 @@
+BUILD ?= build
+OPENROAD ?= openroad
+PYTHON ?= python3
+REPORTS_DIR ?= $(BUILD)/reports
+REPORT_SESSIONS := $(REPORTS_DIR)/sessions
+REPORT_LOGS := $(REPORTS_DIR)/logs
+REPORT_CORNERS := slow typical fast
+REPORT_JOBS ?= 4
+
+# Like the checks, the sessions read the final files under names of their own
+# and never build them. Only the outer target asks the flow for the layouts.
+REPORT_PIPE_DEF ?= $(BUILD)/ptg_pipe/final.def
+REPORT_TOP_DEF ?= $(BUILD)/towhee_ptg/final.def
+REPORT_PIPE_SPEF ?= $(BUILD)/ptg_pipe/final.spef
+REPORT_TOP_SPEF ?= $(BUILD)/towhee_ptg/final.spef
+REPORT_PIPE_LEF ?= $(BUILD)/ptg_pipe/ptg_pipe.lef
+report_pipe_lib = $(BUILD)/ptg_pipe/ptg_pipe_$(1).lib
+
+# $(call report_tables,KIND,SESSIONS,OUTPUT) writes OUTPUT.txt and OUTPUT.rst
+report_tables = $(PYTHON) scripts/report_tables.py $(1) --sessions $(2) --out $(3)
+
+REPORT_HOLD_FILES := $(foreach level,ptg_pipe towhee_ptg,$(REPORT_SESSIONS)/$(level).hold)
+REPORT_CLOCK_FILES := $(foreach corner,$(REPORT_CORNERS),$(REPORT_SESSIONS)/ptg_pipe_$(corner).clocks \
+  $(REPORT_SESSIONS)/towhee_ptg_$(corner).clocks $(REPORT_SESSIONS)/towhee_ptg_$(corner).hierarchy)
+
+.PHONY: reports report-tables report-sessions reports-fail
+
+reports: layout-pipe layout-top
+	$(MAKE) report-tables
+
+# The sub-make holds the sessions to REPORT_JOBS at a time, whatever -j the
+# caller gave, because each session loads a whole level.
+report-tables:
+	@rm -f $(REPORTS_DIR)/hold_buffers.txt $(REPORTS_DIR)/hold_buffers.rst \
+	  $(REPORTS_DIR)/clock_insertion.txt $(REPORTS_DIR)/clock_insertion.rst $(REPORTS_DIR)/cell_counts.txt
+	@$(MAKE) --no-print-directory -j $(REPORT_JOBS) report-sessions
+	@status=0; \
+	$(call report_tables,hold,$(REPORT_SESSIONS),$(REPORTS_DIR)/hold_buffers) || status=1; \
+	$(call report_tables,clocks,$(REPORT_SESSIONS),$(REPORTS_DIR)/clock_insertion) || status=1; \
+	$(PYTHON) scripts/cell_counts.py --build $(BUILD) --output $(REPORTS_DIR)/cell_counts.txt || status=1; \
+	exit $$status
+
+report-sessions: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES)
+
+# $(call report_session,ENVIRONMENT,SCRIPT,LOG,OUTPUT) runs one single-thread session.
+# A session that wrote its figures goes on whatever its own verdict, so that
+# the tables show a miss, and the formatter then fails on it.
+define report_session
+@mkdir -p $(REPORT_SESSIONS) $(REPORT_LOGS)
+@rm -f $(4)
+@env $(1) $(OPENROAD) -threads 1 -exit -no_init $(2) > $(3) 2>&1; status=$$?; \
+  grep -E '^[a-z_]+: (PASS|FAIL)' $(3); \
+  if [ ! -s $(4) ]; then tail -n 20 $(3); echo "no figures in $(4) (exit status $$status, log $(3))"; exit 1; fi
+endef
+
+# hold buffers
+$(REPORT_SESSIONS)/ptg_pipe.hold: FORCE
+	$(call report_session,CHECK_LEVEL=ptg_pipe CHECK_DEF=$(REPORT_PIPE_DEF) \
+	  CHECK_HOLD_OUT=$@,scripts/hold_buffers.tcl,$(REPORT_LOGS)/hold_buffers_ptg_pipe.log,$@)
+
+$(REPORT_SESSIONS)/towhee_ptg.hold: FORCE
+	$(call report_session,CHECK_LEVEL=towhee_ptg CHECK_DEF=$(REPORT_TOP_DEF) CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) \
+	  CHECK_HOLD_OUT=$@,scripts/hold_buffers.tcl,$(REPORT_LOGS)/hold_buffers_towhee_ptg.log,$@)
+
+# clock trees, one corner a session; the top reads the partition's figures
+$(REPORT_SESSIONS)/ptg_pipe_%.clocks: FORCE
+	$(call report_session,CHECK_LEVEL=ptg_pipe CORNER=$* CHECK_DEF=$(REPORT_PIPE_DEF) \
+	  CHECK_SDC=constraints/ptg_pipe_func.sdc CHECK_SPEF=$(REPORT_PIPE_SPEF) \
+	  CHECK_CLOCKS_OUT=$@,scripts/clock_report.tcl,$(REPORT_LOGS)/clock_report_ptg_pipe_$*.log,$@)
+
+$(REPORT_SESSIONS)/towhee_ptg_%.hierarchy: $(REPORT_SESSIONS)/ptg_pipe_%.clocks
+	@rm -f $(REPORT_SESSIONS)/towhee_ptg_$*.clocks
+	$(call report_session,CHECK_LEVEL=towhee_ptg CORNER=$* CHECK_DEF=$(REPORT_TOP_DEF) \
+	  CHECK_SDC=constraints/towhee_ptg_func.sdc CHECK_SPEF=$(REPORT_TOP_SPEF) \
+	  CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) CHECK_BLOCK_LIB=$(call report_pipe_lib,$*) \
+	  CHECK_BLOCK_CLOCKS=$< CHECK_CLOCKS_OUT=$(REPORT_SESSIONS)/towhee_ptg_$*.clocks \
+	  CHECK_HIERARCHY_OUT=$@,scripts/clock_report.tcl,$(REPORT_LOGS)/clock_report_towhee_ptg_$*.log,$@)
+
+$(REPORT_SESSIONS)/towhee_ptg_%.clocks: $(REPORT_SESSIONS)/towhee_ptg_%.hierarchy
+	@test -s $@ || { echo "no figures in $@"; exit 1; }
+
+.SECONDARY: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES)
+
+# the formatter on inputs that must fail
+REPORT_CASES := tests/cases/reports
+REPORT_CASES_DIR := $(REPORTS_DIR)/cases
+
+# $(call report_case,NAME,KIND,TEXT) passes when the formatter exits non-zero on the case and prints TEXT
+define report_case
+@$(call report_tables,$(2),$(REPORT_CASES_DIR)/$(1),$(REPORT_CASES_DIR)/$(1)/$(2)) \
+  > $(REPORT_CASES_DIR)/$(1).out 2>&1; status=$$?; \
+  grep '^report_tables: FAIL' $(REPORT_CASES_DIR)/$(1).out | head -n 3; \
+  if [ $$status -eq 0 ]; then echo "$(1) passed a bad input"; exit 1; fi; \
+  if ! grep -q -e '$(3)' $(REPORT_CASES_DIR)/$(1).out; then echo "$(1) failed, but without '$(3)'"; exit 1; fi
+endef
+
+# $(call report_copy,NAME) copies the good session outputs for one case
+report_copy = rm -rf $(REPORT_CASES_DIR)/$(1) && mkdir -p $(REPORT_CASES_DIR)/$(1) && \
+  cp $(REPORT_CASES)/sessions/* $(REPORT_CASES_DIR)/$(1)/
+
+reports-fail:
+	@$(call report_copy,good)
+	@{ $(call report_tables,hold,$(REPORT_CASES_DIR)/good,$(REPORT_CASES_DIR)/good/hold) && \
+	  $(call report_tables,clocks,$(REPORT_CASES_DIR)/good,$(REPORT_CASES_DIR)/good/clocks); } \
+	  > $(REPORT_CASES_DIR)/good.out 2>&1 \
+	  || { cat $(REPORT_CASES_DIR)/good.out; echo "the formatter failed on the good case"; exit 1; }
+	@$(call report_copy,missing_corner)
+	rm $(REPORT_CASES_DIR)/missing_corner/ptg_pipe_typical.clocks
+	$(call report_case,missing_corner,clocks,missing session output .*ptg_pipe_typical.clocks)
+	@$(call report_copy,over_cap)
+	sed -i -f $(REPORT_CASES)/over_cap.sed $(REPORT_CASES_DIR)/over_cap/towhee_ptg_slow.clocks
+	$(call report_case,over_cap,clocks,towhee_ptg aclk SS insertion 431.0 ps over the cap of 420 ps)
+	@$(call report_copy,hold_over_budget)
+	sed -i -f $(REPORT_CASES)/hold_over_budget.sed $(REPORT_CASES_DIR)/hold_over_budget/ptg_pipe.hold
+	$(call report_case,hold_over_budget,hold,ptg_pipe hold buffers 8.57% of the standard-cell area)
+	@$(call report_copy,unparsed_line)
+	sed -i -f $(REPORT_CASES)/unparsed_line.sed $(REPORT_CASES_DIR)/unparsed_line/towhee_ptg_fast.hierarchy
+	$(call report_case,unparsed_line,clocks,unparsed line 6 in .*towhee_ptg_fast.hierarchy)
+	@$(PYTHON) scripts/cell_counts.py --build $(BUILD) --output $(REPORT_CASES_DIR)/cell_counts.txt \
+	  --file ptg_pipe:final=tests/cases/cells/short_components.def > $(REPORT_CASES_DIR)/cell_counts.out 2>&1; \
+	  status=$$?; cat $(REPORT_CASES_DIR)/cell_counts.out; \
+	  if [ $$status -eq 0 ]; then echo "cell_counts passed a bad input"; exit 1; fi; \
+	  grep -q '2 components read of 3' $(REPORT_CASES_DIR)/cell_counts.out \
+	    || { echo "cell_counts failed, but without '2 components read of 3'"; exit 1; }
+	@echo "the report formatter failed on every bad input"
