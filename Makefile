@@ -13,6 +13,9 @@ FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/scan.mk
+-include flow/views.mk
+-include scripts/reports.mk
+-include scripts/pictures.mk
 
 PIPE_PLACED_DEF ?= $(PIPE)/3_3_detail_place.def
 PIPE_PLACED_NETLIST ?= $(PIPE)/3_3_detail_place.v
@@ -94,19 +97,25 @@ ci: tools-present
 	$(MAKE) floorplan-check
 	$(MAKE) mutant-proof
 
-# every level from a clean checkout to GDS, then sign-off and the project's
-# own checks; both levels and the checks run whatever the first verdict is,
+# every level from a clean checkout to GDS, then sign-off with the release
+# bars and the project's own checks, the hand-off views and reports and the
+# pictures; both levels and the checks run whatever the first verdict is,
 # and the target fails if any of them failed. The top's sign-off runs its
-# timing sessions one at a time, so the own checks run beside it.
+# timing sessions one at a time, so the rest runs beside it.
+SIGNOFF_FLAGS ?= --release
+
 signoff: layout-pipe layout-top $(PIPE_LATENCY)
 	status=0; \
-	signoff run signoff/ptg_pipe.toml --out $(BUILD)/signoff/ptg_pipe || status=1; \
-	signoff run signoff/towhee_ptg.toml --out $(BUILD)/signoff/towhee_ptg > $(BUILD)/signoff/towhee_ptg.log 2>&1 & top=$$!; \
+	signoff run signoff/ptg_pipe.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ptg_pipe || status=1; \
+	signoff run signoff/towhee_ptg.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/towhee_ptg > $(BUILD)/signoff/towhee_ptg.log 2>&1 & top=$$!; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) interface-clocks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) mutant-proof || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) reports || status=1; \
+	$(MAKE) floorplan-picture small-pictures || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/signoff/towhee_ptg.log; \
 	exit $$status

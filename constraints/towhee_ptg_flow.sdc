@@ -23,8 +23,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
-# The top's own views are never written, but the drivers stay out of the
-# same place as in the partition's file.
+# The timing views of both levels are written from this file without the
+# drivers, which the model would otherwise count into every arc.
 if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
