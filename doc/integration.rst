@@ -11,74 +11,588 @@ stream, register port and scan chains. Behaviour at the ports is given in the
 Towhee-PTG interface description and the Towhee-PTG specification, and the
 figures below are taken from them.
 
+Outlines and pins
+=================
+
+Both levels are hard blocks with all their pins on M5, placed R0. The figures
+come from the routed layouts of run 08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Signal pins
+     - Supply pins
+     - Routing
+   * - ``ptg_pipe``
+     - 133.326 x 84.24 (11,231 um2), core margin 1.08 um
+     - M5, 643 on the south edge at 0.192 um pitch, 485 on the north edge at
+       0.24 um pitch
+     - ``VDD``, ``VSS``: 25 M5 straps each, 0.12 um wide, pitch 5.4 um
+     - M2 to M5, M1 rails
+   * - ``towhee_ptg``
+     - 570.024 x 226.53 (129,128 um2), core margin 1.08 um
+     - M5, 2,572 on the south edge (643 under each partition), 404 on the
+       north edge at 0.24 um pitch
+     - ``VDD``, ``VSS``: 15 M9 straps each, 1.6 um wide, pitch 43.2 um
+     - M2 to M7, M8 and M9 for the power mesh
+
+The partition's south pins carry ``cap_valid``, ``cap_data[639:0]``,
+``pclk`` and ``prst_n`` in bit order with ``pclk`` at the middle. Its north
+pins carry ``rec_*``, ``cfg_*``, ``sts_*``, ``cclk``, ``crst_n`` and the test
+ports, with ``rec_*`` centred under the queue above. In the top the four
+partitions sit in a row 6.48 um above the south edge with 10.96 um channels
+between them, and each queue's macro pair stands above its partition with the
+north band (arbiter, assembly, egress stage, ``ptg_axil`` and
+``ptg_aclk_gen``) along the north edge. The top's capture pins repeat the x
+positions of the partition pins that they feed.
+
+Keep-outs inside the top:
+
+* Every partition and queue macro has a 2.16 um halo in which no cell is
+  placed and the top's power grid puts no strap.
+* The channels between the partitions are placement blockages. They carry the
+  top's power straps and no cell.
+* Over a partition the top routes only M6 and M7 and adds its own M6, M7 and
+  M8 supply straps down to the partition's M5 pins. The partition's abstract
+  blocks M1 to M5 over its whole outline.
+
+At the chip the block is one hard macro. Its abstract blocks every routing
+layer up to M9 over the outline except at the pins, so the chip routes no
+signal across it and joins its supplies on the M9 straps.
+
+Cells
+=====
+
+.. list-table:: Standard cells without taps, fillers and macros, run 08
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``ptg_pipe``, each
+     - 25,408
+     - 27,583
+     - 30,184
+   * - ``towhee_ptg``, own cells
+     - 22,278
+     - 36,945
+     - 37,424
+   * - block, top and four partitions
+     - 123,910
+     - 147,277
+     - 158,160
+
 Hand-off views
 ==============
 
-The views are built from a clean checkout by ``make layout-pipe`` and
-``make layout-top`` into ``build/``, and none of them is committed. The
-partition ``ptg_pipe`` is hardened once and placed four times inside the top,
-so the top's GDS already holds it.
+``make views`` builds every view of both levels from their final databases
+into ``build/views/LEVEL/``, after rebuilding the layouts if they are out of
+date, and then reads each one back. Nothing built is committed. The corners
+keep the flow's names in the files: ``slow``, ``typical`` and ``fast`` are
+the PDK's SS, TT and FF. Each view is written by the router's OpenROAD
+commands in a session of its own, with one corner loaded.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Notes
+     - Files in ``build/views/LEVEL/``
+     - Written by
+     - Corner or mode
    * - GDS
-     - ``build/towhee_ptg/final.gds``
-     - The partition's ``build/ptg_pipe/final.gds`` is merged in. The
-       ``fakeram_256x128`` and ``fakeregfile_128x64`` macros are abstracts
-       without drawn layout in the PDK, so their cells are empty.
-   * - DEF
-     - ``build/towhee_ptg/final.def``
-     - routed, with the partitions as placed instances
-   * - netlist
-     - ``build/towhee_ptg/final.v``, ``build/ptg_pipe/final.v``
-     - Fillers are left out. Scan chains are stitched, so ``scan_out`` is
-       driven here although the RTL ties it low.
+     - ``LEVEL.gds``
+     - ``flow/common/gds.py`` (KLayout), copied from the layout
+     - all. The top's holds the partition's layout.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+       (``flow/common/views_abstract.tcl``)
+     - all
+   * - Liberty timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` (``flow/common/views.tcl``), on that corner's
+       SPEF, from ``constraints/LEVEL_flow.sdc`` without the input driving
+       cell. The top's is written with the partition's model of the same
+       corner.
+     - one corner a session
+   * - Verilog netlist
+     - ``LEVEL.v``, and ``LEVEL_power.v`` with the supply pins
+     - ``write_verilog`` (``flow/common/views_netlist.tcl``), without fillers
+     - all
    * - SPEF
-     - ``build/towhee_ptg/final.spef``, ``build/ptg_pipe/final.spef``
-     - One extraction per level with the PDK's RC rules. The timing of the
-       slow, typical and fast corners is run on it.
-   * - LEF
-     - ``build/ptg_pipe/ptg_pipe.lef``
-     - partition abstract, written with the slow timing view
-   * - Liberty
-     - ``build/ptg_pipe/ptg_pipe_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Partition timing views, one session per corner, from the routed
-       partition and its SPEF. The macros have a typical view only, so
-       figures that pass through them are estimates at the other corners.
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``extract_parasitics`` with the PDK's rules
+       (``flow/common/views_spef.tcl``)
+     - one corner a session. The PDK has one set of extraction rules, so the
+       three files carry the same values, as sign-off's do.
    * - SDC
-     - ``constraints/towhee_ptg_func.sdc``, ``constraints/towhee_ptg_shift.sdc``
-     - One file per mode, committed, with ``ptg_pipe_func.sdc`` and
-       ``ptg_pipe_shift.sdc`` for the partition. The ``*_flow.sdc`` files
-       serve only the layout's repair of both modes.
-   * - clock latencies
-     - ``build/LEVEL/clock_latency.txt``
-     - minimum, mean and maximum sink arrival per clock at the slow corner,
-       without derates
-   * - launch latency
-     - ``build/ptg_pipe/ptg_pipe_CORNER.latency``
-     - Early and late ``pclk`` arrival, with derates, at the partition
-       register that its own constraints count the capture budget from,
-       written with each timing view in the same session. The top's
-       functional SDC adds it to the arrival at each partition's ``pclk``
-       pin as the source latency of a virtual launch clock per pipe
-       (``pclkN_launch``), because the capture flops are inside the views
-       and the pipe's launch tree matches their tree.
-   * - scan chains
-     - ``build/LEVEL/scan_chains.txt``
-     - the flops of each chain by clock domain
+     - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - ``write_sdc`` (``flow/common/views_sdc.tcl``) after reading
+       ``constraints/LEVEL_MODE.sdc`` on the routed database and that
+       corner's SPEF
+     - each mode at each corner
 
-The Makefile does not yet build a LEF or Liberty view of ``towhee_ptg``
-itself. Until it does, the chip must read the top's netlist and SPEF with the
-partition's views, or run flat.
+The committed constraints take the mean clock arrival at the port registers
+from an SDC procedure of the sign-off installation, and the top's functional
+constraints read the partition's launch latency per corner. The SDC views
+carry both resolved: port delays name their reference register pin, and the
+``pclkN_launch`` clocks carry their source latency as numbers (499.8 ps
+early and 576.0 ps late for ``pclk0_launch`` at SS). They differ between
+corners only in those numbers and in the register chosen, so the integrator
+reads the file of the corner being timed.
 
-The SDC files take the mean clock arrival at the port registers from an SDC
-procedure of the sign-off installation (``at_mean_arrival``), since the port
-budgets count from it. A chip-level run without that procedure must set the
-port delays against the same arrival, which the clock latency files give.
+The macros have typical views only, so the Liberty models and every timing
+figure at SS and FF that passes through a queue or table macro is an
+estimate, and so is every power and IR figure that includes them. The GDS
+cells of the macros are empty, since the PDK draws no layout for them.
+
+``write_timing_model`` leaves out the constraints' exceptions that use
+``-through`` or ``-to`` (message LPN-0006). The models are therefore tighter
+than the layout on the crossings and the settings paths, which the level
+times with its own constraints.
+
+Read back
+---------
+
+``make views-readback`` reads each view in the tool that would use it and
+writes ``build/views/readback.txt``. It fails on any mismatch, and
+``make views-readback-fail`` shows each reading failing on a bad copy (a GDS
+1 um too wide, a LEF without ``VSS``, a Liberty model without ``rec_ready``,
+a SPEF one net short, an SDC naming a missing pin, a netlist with one supply
+connection dropped, and fast figures no faster than slow). The run below is
+from the run 08 layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - ``ptg_pipe``
+     - ``towhee_ptg``
+   * - GDS
+     - KLayout
+     - top cell ``ptg_pipe``, 133.326 x 84.240 um equal to the LEF, 196 cells
+     - top cell ``towhee_ptg``, 570.024 x 226.530 um equal to the LEF, 262
+       cells, 4 placements of ``ptg_pipe``
+   * - LEF
+     - OpenROAD, with the PDK's LEFs
+     - 1,128 signal pins equal to the netlist's ports, ``VDD`` and ``VSS``,
+       obstructions on M1 to M5
+     - 2,976 signal pins equal to the netlist's ports, ``VDD`` and ``VSS``,
+       obstructions on M1 to M9
+   * - Liberty with LEF
+     - OpenROAD, a fresh session linking two copies of the level as a
+       Liberty cell in a generated chip netlist
+     - pins equal to the LEF and netlist at each corner, clocks ``cclk`` and
+       ``pclk``. ``cclk`` to ``rec_valid`` 195.2 / 126.6 / 85.9 ps, setup of
+       ``rec_ready`` 275.1 / 196.6 / 150.8 ps at SS / TT / FF.
+     - pins equal to the LEF and netlist at each corner, clocks ``cclk`` and
+       ``pclk0`` to ``pclk3``. ``cclk`` to ``egr_valid`` 184.3 / 118.2 /
+       81.0 ps, setup of ``egr_ready`` 116.7 / 86.4 / 70.3 ps.
+   * - SPEF
+     - OpenSTA, with the level's netlist
+     - 31,120 nets in the file, every driven net with a load annotated
+     - 42,803 nets in the file, every driven net with a load annotated
+   * - SDC
+     - OpenSTA, with the netlist, models and SPEF
+     - no unmatched object. ``func`` worst setup / hold 78.8 / 21.8 ps at SS,
+       hold 2.6 ps at FF. ``shift`` hold 13.5 ps at FF.
+     - no unmatched object. ``func`` worst setup / hold 38.2 / 21.6 ps at
+       SS, hold 7.4 ps at FF. ``shift`` hold 14.6 ps at FF.
+   * - netlist with supplies
+     - OpenROAD
+     - 32,141 instances, each joined to ``VDD`` and ``VSS``
+     - 48,684 instances, each joined to ``VDD`` and ``VSS``
+
+The slacks of the readback come from OpenSTA on the views and are a record of
+what was read. The figures of record are sign-off's. A driven net without a
+load has no wire and is counted but not judged (499 in the partition, the
+dangling repair buffers and unused outputs, and 26 at the top, with the
+partitions' unread ``rec_eop``). Tap cells have no Liberty view and link as
+black boxes, which is the one warning that the readback allows.
+
+Hand-off reports
+================
+
+``make reports`` writes two reports from the final databases of both levels
+into ``build/reports/``, as text and as the tables below, with the standard
+cells per level in ``cell_counts.txt``. It fails when a figure is over its
+limit or a session's output is missing or cannot be read, and
+``make reports-fail`` shows it failing on such inputs. The tables below come
+from the run 08 layouts.
+
+Hold buffers are the buffer instances that the router's hold repair names
+``hold<N>``. Standard cells are each level's own, without macros,
+partitions, tap cells and fillers.
+
+.. list-table:: Hold-buffer area by level
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Hold-buffer area (um2)
+     - Standard cells
+     - Standard-cell area (um2)
+     - Share
+     - Budget
+     - Verdict
+   * - ``ptg_pipe``
+     - 2,159
+     - 143.50
+     - 30,184
+     - 5,250.56
+     - 2.73%
+     - under 8%
+     - PASS
+   * - ``towhee_ptg``
+     - 3,807
+     - 241.82
+     - 37,424
+     - 5,220.38
+     - 4.63%
+     - under 10%
+     - PASS
+
+Insertion is the nominal clock arrival at each sink from the block's clock
+pin, one corner a session, on the extracted parasitics of each level.
+``aclk`` is counted from the ``cclk`` pin. Across the hierarchy each
+partition sink counts from the top's pin, which is the arrival at the
+partition pin plus the partition's own insertion. The top's ``cclk`` figures
+there also contain the top's own sinks, and the mean is taken over all sinks.
+
+.. list-table:: Insertion delay from the block pin within each domain, skew limit 80 ps
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Sinks
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Cap (ps)
+     - Verdict
+   * - ``ptg_pipe``
+     - ``pclk``
+     - SS
+     - 9,079
+     - 514.6
+     - 532.3
+     - 548.3
+     - 33.7
+     - 595
+     - PASS
+   * - ``ptg_pipe``
+     - ``pclk``
+     - TT
+     - 9,079
+     - 360.6
+     - 372.3
+     - 384.2
+     - 23.6
+     - 595
+     - PASS
+   * - ``ptg_pipe``
+     - ``pclk``
+     - FF
+     - 9,079
+     - 271.9
+     - 281.7
+     - 291.8
+     - 19.9
+     - 595
+     - PASS
+   * - ``ptg_pipe``
+     - ``cclk``
+     - SS
+     - 290
+     - 281.4
+     - 290.9
+     - 295.6
+     - 14.2
+     - 595
+     - PASS
+   * - ``ptg_pipe``
+     - ``cclk``
+     - TT
+     - 290
+     - 198.6
+     - 205.7
+     - 207.7
+     - 9.1
+     - 595
+     - PASS
+   * - ``ptg_pipe``
+     - ``cclk``
+     - FF
+     - 290
+     - 151.3
+     - 157.3
+     - 159.4
+     - 8.1
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``cclk``
+     - SS
+     - 5,957
+     - 530.0
+     - 562.4
+     - 574.0
+     - 44.1
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``cclk``
+     - TT
+     - 5,957
+     - 370.8
+     - 391.9
+     - 401.3
+     - 30.5
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``cclk``
+     - FF
+     - 5,957
+     - 282.0
+     - 296.7
+     - 305.1
+     - 23.1
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``aclk``
+     - SS
+     - 1,506
+     - 355.2
+     - 377.4
+     - 391.8
+     - 36.6
+     - 420
+     - PASS
+   * - ``towhee_ptg``
+     - ``aclk``
+     - TT
+     - 1,506
+     - 246.0
+     - 261.8
+     - 271.5
+     - 25.5
+     - 420
+     - PASS
+   * - ``towhee_ptg``
+     - ``aclk``
+     - FF
+     - 1,506
+     - 184.9
+     - 197.3
+     - 205.1
+     - 20.1
+     - 420
+     - PASS
+
+.. list-table:: Insertion delay from the top's pin across the hierarchy, skew limit 100 ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Cap (ps)
+     - Verdict
+   * - ``pclk0``
+     - SS
+     - 9,079
+     - 544.4
+     - 562.1
+     - 578.1
+     - 33.7
+     - 595
+     - PASS
+   * - ``pclk0``
+     - TT
+     - 9,079
+     - 381.2
+     - 392.9
+     - 404.8
+     - 23.6
+     - 595
+     - PASS
+   * - ``pclk0``
+     - FF
+     - 9,079
+     - 287.5
+     - 297.3
+     - 307.4
+     - 19.9
+     - 595
+     - PASS
+   * - ``pclk1``
+     - SS
+     - 9,079
+     - 544.4
+     - 562.1
+     - 578.1
+     - 33.7
+     - 595
+     - PASS
+   * - ``pclk1``
+     - TT
+     - 9,079
+     - 381.3
+     - 392.9
+     - 404.8
+     - 23.6
+     - 595
+     - PASS
+   * - ``pclk1``
+     - FF
+     - 9,079
+     - 287.6
+     - 297.3
+     - 307.5
+     - 19.9
+     - 595
+     - PASS
+   * - ``pclk2``
+     - SS
+     - 9,079
+     - 544.4
+     - 562.1
+     - 578.1
+     - 33.7
+     - 595
+     - PASS
+   * - ``pclk2``
+     - TT
+     - 9,079
+     - 381.2
+     - 392.9
+     - 404.8
+     - 23.6
+     - 595
+     - PASS
+   * - ``pclk2``
+     - FF
+     - 9,079
+     - 287.5
+     - 297.3
+     - 307.4
+     - 19.9
+     - 595
+     - PASS
+   * - ``pclk3``
+     - SS
+     - 9,079
+     - 544.6
+     - 562.3
+     - 578.3
+     - 33.7
+     - 595
+     - PASS
+   * - ``pclk3``
+     - TT
+     - 9,079
+     - 381.4
+     - 393.0
+     - 404.9
+     - 23.6
+     - 595
+     - PASS
+   * - ``pclk3``
+     - FF
+     - 9,079
+     - 287.6
+     - 297.4
+     - 307.5
+     - 19.9
+     - 595
+     - PASS
+   * - ``cclk``
+     - SS
+     - 7,117
+     - 526.6
+     - 558.4
+     - 574.0
+     - 47.4
+     - 595
+     - PASS
+   * - ``cclk``
+     - TT
+     - 7,117
+     - 370.8
+     - 390.2
+     - 401.3
+     - 30.5
+     - 595
+     - PASS
+   * - ``cclk``
+     - FF
+     - 7,117
+     - 282.0
+     - 296.2
+     - 305.1
+     - 23.1
+     - 595
+     - PASS
+
+.. list-table:: Clock arrival at the partition pins
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_pipe0/pclk``
+     - ``pclk0``
+     - 29.8
+     - 20.6
+     - 15.6
+   * - ``u_pipe1/pclk``
+     - ``pclk1``
+     - 29.9
+     - 20.7
+     - 15.6
+   * - ``u_pipe2/pclk``
+     - ``pclk2``
+     - 29.8
+     - 20.6
+     - 15.6
+   * - ``u_pipe3/pclk``
+     - ``pclk3``
+     - 30.0
+     - 20.8
+     - 15.7
+   * - ``u_pipe0/cclk``
+     - ``cclk``
+     - 245.2
+     - 174.5
+     - 135.2
+   * - ``u_pipe1/cclk``
+     - ``cclk``
+     - 245.3
+     - 174.6
+     - 135.2
+   * - ``u_pipe2/cclk``
+     - ``cclk``
+     - 248.8
+     - 177.9
+     - 138.4
+   * - ``u_pipe3/cclk``
+     - ``cclk``
+     - 248.5
+     - 177.7
+     - 138.1
 
 Clocks
 ======
@@ -150,7 +664,7 @@ arrival of the constraints.
      - ``aclk``
      - 169
 
-``make -f scripts/flat.mk interface-clocks`` measures them flat, on both
+``make interface-clocks`` measures them flat, on both
 levels' netlists and SPEFs, one corner per session, into
 ``build/interface_clocks/``. The figures below come from the run 07 layouts
 of the top and the partition. Insertion is the nominal arrival from the
@@ -407,93 +921,247 @@ edge, with the egress pins on either side of them.
 Resets
 ======
 
-Every reset is active low and asynchronous, and each domain's logic leaves
-reset at the third edge of its clock after the release. The chip may assert
-and release the six resets in any order, with the following rules:
-
-* The clocks must run while a reset is held.
-* A reset must stay low for at least 16 ``cclk`` cycles (8 ``aclk`` cycles)
-  at the nominal clock rates.
-* ``test_mode`` must be low in the functional mode, because it bypasses the
-  reset synchronizers.
-* The AXI master keeps its valids low while ``s_axil_aresetn`` is low, as AXI
-  requires. A write or read whose valids are first high at ``aclk`` edge 2
-  after the release completes at edge 3.
-
-At power-up all six resets are held together. The registers are then
-programmed (template, token rates and depths, filter settings and the start
-values) before ``CTRL.enable`` is set. A pipe reset reloads that pipe's
-settings by itself, and a core reset leaves the registers as they are. The
-effect of each reset alone, in traffic, is given in the specification's
-section Resets.
-
-Scan
-====
-
-Each instance has 16 chains, ``scan_in[K]`` to ``scan_out[K]``. In the shift
-mode ``test_mode`` and ``scan_en`` are both 1, and the tester drives one shift
-clock ``tclk`` of 200 MHz on all five clock ports, ``pclk0`` to ``pclk3`` and
-``cclk``. The ``aclk`` clock gate passes every edge while ``test_mode`` is 1.
-The reset synchronizers are not scanned and are bypassed by the reset ports,
-so the tester must hold the reset ports high.
-
-Chain K starts with a share of the top's ``aclk`` flops, then a lockup latch
-and a share of the top's ``cclk`` flops, then a lockup latch placed beside
-the scan pin of partition K/4 and an AND gate that passes the chain only
-while ``scan_en`` is high, so that the partition's scan input stays low in
-the functional mode as in the RTL. It continues through that partition's chain
-K mod 4, which passes ``cclk`` flops, a lockup latch, pclk flops and a last
-lockup latch on the pclk tree, and ends at ``scan_out[K]``. Every change of
-clock tree within a chain has a lockup latch (``DLLx1_ASAP7_75t_R``). The
-output ``scan_out[K]`` is therefore launched by the falling edge of the
-partition's clock through a latch that is open while that clock is low. In
-the functional mode ``scan_out`` is cut from timing, since only the tester
-reads it.
-
-Power
-=====
-
-The supplies are ``VDD`` and ``VSS``. The top's power pins are the M9
-straps, 1.6 um wide at a pitch of 43.2 um, over M8 straps at 10.8 um. Over
-each partition the top has its own stack down to the partition's M5 pins: an
-M8 strap pair every 6.0 um, an M7 pair over every M5 pin pair (5.4 um) and M6
-straps every 10.8 um, with a pair across the middle of the pins. Each queue
-macro has an M5 and an M7 pair over the middle of its M4 supply pins. Static
-IR drop is limited to 2.5% per rail for the
-block. Because the drops of the two levels add, the limit is shared as 1.0%
-inside each partition and 1.5% at the top, which is 7.0 mV and 10.5 mV at
-0.7 V.
+Every reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in each domain that it enters. The logic behind a
+synchronizer leaves reset at the third edge of its own clock after the
+release. The clocks must run while a reset is held, and a reset must stay low
+for at least 16 ``cclk`` cycles (8 ``aclk`` cycles) at the nominal clock
+rates. ``test_mode`` must be low in the functional mode, because it bypasses
+the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro
-     - Power for IR analysis
-     - Count per instance
-     - Total per instance
-   * - ``fakeram_256x128``
-     - 2.5 mW
-     - 8 (two per queue)
-     - 20.0 mW
-   * - ``fakeregfile_128x64``
-     - 1.2 mW
-     - 8 (two per partition)
-     - 9.6 mW
+   * - Reset alone
+     - Clears
+     - Carries on
+   * - ``prst_nN``
+     - Partition N's pclk logic: capture and lookup pipeline, live flops and
+       epochs, tick counter, record builder with its sequence number and drop
+       count, status counters and setting shadows. At most one accepted
+       record is lost, and queue N discards a record that it has partly
+       received (``DISCARDS``). ``STATUS`` bit N reads 1 while it is held.
+     - The flow table macros keep their contents, which the cleared live
+       flops hide. The other pipes, the queues and the AXI port.
+   * - ``crst_n``
+     - The top's ``cclk`` logic: queues and their contents, token counts,
+       round-robin pointer, assembly with its IP ID and sequence counters,
+       egress stage, ``REPORTS`` and ``DISCARDS``, and each partition's FIFO
+       read side. ``egr_valid`` falls at the first ``cclk`` edge, so a
+       report in flight ends without its eop beat. Records in the FIFOs are
+       lost.
+     - Flow tables, pipe counters, registers, ``aclk``, ``aclk_phase`` and
+       the AXI port.
+   * - ``s_axil_aresetn``
+     - The register file, to its reset values. The AXI valid and ready
+       outputs fall at once, and a transfer in progress ends without a
+       response. ``cfg_valid`` to every partition falls at once and rises
+       at ``aclk`` edge 3 after the release, and the partitions reload the
+       reset values.
+     - ``cclk`` logic and the pipes. A report already granted is completed
+       with the header that it took at its grant. With ``CTRL.enable``
+       cleared no new report is granted.
 
-The standard-cell power of the block is taken from the activity of the
-testbench's sustained workload run and is not given yet.
+The ``aclk`` divider is held, with ``aclk`` stopped, only while ``crst_n``
+and ``s_axil_aresetn`` are both low. It runs on through either alone, and the
+neighbours realign to ``aclk_phase`` after both have been low.
 
-Status
-======
+The six resets may be released in any order, and each alone may be asserted
+at any time in traffic with the effects above. At power-up they are held
+together and released in the order that the testbench uses:
 
-Both levels have been synthesized and placed (runs 01 to 03 in ``runs/``). The placed sizes are a
-partition core of 131.166 um by 82.08 um and a top of 570.0 um by 226.5 um,
-and the placed figures rest on estimated wires and typical-only macro models,
-so they are estimates.
+#. ``crst_n``, then ``s_axil_aresetn`` a few ``cclk`` cycles later.
+#. The registers are programmed (template, token rates and depths, filter
+   settings, start values) and ``CTRL.enable`` is set, while the pipes are
+   still held.
+#. ``prst_n0`` to ``prst_n3``, in any order. Each partition loads its
+   settings at its own release.
 
-Both levels have since been routed to GDS (runs 04 and 05). The insertion
-delays, skews, hold-buffer areas and extracted timing of the routed levels are
-in those records, and the scan shift simulation passes every chain of both
-levels. The partition fails sign-off only on the shift-mode output hold of
-its ``rec_*`` outputs, and the top's sign-off verdict is not yet recorded.
-The block is not signed off.
+The first transfer on each interface after each release is given in the
+specification's section Resets, and the exact records lost to a pipe reset in
+the interface description's section Records lost to a pipe reset.
+
+Test mode and scan
+==================
+
+In the shift mode ``test_mode`` and ``scan_en`` are both 1 and the tester
+drives one shift clock (``tclk``, 200 MHz, 5 ns) on all five clock ports,
+``pclk0`` to ``pclk3`` and ``cclk``. The ``aclk`` clock gate passes every
+edge while ``test_mode`` is 1, and every other clock gate is enabled by
+``scan_en``. The reset synchronizers are not scanned and are bypassed by the
+reset ports, so the tester holds all six resets high. ``scan_in`` and
+``scan_out`` have 1.5 ns of the 5 ns period in and out, counted from the mean
+``cclk`` arrival.
+
+Each instance has 16 chains, ``scan_in[K]`` to ``scan_out[K]``, and every
+flop except the reset synchronizers' is on one. A change of clock tree within
+a chain always passes a lockup latch (``DLLx1_ASAP7_75t_R``), and no chain
+ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment of chain K, in shift order
+     - Clock
+     - Flops
+   * - top, ``aclk`` flops
+     - ``cclk`` pin, through the ``aclk`` gate
+     - 93
+   * - lockup latch
+     - ``cclk``
+     -
+   * - top, ``cclk`` flops
+     - ``cclk``
+     - 370 or 371
+   * - lockup latch beside the partition's scan pin, then an AND gate on
+       ``scan_en``
+     - ``cclk``
+     -
+   * - partition K/4, chain K mod 4, ``cclk`` flops
+     - ``cclk``
+     - 71
+   * - lockup latch
+     - ``cclk``
+     -
+   * - partition K/4, chain K mod 4, pclk flops
+     - ``pclk(K/4)``
+     - 2,267 or 2,268
+   * - lockup latch, then ``scan_out[K]``
+     - ``pclk(K/4)``
+     -
+
+A chain is 2,801 to 2,803 flops long (2,338 or 2,339 inside the partition)
+with four lockup latches, so a load takes 2,803 shift cycles, 14.0 us at
+200 MHz. ``scan_out[K]`` is launched by the falling edge of the partition's
+clock through the last latch, which is open while that clock is low. In the
+functional mode ``scan_out`` is cut from timing, since only the tester reads
+it.
+
+The chains are stitched by the layout and exist only in the routed netlists
+(``scan_chains.txt`` of each level lists them by clock). ``make scan-shift``
+shifts a pattern through every chain of both levels' routed netlists with the
+simulator, and all 4 partition chains and all 16 top chains passed in run 08.
+The shift mode's timing is signed off at SS, TT and FF with the functional
+mode. In run 08 the top's worst shift slacks were +2,099 ps of setup between
+registers and +161.5 ps at ``scan_out`` at SS, and hold +21.5, +13.1 and
++7.3 ps at SS, TT and FF. No ATPG pattern
+set or fault coverage figure is produced here.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V, with no power
+domain, switch or retention.
+
+The partition has M1 and M2 rails on every row and M5 straps, 0.12 um wide
+at a pitch of 5.4 um, which are its supply pins. Its table macros join the M5
+straps from their M4 pins. The top has the same rails and M5 straps, M6
+straps every 10.8 um, M7 every 21.6 um, M8 every 10.8 um and M9 every
+43.2 um, each M8 and M9 strap 1.6 um wide. The M9 straps are the top's
+supply pins. Over each partition the top has its own stack down to the
+partition's M5 pins: an M8 strap pair every 6.0 um, an M7 pair over every M5
+pin pair and M6 straps every 10.8 um, with a pair across the middle of the
+pins. Each queue macro has an M5 and an M7 pair over the middle of its M4
+supply pins.
+
+Static IR drop is limited to 2.5% per rail for the block. Because the drops
+of the two levels add, the limit is shared as 1.0% inside each partition and
+1.5% at the top, which is 7.0 mV and 10.5 mV at 0.7 V. Sign-off feeds the
+partition over its M5 pins and the top over its M9 pins as ideal sources. The
+chip must therefore bring both rails to every M9 strap with its own drop
+outside these figures.
+
+.. list-table:: Static IR drop, run 08
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - ``ptg_pipe``
+     - 0.31% (2.15 mV)
+     - 0.34% (2.41 mV)
+     - 1.0%
+   * - ``towhee_ptg``, own grid
+     - 0.85% (5.94 mV)
+     - 0.81% (5.67 mV)
+     - 1.5%
+
+The worst drops of the two levels added give at most 1.19% (0.34% + 0.85%),
+against the block's 2.5%.
+
+Power comes from sign-off's analysis of the testbench's sustained workload
+run (``test=workload``, all four pipes at full rate, 6.1 us) on the routed
+netlists at TT, mode ``func``. The activity comes from a simulation without
+cell delays, so glitch power is left out. The macros' power is only what their
+typical-only Liberty models and the specification's fixed figures for IR
+analysis (2.5 mW a queue macro, 1.2 mW a table macro) give, so every figure
+that includes them is an estimate.
+
+.. list-table:: Power at TT on the workload run, run 08
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - one partition, standard cells
+     - 13.18
+   * - one partition, two table macros (estimate)
+     - 14.09
+   * - one partition
+     - 27.27
+   * - top, own standard cells
+     - 8.23
+   * - top, eight queue macros (estimate)
+     - 44.05
+   * - four partitions
+     - 109.08
+   * - whole block
+     - 161.36
+
+Open items
+==========
+
+Both levels end in SIGNOFF PASS with an empty pending list. The items below
+are open for the chip team, each with what stands in for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure and cause
+     - Stand-in
+   * - Size against the customer's estimate of about 117,000 cells
+     - 147,277 cells placed and 158,160 routed for the block (run 08). The
+       top's placed netlist adds port, repair and long-wire buffers to its
+       22,278 synthesized cells, and routing adds trees and hold buffers.
+     - None. No function was cut or padded.
+   * - Macro models
+     - The queue and table macros have typical views only, and no drawn
+       layout in the PDK.
+     - Their timing takes twice the derate at SS and FF, and their power is
+       a fixed figure for IR analysis. Every figure through them is an
+       estimate, and their GDS cells are empty.
+   * - Surviving mutant on ``rresp``
+     - One of the top's mutants inverts bit 0 of ``rresp`` while a status
+       read waits for its partition. The RTL, as read, sets ``rresp`` again
+       before ``rvalid`` rises.
+     - No test or proof. The claim rests on reading the RTL.
+   * - Surviving mutant on ``aclk_gen``'s start flag
+     - Sets the flag one cycle early.
+     - ``make mutant-proof`` proves it equal to the RTL at every output.
+   * - DRC coverage
+     - Sign-off's deck ran on 36 of the partition's 126 windows and 267 of
+       the top's 1,334, as the command draws them, and passed. Its markers
+       in 11 and 18 rules that stock blocks break too are not judged.
+     - None. The command draws other windows with another seed.
+   * - Tree means under the insertion figures
+     - The port registers' means lie 42 to 59 ps under the 595 and 420 ps
+       figures at SS, while the latest sinks lie 17 to 28 ps under the caps.
+     - ``make interface-clocks``: every interface closes with the
+       neighbours' trees at their figures (least +31.2 ps).
+   * - Test patterns
+     - No ATPG pattern set or fault coverage is produced.
+     - ``make scan-shift`` shifts every chain of both routed netlists.
+   * - Chip-level supply drop
+     - Sign-off feeds each level from ideal sources at its pins.
+     - The chip's own drop to the M9 straps must stay outside the 2.5%.

@@ -24,27 +24,52 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells
      - Macros
    * - Pipe partition
      - ``ptg_pipe``
      - ``u_pipe0`` to ``u_pipe3``
-     - 27,500 each as placed (run 02), planned at 25,000
+     - 30,184 each as routed, planned at 25,000
      - 2 x ``fakeregfile_128x64`` (flow table)
    * - Top
      - ``towhee_ptg``
      - 1
-     - 37,300 at the top level as placed (run 03), planned at 17,000
+     - 37,424 at the top level as routed, planned at 17,000
      - 8 x ``fakeram_256x128`` (report queues)
 
 The requirements estimate the block at about 117,000 cells as placed, with
-16 macros.
-The first synthesis (run 01) gave 25,268 cells for the partition at depth 4
-and 27,355 for the top's own logic, and placement (runs 02 and 03) 27,441 and
-37,310, so the design as placed is about 147,000 cells without taps. The
-sizes in the table are corrected to these placed figures. Most of the
-difference at the top comes from the buffers on the four 640-bit capture buses
-and the header preparation for back-to-back reports.
+16 macros. The table below gives the standard cells of the frozen RTL
+without taps, fillers and macros, counted by ``make reports`` in the layouts
+of run 08 (``runs/08_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``ptg_pipe``, each
+     - 25,408
+     - 27,583
+     - 30,184
+   * - ``towhee_ptg``, own cells
+     - 22,278
+     - 36,945
+     - 37,424
+   * - block, top and four partitions
+     - 123,910
+     - 147,277
+     - 158,160
+
+The block as placed is about 147,000 cells and as routed 158,000, over the
+estimate. The first synthesis (run 01) already gave 25,268 cells for the
+partition at depth 4 and 27,355 for the top's own logic. Most of the growth
+from synthesis to placement is at the top, whose placed netlist adds 2,877
+port buffers, 9,610 buffers from timing repair and 1,874 buffers on long
+wires. Routing adds the clock trees and the hold buffers (2,159 in each
+partition and 3,807 at the top). No function was cut or padded to approach
+the estimate.
 
 The partition is hardened once and placed four times, and its RTL has no
 parameter that the top overrides. The sizing parameter is ``FIFO_DEPTH`` of
