@@ -13,6 +13,8 @@ VIEWS_THREADS ?= 2
 READBACK_JOBS ?= 8
 
 SDC_HELPER := /opt/signoff/sdc.tcl
+# the readback of the GDS needs KLayout's Python module
+PYTHON_EXE ?= /opt/eda/bin/python3
 view_database = $(LAYOUT_BUILD)/$(1)/$(LAST_STAGE_$(1)).odb
 view_inputs = $(call view_database,$(1)) $(FLOW_COMMON) flow/$(1)/settings.tcl $(views_$(1))
 
