@@ -1141,14 +1141,17 @@ are open for the chip team, each with what stands in for it.
      - Their timing takes twice the derate at SS and FF, and their power is
        a fixed figure for IR analysis. Every figure through them is an
        estimate, and their GDS cells are empty.
-   * - Surviving mutant on ``rresp``
-     - One of the top's mutants inverts bit 0 of ``rresp`` while a status
-       read waits for its partition. The RTL, as read, sets ``rresp`` again
-       before ``rvalid`` rises.
-     - No test or proof. The claim rests on reading the RTL.
    * - Surviving mutant on ``aclk_gen``'s start flag
      - Sets the flag one cycle early.
      - ``make mutant-proof`` proves it equal to the RTL at every output.
+   * - Surviving mutant on the record FIFO's ``peer_reset_last``
+     - Held at 0, it drops the cycle for which the FIFO's read side keeps
+       following the write count after the write side's reset flag falls. That
+       cycle guards against a count change whose synchronizer resolves one
+       cycle after the flag's. In the simulator every synchronizer has a
+       fixed latency, so no run reaches the case.
+     - None. No test or proof covers it, and the partition's mutant bar is
+       met without it.
    * - DRC coverage
      - Sign-off's deck ran on 36 of the partition's 126 windows and 267 of
        the top's 1,334, as the command draws them, and passed. Its markers

@@ -444,6 +444,9 @@ The slave handles one transaction at a time in each direction.
   the AR handshake from the address on the port, and ``rvalid`` follows in
   the next cycle. A pipe counter read waits for the status handshake instead
   and completes within 16 ``aclk`` cycles at the nominal clock rates.
+* ``rdata`` and ``rresp`` change only at the edge that raises ``rvalid``, and
+  hold the last response in between, also while a counter read waits for its
+  status handshake. Both are 0 after reset.
 * The address is decoded from bits 11:2, and bits 1:0 are ignored.
 * ``wstrb`` enables bytes of RW registers. A write with no strobe set is
   answered OKAY and changes nothing.

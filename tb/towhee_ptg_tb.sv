@@ -433,6 +433,8 @@ package ptg_bench_pkg;
         bit [1:0]    waiting_response;
         bit          data_waiting;
         bit [33:0]   waiting_data;
+        bit [33:0]   last_read_word;
+        bit          last_rvalid;
         axi_request  read_now;
         bit          bready_enable;
         bit          rready_enable;
@@ -488,7 +490,17 @@ package ptg_bench_pkg;
 
         // handshake rules of the slave, checked at every aclk edge once it is out of reset
         function void axi_monitor();
+            bit read_word_moved;
+
+            // rdata and rresp change only at the edge that raises rvalid, and
+            // hold the last response in between, also while a read waits
+            read_word_moved = {bus.s_axil_rdata, bus.s_axil_rresp} != last_read_word && !(bus.s_axil_rvalid && !last_rvalid);
+            last_read_word = {bus.s_axil_rdata, bus.s_axil_rresp};
+            last_rvalid = bus.s_axil_rvalid;
             if (!bus.s_axil_aresetn || axi_release_aclk_edges < 3) return;
+            if (read_word_moved) begin
+                report_error($sformatf("read data or response changed with rvalid %0d, not at the edge that raises it", bus.s_axil_rvalid));
+            end
             if (bus.s_axil_awready != bus.s_axil_wready) report_error("awready and wready differ");
             if (bus.s_axil_awready && !(bus.s_axil_awvalid && bus.s_axil_wvalid && !bus.s_axil_bvalid)) begin
                 report_error($sformatf("awready high with awvalid %0d wvalid %0d bvalid %0d", bus.s_axil_awvalid, bus.s_axil_wvalid, bus.s_axil_bvalid));
