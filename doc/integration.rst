@@ -15,7 +15,7 @@ Outlines and pins
 =================
 
 Both levels are hard blocks with all their pins on M5, placed R0. The figures
-come from the routed layouts of run 08.
+come from the routed layouts of run 09.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ signal across it and joins its supplies on the M9 straps.
 Cells
 =====
 
-.. list-table:: Standard cells without taps, fillers and macros, run 08
+.. list-table:: Standard cells without taps, fillers and macros, run 09
    :header-rows: 1
 
    * - Level
@@ -163,7 +163,7 @@ writes ``build/views/readback.txt``. It fails on any mismatch, and
 1 um too wide, a LEF without ``VSS``, a Liberty model without ``rec_ready``,
 a SPEF one net short, an SDC naming a missing pin, a netlist with one supply
 connection dropped, and fast figures no faster than slow). The run below is
-from the run 08 layouts.
+from the run 09 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ into ``build/reports/``, as text and as the tables below, with the standard
 cells per level in ``cell_counts.txt``. It fails when a figure is over its
 limit or a session's output is missing or cannot be read, and
 ``make reports-fail`` shows it failing on such inputs. The tables below come
-from the run 08 layouts.
+from the run 09 layouts.
 
 Hold buffers are the buffer instances that the router's hold repair names
 ``hold<N>``. Standard cells are each level's own, without macros,
@@ -666,7 +666,7 @@ arrival of the constraints.
 
 ``make interface-clocks`` measures them flat, on both
 levels' netlists and SPEFs, one corner per session, into
-``build/interface_clocks/``. The figures below come from the run 07 layouts
+``build/interface_clocks/``. The figures below come from the run 09 layouts
 of the top and the partition. Insertion is the nominal arrival from the
 block's clock pin (``aclk`` from the ``cclk`` pin), and the arrival midway
 between the early and late derates differs from it by less than 1 ps. The
@@ -1040,9 +1040,9 @@ it.
 The chains are stitched by the layout and exist only in the routed netlists
 (``scan_chains.txt`` of each level lists them by clock). ``make scan-shift``
 shifts a pattern through every chain of both levels' routed netlists with the
-simulator, and all 4 partition chains and all 16 top chains passed in run 08.
+simulator, and all 4 partition chains and all 16 top chains passed in run 09.
 The shift mode's timing is signed off at SS, TT and FF with the functional
-mode. In run 08 the top's worst shift slacks were +2,099 ps of setup between
+mode. In run 09 the top's worst shift slacks were +2,099 ps of setup between
 registers and +161.5 ps at ``scan_out`` at SS, and hold +21.5, +13.1 and
 +7.3 ps at SS, TT and FF. No ATPG pattern
 set or fault coverage figure is produced here.
@@ -1071,7 +1071,7 @@ partition over its M5 pins and the top over its M9 pins as ideal sources. The
 chip must therefore bring both rails to every M9 strap with its own drop
 outside these figures.
 
-.. list-table:: Static IR drop, run 08
+.. list-table:: Static IR drop, run 09
    :header-rows: 1
 
    * - Level
@@ -1098,7 +1098,7 @@ typical-only Liberty models and the specification's fixed figures for IR
 analysis (2.5 mW a queue macro, 1.2 mW a table macro) give, so every figure
 that includes them is an estimate.
 
-.. list-table:: Power at TT on the workload run, run 08
+.. list-table:: Power at TT on the workload run, run 09
    :header-rows: 1
 
    * - Part
@@ -1131,7 +1131,7 @@ are open for the chip team, each with what stands in for it.
      - Best figure and cause
      - Stand-in
    * - Size against the customer's estimate of about 117,000 cells
-     - 147,277 cells placed and 158,160 routed for the block (run 08). The
+     - 147,277 cells placed and 158,160 routed for the block (run 09). The
        top's placed netlist adds port, repair and long-wire buffers to its
        22,278 synthesized cells, and routing adds trees and hold buffers.
      - None. No function was cut or padded.
@@ -1154,9 +1154,11 @@ are open for the chip team, each with what stands in for it.
        met without it.
    * - DRC coverage
      - Sign-off's deck ran on 36 of the partition's 126 windows and 267 of
-       the top's 1,334, as the command draws them, and passed. Its markers
-       in 11 and 18 rules that stock blocks break too are not judged.
-     - None. The command draws other windows with another seed.
+       the top's 1,334 in each of three draws (the release run and seeds 2
+       and 3, ``runs/09_release.rst``), and all passed. The draws' overlap
+       was not measured. Its markers in up to 11 and 18 rules that stock
+       blocks break too are not judged.
+     - None beyond the further draws.
    * - Tree means under the insertion figures
      - The port registers' means lie 42 to 59 ps under the 595 and 420 ps
        figures at SS, while the latest sinks lie 17 to 28 ps under the caps.

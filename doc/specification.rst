@@ -40,7 +40,7 @@ Levels
 The requirements estimate the block at about 117,000 cells as placed, with
 16 macros. The table below gives the standard cells of the frozen RTL
 without taps, fillers and macros, counted by ``make reports`` in the layouts
-of run 08 (``runs/08_signoff.rst``).
+of run 09 (``runs/09_release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,13 @@ macros.
      - 0
      - 0
      - 30,184 / 37,424 cells, layouts of run 07
+   * - 09
+     - both
+     - release 1.0 (ea3cfce): clean-checkout ``make signoff`` with the release
+       bars, views and reports (PASS at both levels)
+     - +89.0 (partition), +46.0 (top)
+     - 0
+     - +2.3 (partition), +7.3 (top), capture +31.4 at FF
+     - 0
+     - 0
+     - 30,184 / 37,424 cells, rebuilt from an empty ``build/``
