@@ -96,6 +96,8 @@ ci: tools-present
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) mutant-proof
+	$(MAKE) bench
+	$(MAKE) settle
 
 # every level from a clean checkout to GDS, then sign-off with the release
 # bars and the project's own checks, the hand-off views and reports and the
@@ -113,6 +115,7 @@ signoff: layout-pipe layout-top $(PIPE_LATENCY)
 	$(MAKE) interface-clocks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) mutant-proof || status=1; \
+	$(MAKE) settle || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) floorplan-picture small-pictures || status=1; \

@@ -328,6 +328,20 @@ package ptg_model_pkg;
     localparam int RECORD_SPACING = 16;
     localparam int RECORD_GAP_MIN = 12;
 
+    // Edges that each crossing may add when a synchronizer's first stage settles
+    // an edge late: 0 with the design's own synchronizers, 1 in the settling runs.
+    // The slot's round trip crosses twice, so the spacing that is sure to be
+    // accepted grows by one pclk and one cclk cycle.
+    int crossing_slack = 0;
+
+    function automatic int record_spacing();
+        return RECORD_SPACING + 2 * crossing_slack;
+    endfunction
+
+    function automatic int reset_full_edges();
+        return RESET_FULL_EDGES + 2 * crossing_slack;
+    endfunction
+
     class pipe_life;
         int          pipe;
         int          number;
@@ -527,7 +541,7 @@ package ptg_model_pkg;
             pipe_life first;
             this.pipe = pipe;
             gap_min = RECORD_GAP_MIN;
-            spacing = RECORD_SPACING;
+            spacing = record_spacing();
             first = new(pipe, 0);
             lives.push_back(first);
         endfunction
@@ -594,7 +608,7 @@ package ptg_model_pkg;
                 budget--;
                 return;
             end
-            if (since >= spacing && !overflow_expected(x) && x.edge_index >= RESET_FULL_EDGES) begin
+            if (since >= spacing && !overflow_expected(x) && x.edge_index >= reset_full_edges()) begin
                 overflow_unexpected++;
                 report_error($sformatf("pipe %0d: no record for kept candidate %08x (reason %0d), and no overflow was expected",
                                        pipe, x.tag, d.reason));
@@ -704,7 +718,7 @@ package ptg_model_pkg;
     endfunction
 
     function automatic int spacing_at(real r);
-        return int'($ceil(7.0 + 9.0 * r - 1.0e-6));
+        return int'($ceil(7.0 + 9.0 * r - 1.0e-6)) + crossing_slack * (1 + int'($ceil(r - 1.0e-6)));
     endfunction
 
     // what a pipe reset does to a record accepted before it
@@ -747,7 +761,10 @@ package ptg_model_pkg;
     // queue takes beats up to cclk edge 3 after the reset falls, and the read
     // side loads no new sop after the second cclk edge after the first pclk
     // edge that follows the fall.
-    function automatic int reset_fate(realtime captured_at, real pipe_period, realtime core_known, real core_period, realtime reset_at);
+    // The lags are the cclk edges that the count, the reset flag and the
+    // queue's copy of the pipe reset may each take beyond their two.
+    function automatic int reset_fate(realtime captured_at, real pipe_period, realtime core_known, real core_period, realtime reset_at,
+                                      int count_lag = 0, int flag_lag = 0, int queue_lag = 0);
         realtime written;
         realtime count_seen;
         realtime loaded;
@@ -758,16 +775,27 @@ package ptg_model_pkg;
         if (captured_at + 7.0 * pipe_period > reset_at) return FATE_NOT_RECORD;
         written = captured_at + 10.0 * pipe_period;
         if (written > reset_at) return FATE_BUILDER;
-        count_seen = edge_after(core_known, core_period, written) + core_period;
+        count_seen = edge_after(core_known, core_period, written) + (1 + count_lag) * core_period;
         loaded = count_seen + core_period;
         first_take = loaded + core_period;
         last_take = loaded + 3.0 * core_period;
-        queue_last = edge_after(core_known, core_period, reset_at) + 2.0 * core_period;
-        flag_seen = edge_after(core_known, core_period, edge_after(captured_at, pipe_period, reset_at)) + core_period;
+        queue_last = edge_after(core_known, core_period, reset_at) + (2 + queue_lag) * core_period;
+        flag_seen = edge_after(core_known, core_period, edge_after(captured_at, pipe_period, reset_at)) + (1 + flag_lag) * core_period;
         if (last_take <= queue_last + 0.0005) return FATE_SENT;
         if (first_take <= queue_last + 0.0005) return FATE_QUEUE;
         if (loaded <= flag_seen + 0.0005) return FATE_HELD;
         return FATE_SKIPPED;
+    endfunction
+
+    // every fate that the crossings allow, one bit per fate
+    function automatic bit [5:0] reset_fates(realtime captured_at, real pipe_period, realtime core_known, real core_period, realtime reset_at);
+        bit [5:0] fates;
+        fates = '0;
+        for (int count_lag = 0; count_lag <= crossing_slack; count_lag++)
+            for (int flag_lag = 0; flag_lag <= crossing_slack; flag_lag++)
+                for (int queue_lag = 0; queue_lag <= crossing_slack; queue_lag++)
+                    fates[reset_fate(captured_at, pipe_period, core_known, core_period, reset_at, count_lag, flag_lag, queue_lag)] = 1'b1;
+        return fates;
     endfunction
 
     // The cclk copy of a template word written at aclk edge W changes at W + 1,

@@ -40,6 +40,19 @@ interface ptg_bench_if;
 
 endinterface
 
+// Release edges that the settling models of the synchronizers took an edge
+// late, by the synchronizer's instance path. Only those models write here, so
+// with the design's own synchronizers every release takes two edges.
+package ptg_settle_pkg;
+
+    bit late_release [string];
+
+    function automatic int release_lag(string path);
+        return late_release.exists(path) ? int'(late_release[path]) : 0;
+    endfunction
+
+endpackage
+
 package ptg_bench_pkg;
 
     import ptg_model_pkg::*;
@@ -149,6 +162,7 @@ package ptg_bench_pkg;
         bit          pipe_reset_request [4];
         bit          pipe_release_request [4];
         int          release_edges [4];
+        bit          release_waited [4];
         int unsigned pipe_resets [4];
         realtime     pipe_reset_at [4];
         int unsigned not_captured [4];
@@ -190,12 +204,19 @@ package ptg_bench_pkg;
             end
         endfunction
 
+        function string pipe_reset_path(int p);
+            return $sformatf("towhee_ptg_tb.dut.u_pipe%0d.u_ctrl.u_pipe_reset_sync", p);
+        endfunction
+
         function void sample_capture(int p);
             candidate c;
             pipe_life life;
             pclk_count[p]++;
             if (!bus.prst_n[p]) begin
                 release_edges[p] = 0;
+                release_waited[p] = 1'b0;
+            end else if (release_edges[p] == 2 && !release_waited[p] && ptg_settle_pkg::release_lag(pipe_reset_path(p)) > 0) begin
+                release_waited[p] = 1'b1;
             end else if (release_edges[p] < 3) begin
                 release_edges[p]++;
                 if (release_edges[p] == 3) pipes[p].pipe_reset();
@@ -236,11 +257,13 @@ package ptg_bench_pkg;
         bit          core_reset_request;
         bit          core_release_request;
         int          core_release_edges;
+        bit          core_release_waited;
         bit          core_active;
         int unsigned core_resets;
         bit          axi_reset_request;
         bit          axi_release_request;
         int          axi_release_aclk_edges;
+        bit          axi_release_waited;
         bit          axi_forced_low;
         int          axi_settle_edges;
         bit          phase_check;
@@ -488,6 +511,10 @@ package ptg_bench_pkg;
             return address[11:8] == 4'h1 && !address[7] && address[4];
         endfunction
 
+        function int axi_release_lag();
+            return ptg_settle_pkg::release_lag("towhee_ptg_tb.dut.u_axi_reset");
+        endfunction
+
         // handshake rules of the slave, checked at every aclk edge once it is out of reset
         function void axi_monitor();
             bit read_word_moved;
@@ -668,7 +695,11 @@ package ptg_bench_pkg;
 
             if (aclk_edge) begin
                 aclk_edges++;
-                if (bus.s_axil_aresetn && axi_release_aclk_edges < 3) axi_release_aclk_edges++;
+                if (bus.s_axil_aresetn && axi_release_aclk_edges == 1 && !axi_release_waited && axi_release_lag() > 0) begin
+                    axi_release_waited = 1'b1;
+                end else if (bus.s_axil_aresetn && axi_release_aclk_edges < 3) begin
+                    axi_release_aclk_edges++;
+                end
                 axi_step();
             end
             axi_forced_low = !bus.s_axil_aresetn || axi_release_aclk_edges < 2;
@@ -706,6 +737,9 @@ package ptg_bench_pkg;
                 end
                 core_active = 1'b0;
                 core_release_edges = 0;
+                core_release_waited = 1'b0;
+            end else if (core_release_edges == 2 && !core_release_waited && ptg_settle_pkg::release_lag("towhee_ptg_tb.dut.u_core_reset") > 0) begin
+                core_release_waited = 1'b1;
             end else if (core_release_edges < 3) begin
                 core_release_edges++;
                 if (core_release_edges == 3) begin
@@ -736,6 +770,7 @@ package ptg_bench_pkg;
                 bus.s_axil_aresetn = 1'b0;
                 axi_reset_request = 1'b0;
                 axi_release_aclk_edges = 0;
+                axi_release_waited = 1'b0;
                 axi_abort();
                 axi_settle_edges = 4;
                 axi_forced_low = 1'b1;
@@ -744,6 +779,7 @@ package ptg_bench_pkg;
                 bus.s_axil_aresetn = 1'b1;
                 axi_release_request = 1'b0;
                 axi_release_aclk_edges = 0;
+                axi_release_waited = 1'b0;
             end
             bus.s_axil_awvalid = next_awvalid;
             bus.s_axil_wvalid = next_wvalid;
@@ -1309,7 +1345,7 @@ package ptg_bench_pkg;
         task fill_queues(int counts [4]);
             if (enable_setting) set_enable(1'b0);
             for (int p = 0; p < 4; p++) begin
-                for (int i = 0; i < counts[p]; i++) void'(push(p, RECORD_SPACING - 1, plain_flow(), path_hop(p, i, 1), 1'b1));
+                for (int i = 0; i < counts[p]; i++) void'(push(p, record_spacing() - 1, plain_flow(), path_hop(p, i, 1), 1'b1));
             end
             wait_schedules();
             cclk_cycles(60);
@@ -1469,10 +1505,10 @@ package ptg_bench_pkg;
                 flow_t fill [4];
                 for (int w = 0; w < 4; w++) begin
                     fill[w] = flow_in_set(int'(key_crc('0) & 32'h7F));
-                    void'(push(q, RECORD_SPACING - 1, fill[w], path_hop(q, w, 1), 1'b1));
+                    void'(push(q, record_spacing() - 1, fill[w], path_hop(q, w, 1), 1'b1));
                 end
-                for (int n = 0; n < 4; n++) void'(push(q, RECORD_SPACING - 1, random_flow(0, 0), path_hop(q, 8 + n, 1), 1'b1));
-                for (int w = 0; w < 4; w++) void'(push(q, RECORD_SPACING - 1, fill[w], path_hop(q, w, 1), 1'b0));
+                for (int n = 0; n < 4; n++) void'(push(q, record_spacing() - 1, random_flow(0, 0), path_hop(q, 8 + n, 1), 1'b1));
+                for (int w = 0; w < 4; w++) void'(push(q, record_spacing() - 1, fill[w], path_hop(q, w, 1), 1'b0));
             end
 
             // IPv4 across every IHL, tagged and untagged, and each protocol
@@ -1484,10 +1520,10 @@ package ptg_bench_pkg;
                         flow.vlan = vlan[0];
                         flow.ihl = 4'(ihl);
                         flow.protocol = protocols[k];
-                        void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, ihl, k), 1'b1));
+                        void'(push(p, record_spacing() - 1, flow, path_hop(p, ihl, k), 1'b1));
                         // the same key with other bytes around it: a repeat
                         copy = flow;
-                        void'(push(p, RECORD_SPACING - 1, copy, path_hop(p, ihl, k), 1'b0));
+                        void'(push(p, record_spacing() - 1, copy, path_hop(p, ihl, k), 1'b0));
                     end
                 end
             end
@@ -1499,10 +1535,10 @@ package ptg_bench_pkg;
                 flow.vlan = k[0];
                 flow.ihl = k[0] ? 4'd11 : 4'd12;
                 flow.protocol = k[1] ? 8'd6 : 8'd17;
-                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 40, 1), 1'b1));
+                void'(push(p, record_spacing() - 1, flow, path_hop(p, 40, 1), 1'b1));
                 flow.source_port = ~flow.source_port;
                 flow.destination_port = ~flow.destination_port;
-                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 40, 1), 1'b0));
+                void'(push(p, record_spacing() - 1, flow, path_hop(p, 40, 1), 1'b0));
             end
 
             // IPv6, and headers that are not IP
@@ -1512,8 +1548,8 @@ package ptg_bench_pkg;
                 flow.vlan = k[0];
                 flow.protocol = protocols[k % 4];
                 if (k >= 12) flow.version = 4'd4;
-                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 50 + k, k % 4), 1'b1));
-                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 50 + k, k % 4), 1'b0));
+                void'(push(p, record_spacing() - 1, flow, path_hop(p, 50 + k, k % 4), 1'b1));
+                void'(push(p, record_spacing() - 1, flow, path_hop(p, 50 + k, k % 4), 1'b0));
             end
             for (int k = 0; k < 16; k++) begin
                 p = k % 4;
@@ -1529,7 +1565,7 @@ package ptg_bench_pkg;
                     6: flow.ethertype = 16'h86DE;
                     default: flow.ethertype = 16'h0801;
                 endcase
-                void'(push(p, RECORD_SPACING - 1, flow, path_hop(p, 70 + k, k % 4), 1'b1));
+                void'(push(p, record_spacing() - 1, flow, path_hop(p, 70 + k, k % 4), 1'b1));
             end
 
             drain(300);
@@ -1550,28 +1586,28 @@ package ptg_bench_pkg;
             flow_t fill [$];
             for (int w = 0; w < (kind == 2 ? 4 : way); w++) begin
                 fill.push_back(flow_in_set(set));
-                void'(push(p, RECORD_SPACING, fill[w], path_hop(p, 1, 1), 1'b1));
+                void'(push(p, record_spacing(), fill[w], path_hop(p, 1, 1), 1'b1));
             end
             first = flow_in_set(set);
             case (kind)
                 0: begin
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, record_spacing(), first, path_hop(p, 1, 1), 1'b1));
                     void'(push(p, distance - 1, first, path_hop(p, 1, 1), 1'b0));
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b0));
+                    void'(push(p, record_spacing(), first, path_hop(p, 1, 1), 1'b0));
                 end
                 1: begin
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, other_path(1), 1), 1'b1));
+                    void'(push(p, record_spacing(), first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, record_spacing(), first, path_hop(p, other_path(1), 1), 1'b1));
                     void'(push(p, distance - 1, first, path_hop(p, other_path(1), 1), 1'b0));
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, record_spacing(), first, path_hop(p, 1, 1), 1'b1));
                 end
                 default: begin
                     evicted = fill[0];
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, record_spacing(), first, path_hop(p, 1, 1), 1'b1));
                     void'(push(p, distance - 1, evicted, path_hop(p, 1, 1), 1'b0));
-                    void'(push(p, RECORD_SPACING, first, path_hop(p, 1, 1), 1'b0));
-                    for (int w = 1; w < 4; w++) void'(push(p, RECORD_SPACING, fill[w], path_hop(p, 1, 1), 1'b0));
-                    void'(push(p, RECORD_SPACING, evicted, path_hop(p, 1, 1), 1'b1));
+                    void'(push(p, record_spacing(), first, path_hop(p, 1, 1), 1'b0));
+                    for (int w = 1; w < 4; w++) void'(push(p, record_spacing(), fill[w], path_hop(p, 1, 1), 1'b0));
+                    void'(push(p, record_spacing(), evicted, path_hop(p, 1, 1), 1'b1));
                 end
             endcase
         endfunction
@@ -1596,17 +1632,17 @@ package ptg_bench_pkg;
             int way;
             for (int w = 0; w < 4; w++) begin
                 fill[w] = flow_in_set(set);
-                void'(push(p, RECORD_SPACING, fill[w], path_hop(p, 1, 1), 1'b1));
+                void'(push(p, record_spacing(), fill[w], path_hop(p, 1, 1), 1'b1));
             end
             for (int n = 0; n < 3; n++) begin
                 way = descending ? (victim + 3 - n) % 4 : (victim + 1 + n) % 4;
-                void'(push(p, RECORD_SPACING, fill[way], path_hop(p, other_path(1), 1), 1'b1));
+                void'(push(p, record_spacing(), fill[way], path_hop(p, other_path(1), 1), 1'b1));
             end
-            void'(push(p, RECORD_SPACING, flow_in_set(set), path_hop(p, 1, 1), 1'b1));
+            void'(push(p, record_spacing(), flow_in_set(set), path_hop(p, 1, 1), 1'b1));
             for (int w = 0; w < 4; w++) begin
-                if (w != victim) void'(push(p, RECORD_SPACING, fill[w], path_hop(p, other_path(1), 1), 1'b0));
+                if (w != victim) void'(push(p, record_spacing(), fill[w], path_hop(p, other_path(1), 1), 1'b0));
             end
-            void'(push(p, RECORD_SPACING, fill[victim], path_hop(p, 1, 1), 1'b1));
+            void'(push(p, record_spacing(), fill[victim], path_hop(p, 1, 1), 1'b1));
         endfunction
 
         task run_dedup_hazard();
@@ -1668,7 +1704,7 @@ package ptg_bench_pkg;
 
         // Probe flows return after ages around the epoch steps while one background flow
         // fills the other cycles. The background is kept once per window, so probes are
-        // placed at least RECORD_SPACING cycles from its refreshes, to avoid losing either
+        // placed at least record_spacing() cycles from its refreshes, to avoid losing either
         // to a full FIFO.
         flow_t  background [4];
         int     background_written [4];
@@ -1685,10 +1721,10 @@ package ptg_bench_pkg;
         function void place_probe(int p, int earliest, flow_t flow, int path, bit must_report);
             int target;
             int since;
-            target = earliest > ageing_cycle[p] + RECORD_SPACING ? earliest : ageing_cycle[p] + RECORD_SPACING;
+            target = earliest > ageing_cycle[p] + record_spacing() ? earliest : ageing_cycle[p] + record_spacing();
             forever begin
                 since = (target - background_written[p]) % window_setting[p];
-                if (since >= RECORD_SPACING && since <= window_setting[p] - RECORD_SPACING) break;
+                if (since >= record_spacing() && since <= window_setting[p] - record_spacing()) break;
                 target++;
             end
             background_until(p, target);
@@ -1723,8 +1759,8 @@ package ptg_bench_pkg;
                         // the pipe idles until the probe returns, and the background resumes later
                         void'(push(p, returns[r] + p - 1, probe, path_hop(p, r % 2 == 0 ? 9 : other_path(9), 1), 1'b0));
                         ageing_cycle[p] += returns[r] + p;
-                        void'(push(p, RECORD_SPACING - 1, background[p], path_hop(p, 7, 1), 1'b0));
-                        ageing_cycle[p] += RECORD_SPACING;
+                        void'(push(p, record_spacing() - 1, background[p], path_hop(p, 7, 1), 1'b0));
+                        ageing_cycle[p] += record_spacing();
                         background_written[p] = ageing_cycle[p] - 1;
                     end else begin
                         place_probe(p, first + returns[r] + p, probe, r % 2 == 0 ? 9 : other_path(9), 1'b0);
@@ -1754,7 +1790,7 @@ package ptg_bench_pkg;
             // The words of those sets stay in the macros through the reset, and must
             // not be matched: each flow comes back as new.
             for (int p = 0; p < 4; p++) begin
-                foreach (kept_flows[p][i]) void'(push(p, RECORD_SPACING - 1, kept_flows[p][i], path_hop(p, kept_paths[p][i], kept_buckets[p][i]), 1'b1));
+                foreach (kept_flows[p][i]) void'(push(p, record_spacing() - 1, kept_flows[p][i], path_hop(p, kept_paths[p][i], kept_buckets[p][i]), 1'b1));
             end
             for (int p = 0; p < 4; p++) begin
                 for (int way = 0; way < 4; way++) stale_victim(p, 8 * (7 + 2 * way) + (p + 1) % 8, way);
@@ -1807,7 +1843,7 @@ package ptg_bench_pkg;
             order.delete();
             foreach (times[i]) order.push_back(i);
             order.sort() with (times[item]);
-            last = -RECORD_SPACING;
+            last = -record_spacing();
             foreach (order[n]) begin
                 if (times[order[n]] == last) report_error($sformatf("pipe %0d: two timed candidates at cycle %0d", p, last));
                 void'(push(p, times[order[n]] - last - 1, flows[order[n]], path_hop(p, paths[order[n]], buckets[order[n]]), reports[order[n]]));
@@ -1877,14 +1913,14 @@ package ptg_bench_pkg;
             flow_t fill [4];
             for (int w = 0; w < 4; w++) begin
                 fill[w] = flow_in_set(set);
-                void'(push(p, RECORD_SPACING - 1, fill[w], path_hop(p, 40 + w, 1), 1'b1));
+                void'(push(p, record_spacing() - 1, fill[w], path_hop(p, 40 + w, 1), 1'b1));
             end
             for (int w = 0; w < first_expired; w++) begin
-                void'(push(p, w == 0 ? 176 - 16 * first_expired : RECORD_SPACING - 1, fill[w], path_hop(p, other_path(40 + w), 1), 1'b1));
+                void'(push(p, w == 0 ? 176 - record_spacing() * first_expired : record_spacing() - 1, fill[w], path_hop(p, other_path(40 + w), 1), 1'b1));
             end
-            void'(push(p, first_expired == 0 ? 176 : RECORD_SPACING - 1, flow_in_set(set), path_hop(p, 45, 1), 1'b1));
+            void'(push(p, first_expired == 0 ? 176 : record_spacing() - 1, flow_in_set(set), path_hop(p, 45, 1), 1'b1));
             for (int w = 0; w < 4; w++) begin
-                void'(push(p, RECORD_SPACING - 1, fill[w], path_hop(p, w < first_expired ? other_path(40 + w) : 40 + w, 1), 1'b0));
+                void'(push(p, record_spacing() - 1, fill[w], path_hop(p, w < first_expired ? other_path(40 + w) : 40 + w, 1), 1'b0));
             end
         endfunction
 
@@ -1902,7 +1938,7 @@ package ptg_bench_pkg;
             int written;
             for (int w = 0; w < 4; w++) begin
                 flow[w] = flow_in_set(set);
-                times.push_back(16 * w);
+                times.push_back(record_spacing() * w);
                 flows.push_back(flow[w]);
                 paths.push_back(20 + w);
                 buckets.push_back((w + set) % 4);
@@ -1911,7 +1947,7 @@ package ptg_bench_pkg;
             for (int n = 0; n < 4; n++) begin
                 int w;
                 w = backwards ? 3 - n : n;
-                written = 64 + spacing * n;
+                written = 4 * record_spacing() + spacing * n;
                 times.push_back(written);
                 flows.push_back(flow[w]);
                 paths.push_back(30 + w);
@@ -2195,7 +2231,7 @@ package ptg_bench_pkg;
             wait_pipe(p, 8);
             settings_write(p, threshold_address(p, 1), 32'd50000, write);
             void'(push(p, 0, flow, hop_with_latency(p, 2, 40'd2000), 1'b1));
-            wait_pipe(p, RECORD_SPACING);
+            wait_pipe(p, record_spacing());
 
             // a window of 2 ticks keeps a repeat that 63 dropped
             flow = plain_flow();
@@ -2205,7 +2241,7 @@ package ptg_bench_pkg;
             wait_pipe(p, 8);
             settings_write(p, filter_address(p), 32'h0000_0502, write);
             void'(push(p, 0, flow, path_hop(p, 1, 1), 1'b1));
-            wait_pipe(p, RECORD_SPACING);
+            wait_pipe(p, record_spacing());
 
             // A tick of 64 cycles and a window of 4 ticks, with ages counted partly in the
             // old ticks. The write is placed where neither tick length has a tick, so the
@@ -2229,7 +2265,7 @@ package ptg_bench_pkg;
             while (pipe_tick(p) < stamp + 4) @(posedge bus.pclk[p]);
             pclk_cycles(p, 20);
             void'(push(p, 0, flow, path_hop(p, 3, 1), 1'b1));
-            wait_pipe(p, RECORD_SPACING);
+            wait_pipe(p, record_spacing());
 
             // LAT_T0 from 100 to 5000 ns: a new flow captured during the reload is in
             // the old or the new bucket, and one after it in the new
@@ -2244,11 +2280,11 @@ package ptg_bench_pkg;
             threshold_alternative[p] = threshold_setting[p];
             note_write(write);
             alternative_until[p] = write.accepted_at + 8.0 * clock_period_ns[4] + 3.0 * clock_period_ns[p];
-            wait_pipe(p, RECORD_SPACING);
+            wait_pipe(p, record_spacing());
             while ($realtime < alternative_until[p]) @(posedge bus.pclk[p]);
             flow = plain_flow();
             void'(push(p, 0, flow, hop_with_latency(p, 4, 40'd500), 1'b1));
-            wait_pipe(p, RECORD_SPACING);
+            wait_pipe(p, record_spacing());
         endtask
 
         function hop_t hop_with_latency(int p, int path, bit [39:0] latency);
@@ -2282,7 +2318,7 @@ package ptg_bench_pkg;
             threshold_setting[p] = '{24'd0, 24'd0, 24'd0};
             window_setting[p] = 0;
             flow = plain_flow();
-            void'(push(p, 2, flow, hop_with_latency(p, 5, 40'd10), 1'b1));
+            void'(push(p, 2 + crossing_slack, flow, hop_with_latency(p, 5, 40'd10), 1'b1));
             pipe_release_request[p] = 1'b1;
             while (schedule[p].size() > 0 || driven[p] != null) @(posedge bus.pclk[p]);
             @(posedge bus.pclk[p]);
@@ -2296,7 +2332,7 @@ package ptg_bench_pkg;
                 return;
             end
             c = pipes[p].current().captured[0];
-            if (c.captured_at < handshake + 3.0 * clock_period_ns[p] || c.captured_at > handshake + 6.0 * clock_period_ns[p]) begin
+            if (c.captured_at < handshake + 3.0 * clock_period_ns[p] || c.captured_at > handshake + (6.0 + crossing_slack) * clock_period_ns[p]) begin
                 report_error($sformatf("pipe %0d: the reload probe was captured %0.2f ns after the write, outside its window",
                                        p, c.captured_at - handshake));
             end
@@ -2323,21 +2359,28 @@ package ptg_bench_pkg;
         endtask
 
         // A pipe reset at every offset from a record's capture, so that some land while
-        // the record crosses to its queue. At least one must be seen as discarded.
+        // the record crosses to its queue. At least one must be seen as discarded. With
+        // settling synchronizers the window moves from one reset to the next, so the
+        // sweep is repeated up to twice while no reset has cut a record.
         task cut_records(int p);
             int unsigned first;
+            int resets;
             first = discards_seen[p];
-            for (int offset = 8; offset <= 28; offset++) begin
-                void'(push(p, 0, plain_flow(), path_hop(p, offset, 1), 1'b0));
-                while (schedule[p].size() > 0 || driven[p] != null) @(posedge bus.pclk[p]);
-                pclk_cycles(p, offset);
-                pipe_reset_request[p] = 1'b1;
-                pclk_cycles(p, 20);
-                pipe_release_request[p] = 1'b1;
-                pclk_cycles(p, 30);
-                check_discards(p, discards_seen[p], 1'b0);
+            resets = 0;
+            for (int pass = 0; pass <= 2 * crossing_slack && (pass == 0 || discards_seen[p] == first); pass++) begin
+                for (int offset = 8; offset <= 28; offset++) begin
+                    void'(push(p, 0, plain_flow(), path_hop(p, offset, 1), 1'b0));
+                    while (schedule[p].size() > 0 || driven[p] != null) @(posedge bus.pclk[p]);
+                    pclk_cycles(p, offset);
+                    pipe_reset_request[p] = 1'b1;
+                    pclk_cycles(p, 20);
+                    pipe_release_request[p] = 1'b1;
+                    pclk_cycles(p, 30);
+                    check_discards(p, discards_seen[p], 1'b0);
+                    resets++;
+                end
             end
-            $display("pipe %0d: %0d of 21 resets cut a record", p, discards_seen[p] - first);
+            $display("pipe %0d: %0d of %0d resets cut a record", p, discards_seen[p] - first, resets);
             if (discards_seen[p] == first) report_error($sformatf("pipe %0d: no reset cut a record on its way to the queue", p));
         endtask
 
@@ -2353,13 +2396,16 @@ package ptg_bench_pkg;
             for (int p = 0; p < 4; p++) shift_setting[p] = 0;
             start_up();
             discards_tracked = 1'b1;
-            for (int p = 0; p < 4; p++) sparse_stream(p, 60, RECORD_SPACING - 1);
+            for (int p = 0; p < 4; p++) sparse_stream(p, 60, record_spacing() - 1);
             cclk_cycles(300);
 
             for (int p = 0; p < 4; p++) begin
-                // a pipe reset with no record in transfer discards nothing
+                // A pipe reset with no record in transfer discards nothing. The four
+                // streams together outrun egress, so the pipe's last records can still
+                // wait in its queue and are awaited before the counters are judged.
                 capture_hold[p] = 1'b1;
                 pclk_cycles(p, 40);
+                for (int waited = 0; waited < 400 && pipes[p].current().pending.size() > 0; waited += 8) cclk_cycles(8);
                 check_pipe_counters(p);
 
                 // A read that waits for the status handshake when the pipe reset comes
@@ -2448,7 +2494,7 @@ package ptg_bench_pkg;
             start_up();
             // Traffic stays sparse, so no FIFO fills outside the resets and the model can
             // tell records lost in a reset from overflow drops.
-            for (int p = 0; p < 4; p++) sparse_stream(p, 80, RECORD_SPACING - 1);
+            for (int p = 0; p < 4; p++) sparse_stream(p, 80, record_spacing() - 1);
             cclk_cycles(350);
 
             early = issue_read(template_address(3));
@@ -2483,6 +2529,49 @@ package ptg_bench_pkg;
             core_release_request = 1'b1;
             ready_percent = 70;
             drain(400);
+            final_checks();
+        endtask
+
+        // A short core reset near the end of a long pipe reset. Each write side
+        // clears its count when it sees the core's flag, while the read side may
+        // already be out of reset, so the clear can reach the read side with the
+        // fall of the pipe's reset flag or a cycle after it. The core is held for
+        // one to three cycles and the pipes released from two cycles before to
+        // three after the core. The records that follow must all pass.
+        task run_reset_overlap();
+            int hold;
+            int pipe_release;
+
+            default_settings();
+            start_up();
+            for (int round = 0; round < 18; round++) begin
+                hold = 1 + round % 3;
+                pipe_release = hold + round / 3 - 2;
+                if (pipe_release < 0) pipe_release = 0;
+                for (int p = 0; p < 4; p++) begin
+                    for (int i = 0; i <= (round + p) % 3; i++) void'(push(p, record_spacing() - 1, plain_flow(), path_hop(p, i, 1), 1'b1));
+                end
+                drain(200);
+                for (int p = 0; p < 4; p++) check_pipe_counters(p);
+                for (int p = 0; p < 4; p++) pipe_reset_request[p] = 1'b1;
+                cclk_cycles(20);
+                for (int t = 0; t <= hold || t <= pipe_release; t++) begin
+                    if (t == 0) core_reset_request = 1'b1;
+                    if (t == hold) core_release_request = 1'b1;
+                    if (t == pipe_release) begin
+                        for (int p = 0; p < 4; p++) pipe_release_request[p] = 1'b1;
+                    end
+                    cclk_cycles(1);
+                end
+                for (int p = 0; p < 4; p++) begin
+                    while (release_edges[p] < 3) @(posedge bus.pclk[p]);
+                end
+                cclk_cycles(40);
+                for (int p = 0; p < 4; p++) begin
+                    for (int i = 0; i < 4; i++) void'(push(p, record_spacing() - 1, plain_flow(), path_hop(p, 8 + i, 1), 1'b1));
+                end
+                drain(200);
+            end
             final_checks();
         endtask
 
@@ -2529,13 +2618,15 @@ package ptg_bench_pkg;
             @(negedge bus.cclk);
             release_edge = aclk_edges;
             wait_request(read);
-            if (read.accepted_edge != release_edge + 3) begin
-                report_error($sformatf("read after the AXI reset accepted on aclk edge %0d after release, expected 3", read.accepted_edge - release_edge));
+            if (read.accepted_edge != release_edge + 3 + axi_release_lag()) begin
+                report_error($sformatf("read after the AXI reset accepted on aclk edge %0d after release, expected %0d", read.accepted_edge - release_edge, 3 + axi_release_lag()));
             end
             if (read.read_data != 0) report_error($sformatf("CTRL reads %08x after the AXI reset", read.read_data));
             wait_request(write);
-            if (write.accepted_edge != release_edge + 3) begin
-                report_error($sformatf("write after the AXI reset accepted on aclk edge %0d after release, expected 3", write.accepted_edge - release_edge));
+            // The ready register toggles while the valids wait in reset, so a release
+            // that settles an edge late takes the write two edges later.
+            if (write.accepted_edge != release_edge + 3 + 2 * axi_release_lag()) begin
+                report_error($sformatf("write after the AXI reset accepted on aclk edge %0d after release, expected %0d", write.accepted_edge - release_edge, 3 + 2 * axi_release_lag()));
             end
             for (int q = 0; q < 4; q++) begin
                 read_register(rate_address(q), value);
@@ -2638,6 +2729,8 @@ package ptg_bench_pkg;
             stimulus item;
             candidate record;
             int fate;
+            bit [5:0] fates;
+            bit [5:0] sent_fates;
             bit seen;
             bit [31:0] value;
 
@@ -2646,7 +2739,7 @@ package ptg_bench_pkg;
             cut = plain_flow();
             repeat_hop = path_hop(p, 1, 1);
             void'(push(p, 0, first, path_hop(p, 3, 1), 1'b1));
-            void'(push(p, RECORD_SPACING - 1, second, repeat_hop, 1'b1));
+            void'(push(p, record_spacing() - 1, second, repeat_hop, 1'b1));
             reports_expected[p] += 2;
             wait_pipe(p, 40);
             check_pipe_counters(p);
@@ -2659,29 +2752,39 @@ package ptg_bench_pkg;
             pipe_reset_request[p] = 1'b1;
             while (pipe_reset_request[p]) @(posedge bus.pclk[p]);
 
-            fate = reset_fate(record.captured_at, clock_period_ns[p], core_edge_at, clock_period_ns[4], pipe_reset_at[p]);
-            fate_count[fate]++;
-            if (fate_lost(fate)) begin
-                records_lost++;
-                record.must_not_report = 1'b1;
-            end else if (fate == FATE_NOT_RECORD) begin
-                record.must_not_report = 1'b1;
-            end else begin
+            fates = reset_fates(record.captured_at, clock_period_ns[p], core_edge_at, clock_period_ns[4], pipe_reset_at[p]);
+            sent_fates = fates & (6'd1 << FATE_HELD | 6'd1 << FATE_SENT);
+            if (sent_fates == fates) begin
                 record.must_report = 1'b1;
-                reports_expected[p]++;
+            end else if (sent_fates == 0) begin
+                record.must_not_report = 1'b1;
             end
-            if (fate == FATE_QUEUE) discards_expected[p]++;
 
             pclk_cycles(p, 24);
             pipe_release_request[p] = 1'b1;
             while (release_edges[p] < 3) @(posedge bus.pclk[p]);
             cclk_cycles(120);
 
+            // where the crossings allow more than one fate, the record and the
+            // counter show which it was
             seen = record.outcome == ACCEPTED;
             read_register(discards_address(p), value);
             discards_seen[p] = value;
-            $display("pipe %0d: reset %0d.5 cycles after the capture of R: %s, record %s, DISCARDS %0d",
-                     p, distance, fate_name(fate), seen ? "sent" : "not sent", value);
+            fate = -1;
+            for (int f = 5; f >= 0; f--) begin
+                if (fates[f] && fate < 0) begin
+                    if (seen && (f == FATE_HELD || f == FATE_SENT)) fate = f;
+                    if (!seen && f == FATE_QUEUE && value == discards_expected[p] + 1) fate = f;
+                    if (!seen && f != FATE_QUEUE && !(f == FATE_HELD || f == FATE_SENT) && value == discards_expected[p]) fate = f;
+                end
+            end
+            if (fate < 0) fate = reset_fate(record.captured_at, clock_period_ns[p], core_edge_at, clock_period_ns[4], pipe_reset_at[p]);
+            fate_count[fate]++;
+            if (fate_lost(fate)) records_lost++;
+            if (fate == FATE_HELD || fate == FATE_SENT) reports_expected[p]++;
+            if (fate == FATE_QUEUE) discards_expected[p]++;
+            $display("pipe %0d: reset %0d.5 cycles after the capture of R: %s, record %s, DISCARDS %0d, %0d fates allowed",
+                     p, distance, fate_name(fate), seen ? "sent" : "not sent", value, $countones(fates));
             if (seen == (fate_lost(fate) || fate == FATE_NOT_RECORD)) begin
                 report_error($sformatf("pipe %0d: record R %s, expected it to be %s", p, seen ? "sent" : "lost", fate_name(fate)));
             end
@@ -2882,6 +2985,7 @@ package ptg_bench_pkg;
             if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
             if (!$value$plusargs("seed=%d", seed)) seed = 1;
             if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+            if ($test$plusargs("settle_seed=")) crossing_slack = 1;
             rng = new(64'(seed) ^ 64'(test_name.len() * 7919));
             for (int i = 0; i < test_name.len(); i++) rng.state = rng.state * 31 + 64'(test_name[i]);
             watchdog_ns = 60000.0;
@@ -2942,6 +3046,7 @@ package ptg_bench_pkg;
                 "reset_pipe":   run_reset_pipe();
                 "reset_core":   run_reset_core();
                 "reset_axi":    run_reset_axi();
+                "reset_overlap": run_reset_overlap();
                 "dedup_hazard": run_dedup_hazard();
                 "ageing":       run_ageing();
                 "parser":       run_parser();
