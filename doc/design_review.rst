@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work (rows DR-1 to
 DR-11), and its later changes were reviewed in the same way (rows R2-1 to
 R2-3). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
 and placement runs found in the RTL and that changed the architecture, with
-the fix now in the specification. Row M-1 is a mutant that survives the
-sign-off mutant check, settled by equivalence. Each row gives a failing case,
+the fix now in the specification. Rows M-1 and M-2 are mutants that survive
+the sign-off mutant check, settled by equivalence or by a run of the
+testbench outside sign-off. Each row gives a failing case,
 the fix and what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
 sign-off items name the run record that holds their result.
 
@@ -223,3 +224,20 @@ sign-off items name the run record that holds their result.
        specification, section aclk and cclk.
      - ``make mutant-proof``, which fails unless the mutant is proved equal
        and the copy without the flag is proved different
+   * - M-2
+     - A mutant of ``ptg_cdc_fifo`` with ``peer_reset_last`` stuck at 0
+       survives the sign-off mutant check of the partition. It ends the read
+       side's skip target with the fall of the pipe's reset flag, one cycle
+       early. A write count cleared during a short core reset near the end of
+       a pipe reset can then reach the read side after the target is frozen,
+       the two sides' counts disagree, and the read side sends stale records
+       from the FIFO again. With two-edge synchronizers the clear always
+       arrives with the flag or before it, so no run of the sign-off bench can
+       reach the case, and the sign-off bench allows no other synchronizer
+       model.
+     - serious
+     - No change, since the design keeps the guard. The rule is stated in the
+       specification, section Crossings.
+     - ``make settle``: run test=reset_overlap with the settling
+       synchronizers fails on a copy patched with the mutant for every seed,
+       and passes on the design

@@ -1051,12 +1051,79 @@ carry on.
      - ``aclk`` edge 3 for a write whose two valids are high at edge 2, the
        earliest edge at which a master may show them. The ready register is
        not held by the reset, and valids seen at edge 2 raise the readies
-       after it.
+       after it. When the synchronizer takes the release at edge 3 (see
+       Crossings), the ready register has toggled once more and the write is
+       accepted at edge 5.
    * - B and R channels
      - in the cycle after the handshake that they answer
    * - ``cfg_*`` to the partitions
      - ``cfg_valid`` rises at ``aclk`` edge 3, and each partition uses the
        reset values from the third pclk edge after that
+
+Crossings
+---------
+
+The figures above count two edges for every synchronizer. On silicon the
+first flop of ``ptg_sync`` or ``ptg_reset_sync`` can resolve an input that
+changed close to its edge either way, so each bit can arrive one edge later
+than the bits and flags beside it. The design depends on the rules below,
+which hold for any such delay. Where a rule allows more than one outcome, the
+table gives both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Rule
+     - Crossings
+     - Outcome with one bit an edge late
+   * - one Gray bit per change
+     - the FIFO's record counts in both directions. Each count steps by at
+       most one record per edge, and the clear in reset is made only while
+       the other side is held.
+     - the record or the free slot is seen one cycle later. At equal rates a
+       kept candidate is sure to be accepted 18 pclk cycles after the
+       previous record instead of 16, and in general 8 + 10r cycles after it.
+       The least spacing of 12 cycles does not change.
+   * - reset flag before count
+     - each side's reset flag and its count. A count changes in reset only by
+       the clear, which is made at least one edge before the flag falls. The
+       read side's skip target follows the write count until one cycle after
+       the pipe's flag falls, so the clear is taken into the target even when
+       it arrives one cycle after the flag.
+     - the fate of a record accepted just before a pipe reset (not accepted,
+       lost in the builder, skipped, discarded by the queue, held on
+       ``rec_*`` and sent) follows from when its count, the pipe's flag and
+       the queue's copy of the reset arrive, so a late bit can change it near
+       the boundaries. ``DISCARDS`` counts each record that the queue
+       discarded.
+   * - settings held while ``cfg_valid`` is low
+     - ``cfg_*`` into every partition. The values change two ``aclk`` cycles
+       after ``cfg_valid`` falls, and the partition stops loading within
+       three pclk cycles of the fall even when the qualifier is late, which
+       holds while a pclk cycle is shorter than 4/3 ``cclk`` cycles.
+     - the shadows hold new values from the third or the fourth pclk edge
+       after ``cfg_valid`` rises, still within four ``aclk`` and three pclk
+       cycles of the write's handshake.
+   * - status held from acknowledge until the request falls
+     - ``sts_req`` and ``sts_ack``, with the ``sts_*`` snapshot crossing as
+       held data. The snapshot changes only after the partition sees the
+       request low, and the top takes it only while it sees the acknowledge
+       high.
+     - a counter read completes up to two ``aclk`` cycles later, still within
+       16 ``aclk`` cycles.
+   * - reset release
+     - every ``ptg_reset_sync``
+     - the domain leaves reset at edge 4 instead of edge 3, and every first
+       transfer in the tables above moves one edge later, except the write
+       after the AXI reset, which moves two. A reset that enters a running
+       domain through ``ptg_sync`` is seen there one edge later.
+
+The testbench checks these rules with a simulation model of both
+synchronizers, in which a bit that changed since the previous edge is taken at
+this edge or at the next, chosen per bit from a seeded generator (``make
+settle``). The reference model is told which releases came an edge late and
+accepts either outcome where the table allows both.
 
 Floorplan
 =========
