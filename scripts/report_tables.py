@@ -310,7 +310,228 @@ def clock_report(directory):
             misses, summary)
 
 
+# standard-cell utilization of the north band and the queue band
+BANDS = {"north": "north band", "queue": "queue band"}
+UNIT_PLACES = ["north", "queue", "elsewhere"]
+FLOW_GROUPS = ["port buffers", "clock tree", "hold buffers", "repair buffers", "scan cells", "other cells",
+               "logic not attributed"]
+END_NAMES = {"pins": "block pins", "none": "none (passes through)", "several": "several units",
+             "clock_tree": "clock tree"}
+LINK_SHARE = 0.01
+
+
+def fields_of(session, number, line, fields, count):
+    if len(fields) != count:
+        raise unparsed(session, number, line)
+    return fields
+
+
+def end_name(text):
+    return ", ".join(END_NAMES.get(part, part.replace("_", " ") if not part.startswith("u_") else part)
+                     for part in text.split("+"))
+
+
+def unit_order(name):
+    if name.startswith("u_"):
+        return (0, name)
+    return (1, FLOW_GROUPS.index(name) if name in FLOW_GROUPS else len(FLOW_GROUPS), name)
+
+
+def share(part, whole):
+    return f"{100.0 * part / whole:.1f}%"
+
+
+def band_report(directory):
+    session = read_session(directory / "towhee_ptg.bands")
+    bands, units, layers, edges, busiest, cuts, links = {}, {}, {}, {}, {}, {}, []
+    crossing = None
+    for number, fields, line in session.rows:
+        kind = fields[0]
+
+        def number_at(index, cast=float):
+            return value(fields[index], session, number, line, cast)
+
+        if kind == "band":
+            fields_of(session, number, line, fields, 14)
+            if fields[1] not in BANDS or fields[1] in bands:
+                raise unparsed(session, number, line)
+            bands[fields[1]] = {"south": number_at(2), "north": number_at(3), "width": number_at(4),
+                                "rows": number_at(5, int), "row_area": number_at(6), "free": number_at(7),
+                                "cells": number_at(8, int), "cell_area": number_at(9), "taps": number_at(10, int),
+                                "tap_area": number_at(11), "fillers": number_at(12, int),
+                                "filler_area": number_at(13)}
+        elif kind == "unit":
+            fields_of(session, number, line, fields, 5)
+            name = fields[2] if fields[2].startswith("u_") else fields[2].replace("_", " ")
+            if fields[1] not in UNIT_PLACES or (fields[1], name) in units:
+                raise unparsed(session, number, line)
+            units[fields[1], name] = (number_at(3, int), number_at(4))
+        elif kind == "layer":
+            fields_of(session, number, line, fields, 4)
+            if fields[2] not in ("horizontal", "vertical") or fields[1] in layers:
+                raise unparsed(session, number, line)
+            layers[fields[1]] = (fields[2], number_at(3))
+        elif kind == "edge":
+            fields_of(session, number, line, fields, 5)
+            if fields[1] in edges:
+                raise unparsed(session, number, line)
+            edges[fields[1]] = (number_at(2, int), number_at(3, int), number_at(4, int))
+        elif kind == "busiest":
+            fields_of(session, number, line, fields, 4)
+            if fields[1] not in BANDS or fields[1] in busiest:
+                raise unparsed(session, number, line)
+            busiest[fields[1]] = (number_at(2), number_at(3, int))
+        elif kind == "cut":
+            fields_of(session, number, line, fields, 5)
+            if fields[1] not in BANDS or (fields[1], fields[2]) in cuts:
+                raise unparsed(session, number, line)
+            cuts[fields[1], fields[2]] = (number_at(3, int), number_at(4, int))
+        elif kind == "crossing":
+            fields_of(session, number, line, fields, 3)
+            if crossing is not None:
+                raise unparsed(session, number, line)
+            crossing = (number_at(1, int), number_at(2, int))
+        elif kind == "link":
+            fields_of(session, number, line, fields, 4)
+            links.append((fields[1], fields[2], number_at(3, int)))
+        else:
+            raise unparsed(session, number, line)
+
+    # every figure must add up before it is shown
+    path = session.path
+    for band, title in BANDS.items():
+        if band not in bands:
+            raise InputError(f"{path} has no figures for the {title}")
+        figures = bands[band]
+        if figures["rows"] == 0 or figures["free"] == 0:
+            raise InputError(f"the {title} holds no placement row in {path}")
+        if figures["cells"] == 0 or figures["cell_area"] == 0:
+            raise InputError(f"the {title} holds no standard cell in {path}")
+        if figures["free"] > figures["row_area"] + ROUNDING:
+            raise InputError(f"the {title} has more free row area than row area in {path}")
+        used = figures["cell_area"] + figures["tap_area"] + figures["filler_area"]
+        if used > figures["free"] * 1.0001:
+            raise InputError(f"the {title} holds {used:.1f} um2 of cells in {figures['free']:.1f} um2 of free rows "
+                             f"in {path}")
+        members = [figures for (place, name), figures in units.items() if place == band]
+        cells = sum(count for count, area in members)
+        area = sum(area for count, area in members)
+        if cells != figures["cells"] or abs(area - figures["cell_area"]) > ROUNDING + 0.001 * len(members):
+            raise InputError(f"the units of the {title} give {cells} cells and {area:.3f} um2, the band "
+                             f"{figures['cells']} cells and {figures['cell_area']:.3f} um2 in {path}")
+        if band not in busiest:
+            raise InputError(f"{path} has no busiest cut of the {title}")
+        wires = sum(cut_wires for (cut_band, layer), (tracks, cut_wires) in cuts.items() if cut_band == band)
+        if wires != busiest[band][1] or wires == 0:
+            raise InputError(f"the layers at the busiest cut of the {title} give {wires} wires, the cut "
+                             f"{busiest[band][1]} in {path}")
+    for layer in list(edges) + [layer for band, layer in cuts]:
+        if layer not in layers:
+            raise InputError(f"{path} has figures for {layer}, which it does not list as a layer")
+    if crossing is None or crossing[0] == 0:
+        raise InputError(f"no net crosses the north band's south edge in {path}")
+    if sum(wires for tracks, wires, nets in edges.values()) != crossing[1]:
+        raise InputError(f"the layers' wires across the north band's south edge do not add up to {crossing[1]} "
+                         f"in {path}")
+    if sum(nets for north, south, nets in links) != crossing[0]:
+        raise InputError(f"the nets across the north band's south edge by their ends do not add up to "
+                         f"{crossing[0]} in {path}")
+    for layer, (tracks, wires, nets) in edges.items():
+        if nets > wires or nets > crossing[0] or (wires and layers[layer][0] == "vertical" and tracks == 0):
+            raise InputError(f"{path} line for {layer} across the north band's south edge is out of range")
+
+    rows = []
+    for band, title in BANDS.items():
+        figures = bands[band]
+        rows.append([title, f"{figures['south']:.3f}", f"{figures['north']:.3f}", f"{figures['rows']:,}",
+                     f"{figures['row_area']:,.1f}", f"{figures['free']:,.1f}", f"{figures['cells']:,}",
+                     f"{figures['cell_area']:,.1f}", share(figures["cell_area"], figures["free"]),
+                     share(figures["cell_area"] + figures["tap_area"], figures["free"]),
+                     share(figures["cell_area"] + figures["tap_area"] + figures["filler_area"], figures["free"])])
+    utilization = Table("Standard-cell utilization of the bands",
+                        ["Band", "South edge (um)", "North edge (um)", "Rows", "Row area (um2)",
+                         "Outside keep-outs (um2)", "Standard cells", "Cell area (um2)", "Utilization",
+                         "With taps", "With taps and fillers"], rows)
+
+    rows = []
+    names = sorted({name for place, name in units}, key=unit_order)
+    for name in names:
+        areas = [units.get((place, name), (0, 0.0)) for place in UNIT_PLACES]
+        rows.append([name] + [f"{area:,.1f}" if count else "-" for count, area in areas]
+                    + [f"{sum(count for count, area in areas):,}"])
+    totals = [sum(units.get((place, name), (0, 0.0))[1] for name in names) for place in UNIT_PLACES]
+    rows.append(["all standard cells"] + [f"{total:,.1f}" for total in totals]
+                + [f"{sum(count for count, area in units.values()):,}"])
+    by_unit = Table("Standard-cell area by unit (um2)", ["Unit", "North band", "Queue band", "Elsewhere", "Cells"],
+                    rows)
+
+    rows = []
+    for layer, (direction, pitch) in layers.items():
+        if layer not in edges:
+            continue
+        tracks, wires, nets = edges[layer]
+        if direction != "vertical" and wires == 0:
+            continue
+        rows.append([layer, direction, f"{pitch:.4f}", f"{tracks:,}" if tracks else "-", f"{wires:,}", f"{nets:,}",
+                     share(wires, tracks) if tracks else "-"])
+    rows.append(["all layers", "", "", "", f"{crossing[1]:,}", f"{crossing[0]:,}", ""])
+    edge_table = Table("Wires across the north band's south edge",
+                       ["Layer", "Direction", "Mean pitch (um)", "Tracks across the band", "Wires", "Nets",
+                        "Share of tracks"], rows)
+
+    rows = []
+    rest = [0, 0]
+    for north, south, nets in sorted(links, key=lambda link: -link[2]):
+        if nets >= LINK_SHARE * crossing[0]:
+            rows.append([end_name(north), end_name(south), f"{nets:,}"])
+        else:
+            rest[0] += 1
+            rest[1] += nets
+    if rest[0]:
+        rows.append([f"other ends ({rest[0]} groups)", "", f"{rest[1]:,}"])
+    link_table = Table("Nets across the north band's south edge by their ends",
+                       ["Ends in the band", "Ends below the band", "Nets"], rows)
+
+    rows = []
+    for band, title in BANDS.items():
+        x, wires = busiest[band]
+        for layer, (direction, pitch) in layers.items():
+            if (band, layer) in cuts:
+                tracks, cut_wires = cuts[band, layer]
+                rows.append([title, f"{x:.3f}", layer, f"{pitch:.4f}", f"{tracks:,}", f"{cut_wires:,}",
+                             share(cut_wires, tracks) if tracks else "-"])
+        rows.append([title, f"{x:.3f}", "all layers", "", "", f"{wires:,}", ""])
+    cut_table = Table("Horizontal wires at the busiest vertical cut of each band",
+                      ["Band", "Cut at x (um)", "Layer", "Mean pitch (um)", "Tracks in the band", "Wires",
+                       "Share of tracks"], rows)
+
+    notes = ["Both bands span the core's width. The north band runs from the top of the queue macros plus their "
+             "halo to the core's north edge, as the flow fences it, and the queue band from the partitions' north "
+             "edge to the north band. A row or a cell belongs to the band that holds the middle of its height, "
+             "and the row area outside keep-outs leaves out the macros and partitions with their halo and every "
+             "placement blockage.",
+             "Standard cells are all cells but macros, partitions, tap and end cells and fillers, which include "
+             "decaps. Utilization is their area over the row area outside keep-outs, and the next two columns add "
+             "the tap cells and then the fillers.",
+             "Logic that synthesis left without a unit's name takes the unit of most cells on its nets, as in the "
+             "floorplan picture, and the cells that the flow inserted are grouped by kind.",
+             "A net crosses the edge when one of its routed segments spans it. Its ends are found through the "
+             "buffers that the flow inserted, and each side lists at most two units. Tracks are the routing "
+             "grid's, power straps included."]
+    north = bands["north"]
+    queue = bands["queue"]
+    summary = (f"north band {share(north['cell_area'], north['free'])}, queue band "
+               f"{share(queue['cell_area'], queue['free'])} of the rows outside keep-outs, {crossing[0]:,} nets "
+               f"across the north band's south edge, busiest cuts {busiest['north'][1]:,} and "
+               f"{busiest['queue'][1]:,} wires")
+    return ("Band utilization", {"towhee_ptg": session.layout}, {},
+            [utilization, by_unit, edge_table, link_table, cut_table], notes, [], summary)
+
+
 # output
+PASSED = {"Band utilization": "every figure adds up, and the bands have no limits of their own"}
+
+
 def text_table(table):
     columns = list(zip(table.header, *table.rows))
     widths = [max(len(cell) for cell in column) for column in columns]
@@ -324,7 +545,7 @@ def text_table(table):
 
 # clock, pin and instance names as literals, as the documents write them
 def literal(text):
-    return re.sub(r"(?<![`\w/])(u_pipe\d/\w+|[pca]clk\d?|hold<N>|ptg_pipe|towhee_ptg)(?![`\w/])", r"``\1``", text)
+    return re.sub(r"(?<![`\w/])(u_\w+\*?(?:/\w+)?|[pca]clk\d?|hold<N>|ptg_pipe|towhee_ptg)(?![`\w/*])", r"``\1``", text)
 
 
 def rst_table(table):
@@ -338,8 +559,8 @@ def rst_table(table):
 
 def write_reports(prefix, directory, title, layouts, parasitics, tables, notes, misses, described):
     sources = [f"  {level}: {layouts[level]}" + (f", parasitics {parasitics[level]}" if level in parasitics else "")
-               for level in LEVELS]
-    state = "every figure is within its limit" if not misses else "; ".join(misses)
+               for level in LEVELS if level in layouts]
+    state = PASSED.get(title, "every figure is within its limit") if not misses else "; ".join(misses)
     text = [title, "", "Made from the final layouts:"] + sources + [f"Session outputs: {directory}",
                                                                    f"Checkout: {described}", ""]
     for table in tables:
@@ -347,7 +568,7 @@ def write_reports(prefix, directory, title, layouts, parasitics, tables, notes, 
     text += [textwrap.fill(note, width=100) for note in notes] + ["", f"{verdict(not misses)}: {state}"]
     prefix.with_suffix(".txt").write_text("\n".join(text) + "\n")
 
-    made_from = " and ".join(f"``{layouts[level]}``" for level in LEVELS)
+    made_from = " and ".join(f"``{layouts[level]}``" for level in LEVELS if level in layouts)
     paragraph = literal(f"The figures below were made from {made_from} at checkout ``{described}``. " + " ".join(notes))
     rst = [textwrap.fill(paragraph, width=79, break_long_words=False, break_on_hyphens=False), ""]
     for table in tables:
@@ -357,7 +578,7 @@ def write_reports(prefix, directory, title, layouts, parasitics, tables, notes, 
 
 def main():
     parser = argparse.ArgumentParser(description="hand-off tables from the sessions' figures")
-    parser.add_argument("kind", choices=["hold", "clocks"])
+    parser.add_argument("kind", choices=["hold", "clocks", "bands"])
     parser.add_argument("--sessions", required=True, type=Path, help="folder of the session outputs")
     parser.add_argument("--out", required=True, type=Path, help="output path without suffix")
     arguments = parser.parse_args()
@@ -366,7 +587,7 @@ def main():
         arguments.out.with_suffix(suffix).unlink(missing_ok=True)
     try:
         described = revision()
-        report = hold_report if arguments.kind == "hold" else clock_report
+        report = {"hold": hold_report, "clocks": clock_report, "bands": band_report}[arguments.kind]
         title, layouts, parasitics, tables, notes, misses, summary = report(arguments.sessions)
     except InputError as error:
         print(f"report_tables: FAIL {error}")

@@ -22,6 +22,7 @@ report_tables = $(PYTHON) scripts/report_tables.py $(1) --sessions $(2) --out $(
 REPORT_HOLD_FILES := $(foreach level,ptg_pipe towhee_ptg,$(REPORT_SESSIONS)/$(level).hold)
 REPORT_CLOCK_FILES := $(foreach corner,$(REPORT_CORNERS),$(REPORT_SESSIONS)/ptg_pipe_$(corner).clocks \
   $(REPORT_SESSIONS)/towhee_ptg_$(corner).clocks $(REPORT_SESSIONS)/towhee_ptg_$(corner).hierarchy)
+REPORT_BAND_FILE := $(REPORT_SESSIONS)/towhee_ptg.bands
 
 .PHONY: reports report-tables report-sessions reports-fail
 
@@ -32,15 +33,17 @@ reports: layout-pipe layout-top
 # caller gave, because each session loads a whole level.
 report-tables:
 	@rm -f $(REPORTS_DIR)/hold_buffers.txt $(REPORTS_DIR)/hold_buffers.rst \
-	  $(REPORTS_DIR)/clock_insertion.txt $(REPORTS_DIR)/clock_insertion.rst $(REPORTS_DIR)/cell_counts.txt
+	  $(REPORTS_DIR)/clock_insertion.txt $(REPORTS_DIR)/clock_insertion.rst $(REPORTS_DIR)/cell_counts.txt \
+	  $(REPORTS_DIR)/bands.txt $(REPORTS_DIR)/bands.rst
 	@$(MAKE) --no-print-directory -j $(REPORT_JOBS) report-sessions
 	@status=0; \
 	$(call report_tables,hold,$(REPORT_SESSIONS),$(REPORTS_DIR)/hold_buffers) || status=1; \
 	$(call report_tables,clocks,$(REPORT_SESSIONS),$(REPORTS_DIR)/clock_insertion) || status=1; \
+	$(call report_tables,bands,$(REPORT_SESSIONS),$(REPORTS_DIR)/bands) || status=1; \
 	$(PYTHON) scripts/cell_counts.py --build $(BUILD) --output $(REPORTS_DIR)/cell_counts.txt || status=1; \
 	exit $$status
 
-report-sessions: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES)
+report-sessions: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES) $(REPORT_BAND_FILE)
 
 # $(call report_session,ENVIRONMENT,SCRIPT,LOG,OUTPUT) runs one single-thread session.
 # A session that wrote its figures goes on whatever its own verdict, so that
@@ -79,7 +82,12 @@ $(REPORT_SESSIONS)/towhee_ptg_%.hierarchy: $(REPORT_SESSIONS)/ptg_pipe_%.clocks
 $(REPORT_SESSIONS)/towhee_ptg_%.clocks: $(REPORT_SESSIONS)/towhee_ptg_%.hierarchy
 	@test -s $@ || { echo "no figures in $@"; exit 1; }
 
-.SECONDARY: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES)
+# standard cells in the north band and the queue band, and the wires across them
+$(REPORT_BAND_FILE): FORCE
+	$(call report_session,CHECK_DEF=$(REPORT_TOP_DEF) CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) \
+	  CHECK_BANDS_OUT=$@,scripts/band_utilization.tcl,$(REPORT_LOGS)/band_utilization.log,$@)
+
+.SECONDARY: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES) $(REPORT_BAND_FILE)
 
 # the formatter on inputs that must fail
 REPORT_CASES := tests/cases/reports
@@ -94,6 +102,20 @@ define report_case
   if ! grep -q -e '$(3)' $(REPORT_CASES_DIR)/$(1).out; then echo "$(1) failed, but without '$(3)'"; exit 1; fi
 endef
 
+# $(call band_case,NAME,DEF,TEXT) passes when the band session fails on DEF,
+# prints TEXT and writes no figures
+BAND_CASES_DIR := $(REPORT_CASES_DIR)/bands
+
+define band_case
+@rm -f $(BAND_CASES_DIR)/$(1).bands
+@env CHECK_DEF=$(2) CHECK_BLOCK_LEF=$(BAND_CASES_DIR)/ptg_pipe.lef CHECK_BANDS_OUT=$(BAND_CASES_DIR)/$(1).bands \
+  $(OPENROAD) -threads 1 -exit -no_init scripts/band_utilization.tcl > $(BAND_CASES_DIR)/$(1).out 2>&1; status=$$?; \
+  grep '^band_utilization: ' $(BAND_CASES_DIR)/$(1).out; \
+  if [ $$status -eq 0 ]; then echo "$(1) passed a bad input"; exit 1; fi; \
+  if [ -e $(BAND_CASES_DIR)/$(1).bands ]; then echo "$(1) wrote figures from a bad input"; exit 1; fi; \
+  if ! grep -q -e '$(3)' $(BAND_CASES_DIR)/$(1).out; then echo "$(1) failed, but without '$(3)'"; exit 1; fi
+endef
+
 # $(call report_copy,NAME) copies the good session outputs for one case
 report_copy = rm -rf $(REPORT_CASES_DIR)/$(1) && mkdir -p $(REPORT_CASES_DIR)/$(1) && \
   cp $(REPORT_CASES)/sessions/* $(REPORT_CASES_DIR)/$(1)/
@@ -101,7 +123,8 @@ report_copy = rm -rf $(REPORT_CASES_DIR)/$(1) && mkdir -p $(REPORT_CASES_DIR)/$(
 reports-fail:
 	@$(call report_copy,good)
 	@{ $(call report_tables,hold,$(REPORT_CASES_DIR)/good,$(REPORT_CASES_DIR)/good/hold) && \
-	  $(call report_tables,clocks,$(REPORT_CASES_DIR)/good,$(REPORT_CASES_DIR)/good/clocks); } \
+	  $(call report_tables,clocks,$(REPORT_CASES_DIR)/good,$(REPORT_CASES_DIR)/good/clocks) && \
+	  $(call report_tables,bands,$(REPORT_CASES_DIR)/good,$(REPORT_CASES_DIR)/good/bands); } \
 	  > $(REPORT_CASES_DIR)/good.out 2>&1 \
 	  || { cat $(REPORT_CASES_DIR)/good.out; echo "the formatter failed on the good case"; exit 1; }
 	@$(call report_copy,missing_corner)
@@ -116,10 +139,20 @@ reports-fail:
 	@$(call report_copy,unparsed_line)
 	sed -i -f $(REPORT_CASES)/unparsed_line.sed $(REPORT_CASES_DIR)/unparsed_line/towhee_ptg_fast.hierarchy
 	$(call report_case,unparsed_line,clocks,unparsed line 6 in .*towhee_ptg_fast.hierarchy)
+	@$(call report_copy,band_units)
+	sed -i -f $(REPORT_CASES)/band_units.sed $(REPORT_CASES_DIR)/band_units/towhee_ptg.bands
+	$(call report_case,band_units,bands,the units of the north band give 2525 cells and 705.41. um2)
+	@mkdir -p $(BAND_CASES_DIR)
+	@OUTPUT=$(BAND_CASES_DIR) $(OPENROAD) -threads 1 -exit -no_init $(REPORT_CASES)/band_layouts.tcl \
+	  > $(BAND_CASES_DIR)/band_layouts.log 2>&1 || { tail -n 20 $(BAND_CASES_DIR)/band_layouts.log; exit 1; }
+	$(call band_case,missing_def,$(BAND_CASES_DIR)/none.def,cannot read .*none.def)
+	$(call band_case,no_rows,$(BAND_CASES_DIR)/no_rows.def,the north band holds no row)
+	$(call band_case,blocked_band,$(BAND_CASES_DIR)/blocked_band.def,the north band holds no placement row outside the keep-outs)
+	$(call band_case,empty_band,$(BAND_CASES_DIR)/empty_band.def,no standard cell in the north band)
 	@$(PYTHON) scripts/cell_counts.py --build $(BUILD) --output $(REPORT_CASES_DIR)/cell_counts.txt \
 	  --file ptg_pipe:final=tests/cases/cells/short_components.def > $(REPORT_CASES_DIR)/cell_counts.out 2>&1; \
 	  status=$$?; cat $(REPORT_CASES_DIR)/cell_counts.out; \
 	  if [ $$status -eq 0 ]; then echo "cell_counts passed a bad input"; exit 1; fi; \
 	  grep -q '2 components read of 3' $(REPORT_CASES_DIR)/cell_counts.out \
 	    || { echo "cell_counts failed, but without '2 components read of 3'"; exit 1; }
-	@echo "the report formatter failed on every bad input"
+	@echo "the report formatter and the band session failed on every bad input"
