@@ -43,17 +43,53 @@ The partition's south pins carry ``cap_valid``, ``cap_data[639:0]``,
 pins carry ``rec_*``, ``cfg_*``, ``sts_*``, ``cclk``, ``crst_n`` and the test
 ports, with ``rec_*`` centred under the queue above. In the top the four
 partitions sit in a row 6.48 um above the south edge with 10.96 um channels
-between them, and each queue's macro pair stands above its partition with the
-north band (arbiter, assembly, egress stage, ``ptg_axil`` and
-``ptg_aclk_gen``) along the north edge. The top's capture pins repeat the x
-positions of the partition pins that they feed.
+between them, and each queue's macro pair stands above its partition. The
+top's capture pins repeat the x positions of the partition pins that they
+feed.
+
+The north band runs along the north edge, under the egress and AXI pins, from
+the top of the queue macros and their halo (y = 183.36 um) to the core's
+north edge (y = 225.45 um). Only ``ptg_axil`` and ``ptg_aclk_gen`` are fenced
+there, and only during placement. The arbiter and the assembly with its egress
+stage sit in the queue band below, between the queue pairs of pipes 1 and 2,
+because a fence in the band cost the four-queue beat multiplexer 100 to
+300 ps. The band's height follows from what crosses it (Towhee-PTG
+specification, Top outline). In run 09, 3,847 nets cross its south edge on
+M3, M5 and M7 at no more than 13% of their tracks, and its busiest vertical
+cut holds 171 wires on M4 and M6, which need 9.4 um of the 42.09 um at half
+use. ``make reports`` writes these figures and the utilization below to
+``build/reports/bands.txt``, and those of run 09 are the starting point of the
+next release.
+
+.. list-table:: Standard-cell utilization of the bands, run 09
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Row area (um2)
+     - Cell area (um2)
+     - Utilization
+   * - north band
+     - 42.09
+     - 23,872.9
+     - 656.7
+     - 2.8%
+   * - queue band, from the partitions to the north band
+     - 92.64
+     - 36,488.2
+     - 4,412.2
+     - 12.1%
+
+Row area is what the macros, the partitions and their halos leave, and the
+cell area leaves out taps, end cells and fillers.
 
 Keep-outs inside the top:
 
 * Every partition and queue macro has a 2.16 um halo in which no cell is
   placed and the top's power grid puts no strap.
-* The channels between the partitions are placement blockages. They carry the
-  top's power straps and no cell.
+* The channels between the partitions hold no rows, because the tap step
+  drops row pieces under 14 um. They carry the top's power straps and no
+  cell.
 * Over a partition the top routes only M6 and M7 and adds its own M6, M7 and
   M8 supply straps down to the partition's M5 pins. The partition's abstract
   blocks M1 to M5 over its whole outline.
@@ -217,9 +253,11 @@ black boxes, which is the one warning that the readback allows.
 Hand-off reports
 ================
 
-``make reports`` writes two reports from the final databases of both levels
-into ``build/reports/``, as text and as the tables below, with the standard
-cells per level in ``cell_counts.txt``. It fails when a figure is over its
+``make reports`` writes three reports from the final databases into
+``build/reports/``, as text and as tables: the hold-buffer area and the clock
+insertion of both levels, given below, and the top's bands
+(``bands.txt``), given under Outlines and pins. The standard cells per level
+are in ``cell_counts.txt``. It fails when a figure is over its
 limit or a session's output is missing or cannot be read, and
 ``make reports-fail`` shows it failing on such inputs. The tables below come
 from the run 09 layouts.
@@ -1146,12 +1184,19 @@ are open for the chip team, each with what stands in for it.
      - ``make mutant-proof`` proves it equal to the RTL at every output.
    * - Surviving mutant on the record FIFO's ``peer_reset_last``
      - Held at 0, it drops the cycle for which the FIFO's read side keeps
-       following the write count after the write side's reset flag falls. That
-       cycle guards against a count change whose synchronizer resolves one
-       cycle after the flag's. In the simulator every synchronizer has a
-       fixed latency, so no run reaches the case.
-     - None. No test or proof covers it, and the partition's mutant bar is
-       met without it.
+       following the write count after the pipe's reset flag falls. That
+       cycle guards against a count clear that reaches the read side a cycle
+       after the flag, which two-edge synchronizers never give, so the
+       sign-off bench cannot reach it.
+     - ``make settle`` runs the testbench with synchronizers that settle an
+       edge late, and its run test=reset_overlap fails on a copy patched with
+       the mutant for every seed.
+   * - First write after the AXI reset with a late release
+     - The AW and W ready register toggles while the valids wait in reset, so
+       a write is accepted at ``aclk`` edge 5 instead of 4 when the reset
+       synchronizer takes the release at its third edge.
+     - None needed for AXI, which allows the delay. The specification states
+       it under Crossings.
    * - DRC coverage
      - Sign-off's deck ran on 36 of the partition's 126 windows and 267 of
        the top's 1,334 in each of three draws (the release run and seeds 2

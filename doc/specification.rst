@@ -1189,33 +1189,186 @@ above.
 Top outline
 -----------
 
-The four partitions sit in a row on the south edge, 2 um from it, each above
-its capture pins. The top's capture pins repeat the x positions of the
-partition pins that they feed. Between the partitions are plain channels of 10
-um, under the 12 um limit. They hold no cells (a placement blockage, which
-leaves no short row without taps) and carry only the top's power straps,
-because every partition pin lies on its south or north edge and the top's M6
-and M7 pass over the partitions. The width is 4 x 132.6 + 3 x 10 + 2 x 5 um at
-the east and west edges, about 570 um.
+The four partitions sit in a row along the south edge, each above its capture
+pins. The top's capture pins repeat the x positions of the partition pins that
+they feed. Between the partitions are plain channels of 10.962 um, under the
+12 um limit. The channels hold no rows, because the row pieces that the
+partitions' 2.16 um halos leave there are narrower than the 14 um that the tap
+step keeps. They carry only the top's power straps, because every partition
+pin lies on its south or north edge and the top's M6 and M7 pass over the
+partitions.
 
-Each queue's pair of macros stands 10 um above its partition, mirrored, with
-the pins facing the queue logic between them. A pair with 20 um between the
-macros is 53.4 um wide and is centred over the partition. The arbiter,
-assembly, egress stage, ``ptg_axil`` and ``ptg_aclk_gen`` form a band along
-the north edge, under the egress and AXI pins.
+Each queue's pair of macros stands above its partition, mirrored, with 21.6 um
+between the macros and the pins facing the queue logic between them. The
+pairs are shifted 36, 12, -12 and -36 um from the middle of their partitions
+towards the middle of the die, because the assembly reads all four queues in
+one cycle. The queue band runs from the partitions' north edge to the north
+band.
 
-The band height is set by its horizontal wiring. Near its centre each vertical
-cut is crossed by 256 record data wires (the two queues on that side merged
-beside them) and by the configuration and status wires of two pipes (2 x 213),
-about 680 wires. M4 and M6 give 20.8 and 15.6 tracks per um, and at half use
-this needs 38 um. The band is 40 um high. The height is 2 + 82.9 + 10 + 84
-+ 40 = 218.9 um, rounded up to 220 um. The top's cells fill only a small part
-of the band and the queue columns, and the top's size is set by the macros and
-the wiring.
+The north band runs from the top of the queue macros and their halo to the
+core's north edge, under the egress and AXI pins. Only ``ptg_axil`` and
+``ptg_aclk_gen`` are fenced there. The fence holds the cells named after
+these units, which are their 1,506 and 3 registers and clock gates, and it is
+removed once placement is done. The arbiter and the assembly with its egress
+stage are not fenced, because a fence on them cost the four-queue beat
+multiplexer 100 to 300 ps. They are placed in the upper half of the queue
+band between the queue pairs of pipes 1 and 2 (x from about 215 to 315 um),
+where the four queues' records meet. The logic of ``ptg_axil`` between its
+registers carries no unit name, so it is placed below the band as well.
+
+.. list-table:: Heights of the top's core, run 09
+   :header-rows: 1
+
+   * - Part
+     - Height (um)
+   * - strip under the partitions (capture port buffers)
+     - 5.4
+   * - partitions
+     - 84.24
+   * - space to the queue macros
+     - 6.48
+   * - queue macros
+     - 84.0
+   * - halo above the queue macros
+     - 2.16
+   * - north band
+     - 42.09
+   * - core, 567.864 um wide
+     - 224.37
+
+Release 1.0's outline set the band's height from the record data and the
+configuration and status wires that were to run along it, about 680 wires at a vertical cut near
+its centre and 38 um at half use of M4 and M6. As built, the records meet in
+the queue band, and the band's height follows from the wires that cross it in
+run 09. The vertical wires across its south edge use at most 13% of the
+tracks, so they set no limit. Along the band, the busiest vertical cut holds
+171 wires on M4 and M6, which give 20.8 and 15.6 tracks per um. At half use
+they need 171 / (0.5 x 36.4) = 9.4 um, under a quarter of the 42.09 um built.
+The band's cells set no height either, since they fill 2.8% of its rows.
+
+.. list-table:: Wires across the north band, run 09
+   :header-rows: 1
+
+   * - Crossing
+     - Layer
+     - Wires
+     - Tracks
+     - Use
+   * - south edge
+     - M3
+     - 2,039
+     - 15,774
+     - 12.9%
+   * - south edge
+     - M5
+     - 1,139
+     - 11,830
+     - 9.6%
+   * - south edge
+     - M7
+     - 924
+     - 8,873
+     - 10.4%
+   * - vertical cut at x = 252.4 um
+     - M2
+     - 56
+     - 1,091
+     - 5.1%
+   * - vertical cut at x = 252.4 um
+     - M4
+     - 77
+     - 877
+     - 8.8%
+   * - vertical cut at x = 252.4 um
+     - M6
+     - 94
+     - 658
+     - 14.3%
+
+The 4,102 wires across the south edge belong to 3,847 nets. Of these, 2,993
+join the ``ptg_axil`` registers in the band to their logic below, 380 join the
+north pins to logic below (259 of them the egress outputs to the assembly),
+104 reach several units on both sides, and 158 pass through the band without
+an end in it. The other 212 are clock nets and nets from the band's registers
+to other units. For comparison, the queue band's busiest vertical cut
+(x = 293.7 um, beside the assembly) holds 1,585 wires, with M4 and M6 at 31%
+and 33% of their tracks.
+
+Utilization is the standard-cell area over the row area left outside the
+macros, the partitions, their halos and any placement blockage, with taps, end
+cells and fillers left out. Each band spans the core's width. ``make reports``
+measures these figures and the ones above on the routed top, and those of
+run 09 are the starting point of the next release.
+
+.. list-table:: Standard-cell utilization of the bands, run 09
+   :header-rows: 1
+
+   * - Band
+     - Edges, y in the die (um)
+     - Row area (um2)
+     - Standard cells
+     - Cell area (um2)
+     - Utilization
+   * - north band
+     - 183.36 to 225.45
+     - 23,872.9
+     - 2,525
+     - 656.7
+     - 2.8%
+   * - queue band
+     - 90.72 to 183.36
+     - 36,488.2
+     - 32,322
+     - 4,412.2
+     - 12.1%
+
+.. list-table:: Standard-cell area by unit, run 09
+   :header-rows: 1
+
+   * - Unit
+     - North band (um2)
+     - Queue band (um2)
+   * - ``ptg_axil`` (``u_axil``)
+     - 551.3
+     - 415.5
+   * - ``ptg_aclk_gen`` (``u_aclk_gen``)
+     - 1.1
+     - 0.5
+   * - ``ptg_arbiter`` (``u_arbiter``)
+     -
+     - 490.4
+   * - ``ptg_assembly`` (``u_assembly``)
+     -
+     - 774.1
+   * - ``ptg_queue`` (``u_queue0`` to ``u_queue3``)
+     -
+     - 1,785.3
+   * - reset synchronizers
+     -
+     - 14.7
+   * - repair buffers
+     - 62.8
+     - 576.5
+   * - hold buffers
+     - 5.3
+     - 236.5
+   * - clock tree
+     - 36.0
+     - 98.0
+   * - port buffers and scan cells
+     - 0.2
+     - 20.7
+   * - all standard cells
+     - 656.7
+     - 4,412.2
+
+Logic without a unit name is given the unit of most cells on its nets. The
+capture port buffers in the strip under the partitions (151.5 um2) lie in
+neither band.
 
 The top's north edge holds 404 pins (egress 260, AXI 107, ``cclk``,
-``crst_n`` and ``aclk_phase``, test 34). On M5 at four tracks they span
-77.4 um above the egress and AXI logic. The top routes M1 to M7, and M8 and M9
+``crst_n`` and ``aclk_phase``, test 34). On M5 at a pitch of 0.24 um (five
+tracks) they span 98.6 um above the north band. The top routes M1 to M7, and M8 and M9
 carry the power mesh, which reaches the partitions' M5 pins through M6, M7
 and M8 straps of their own over each partition.
 
