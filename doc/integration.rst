@@ -15,7 +15,8 @@ Outlines and pins
 =================
 
 Both levels are hard blocks with all their pins on M5, placed R0. The figures
-come from the routed layouts of run 09.
+come from the routed layouts of run 10 (release 1.0.1, commit bc9d7c6), which
+are those of run 09.
 
 .. list-table::
    :header-rows: 1
@@ -54,14 +55,14 @@ there, and only during placement. The arbiter and the assembly with its egress
 stage sit in the queue band below, between the queue pairs of pipes 1 and 2,
 because a fence in the band cost the four-queue beat multiplexer 100 to
 300 ps. The band's height follows from what crosses it (Towhee-PTG
-specification, Top outline). In run 09, 3,847 nets cross its south edge on
+specification, Top outline). In run 10, 3,847 nets cross its south edge on
 M3, M5 and M7 at no more than 13% of their tracks, and its busiest vertical
 cut holds 171 wires on M4 and M6, which need 9.4 um of the 42.09 um at half
 use. ``make reports`` writes these figures and the utilization below to
-``build/reports/bands.txt``, and those of run 09 are the starting point of the
+``build/reports/bands.txt``, and those of run 10 are the starting point of the
 next release.
 
-.. list-table:: Standard-cell utilization of the bands, run 09
+.. list-table:: Standard-cell utilization of the bands, run 10
    :header-rows: 1
 
    * - Band
@@ -101,7 +102,7 @@ signal across it and joins its supplies on the M9 straps.
 Cells
 =====
 
-.. list-table:: Standard cells without taps, fillers and macros, run 09
+.. list-table:: Standard cells without taps, fillers and macros, run 10
    :header-rows: 1
 
    * - Level
@@ -199,7 +200,7 @@ writes ``build/views/readback.txt``. It fails on any mismatch, and
 1 um too wide, a LEF without ``VSS``, a Liberty model without ``rec_ready``,
 a SPEF one net short, an SDC naming a missing pin, a netlist with one supply
 connection dropped, and fast figures no faster than slow). The run below is
-from the run 09 layouts.
+from the run 10 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,7 @@ insertion of both levels, given below, and the top's bands
 are in ``cell_counts.txt``. It fails when a figure is over its
 limit or a session's output is missing or cannot be read, and
 ``make reports-fail`` shows it failing on such inputs. The tables below come
-from the run 09 layouts.
+from the run 10 layouts.
 
 Hold buffers are the buffer instances that the router's hold repair names
 ``hold<N>``. Standard cells are each level's own, without macros,
@@ -704,7 +705,7 @@ arrival of the constraints.
 
 ``make interface-clocks`` measures them flat, on both
 levels' netlists and SPEFs, one corner per session, into
-``build/interface_clocks/``. The figures below come from the run 09 layouts
+``build/interface_clocks/``. The figures below come from the run 10 layouts
 of the top and the partition. Insertion is the nominal arrival from the
 block's clock pin (``aclk`` from the ``cclk`` pin), and the arrival midway
 between the early and late derates differs from it by less than 1 ps. The
@@ -1078,9 +1079,9 @@ it.
 The chains are stitched by the layout and exist only in the routed netlists
 (``scan_chains.txt`` of each level lists them by clock). ``make scan-shift``
 shifts a pattern through every chain of both levels' routed netlists with the
-simulator, and all 4 partition chains and all 16 top chains passed in run 09.
+simulator, and all 4 partition chains and all 16 top chains passed in run 10.
 The shift mode's timing is signed off at SS, TT and FF with the functional
-mode. In run 09 the top's worst shift slacks were +2,099 ps of setup between
+mode. In run 10 the top's worst shift slacks were +2,099 ps of setup between
 registers and +161.5 ps at ``scan_out`` at SS, and hold +21.5, +13.1 and
 +7.3 ps at SS, TT and FF. No ATPG pattern
 set or fault coverage figure is produced here.
@@ -1109,7 +1110,7 @@ partition over its M5 pins and the top over its M9 pins as ideal sources. The
 chip must therefore bring both rails to every M9 strap with its own drop
 outside these figures.
 
-.. list-table:: Static IR drop, run 09
+.. list-table:: Static IR drop, run 10
    :header-rows: 1
 
    * - Level
@@ -1136,7 +1137,7 @@ typical-only Liberty models and the specification's fixed figures for IR
 analysis (2.5 mW a queue macro, 1.2 mW a table macro) give, so every figure
 that includes them is an estimate.
 
-.. list-table:: Power at TT on the workload run, run 09
+.. list-table:: Power at TT on the workload run, run 10
    :header-rows: 1
 
    * - Part
@@ -1169,7 +1170,7 @@ are open for the chip team, each with what stands in for it.
      - Best figure and cause
      - Stand-in
    * - Size against the customer's estimate of about 117,000 cells
-     - 147,277 cells placed and 158,160 routed for the block (run 09). The
+     - 147,277 cells placed and 158,160 routed for the block (run 10). The
        top's placed netlist adds port, repair and long-wire buffers to its
        22,278 synthesized cells, and routing adds trees and hold buffers.
      - None. No function was cut or padded.
@@ -1199,8 +1200,9 @@ are open for the chip team, each with what stands in for it.
        it under Crossings.
    * - DRC coverage
      - Sign-off's deck ran on 36 of the partition's 126 windows and 267 of
-       the top's 1,334 in each of three draws (the release run and seeds 2
-       and 3, ``runs/09_release.rst``), and all passed. The draws' overlap
+       the top's 1,334 in each of three draws (run 09's, which run 10 drew
+       again, and seeds 2 and 3 on run 09's build, ``runs/09_release.rst``),
+       and all passed. The draws' overlap
        was not measured. Its markers in up to 11 and 18 rules that stock
        blocks break too are not judged.
      - None beyond the further draws.

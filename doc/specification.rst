@@ -40,7 +40,7 @@ Levels
 The requirements estimate the block at about 117,000 cells as placed, with
 16 macros. The table below gives the standard cells of the frozen RTL
 without taps, fillers and macros, counted by ``make reports`` in the layouts
-of run 09 (``runs/09_release.rst``).
+of run 10 (``runs/10_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1216,7 +1216,7 @@ band between the queue pairs of pipes 1 and 2 (x from about 215 to 315 um),
 where the four queues' records meet. The logic of ``ptg_axil`` between its
 registers carries no unit name, so it is placed below the band as well.
 
-.. list-table:: Heights of the top's core, run 09
+.. list-table:: Heights of the top's core, run 10
    :header-rows: 1
 
    * - Part
@@ -1240,13 +1240,13 @@ Release 1.0's outline set the band's height from the record data and the
 configuration and status wires that were to run along it, about 680 wires at a vertical cut near
 its centre and 38 um at half use of M4 and M6. As built, the records meet in
 the queue band, and the band's height follows from the wires that cross it in
-run 09. The vertical wires across its south edge use at most 13% of the
+run 10. The vertical wires across its south edge use at most 13% of the
 tracks, so they set no limit. Along the band, the busiest vertical cut holds
 171 wires on M4 and M6, which give 20.8 and 15.6 tracks per um. At half use
 they need 171 / (0.5 x 36.4) = 9.4 um, under a quarter of the 42.09 um built.
 The band's cells set no height either, since they fill 2.8% of its rows.
 
-.. list-table:: Wires across the north band, run 09
+.. list-table:: Wires across the north band, run 10
    :header-rows: 1
 
    * - Crossing
@@ -1298,9 +1298,9 @@ Utilization is the standard-cell area over the row area left outside the
 macros, the partitions, their halos and any placement blockage, with taps, end
 cells and fillers left out. Each band spans the core's width. ``make reports``
 measures these figures and the ones above on the routed top, and those of
-run 09 are the starting point of the next release.
+run 10 are the starting point of the next release.
 
-.. list-table:: Standard-cell utilization of the bands, run 09
+.. list-table:: Standard-cell utilization of the bands, run 10
    :header-rows: 1
 
    * - Band
@@ -1322,7 +1322,7 @@ run 09 are the starting point of the next release.
      - 4,412.2
      - 12.1%
 
-.. list-table:: Standard-cell area by unit, run 09
+.. list-table:: Standard-cell area by unit, run 10
    :header-rows: 1
 
    * - Unit

@@ -109,3 +109,13 @@ macros.
      - 0
      - 0
      - 30,184 / 37,424 cells, rebuilt from an empty ``build/``
+   * - 10
+     - both
+     - release 1.0.1 (bc9d7c6): clean-checkout ``make signoff`` with the
+       release bars and the settling runs (PASS at both levels)
+     - +89.0 (partition), +46.0 (top)
+     - 0
+     - +2.3 (partition), +7.3 (top), capture +31.4 at FF
+     - 0
+     - 0
+     - 30,184 / 37,424 cells, layouts identical to run 09's
