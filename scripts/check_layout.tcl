@@ -6,7 +6,7 @@ set targets {
     south_ports {cap_* pclk prst_n}
   }
   towhee_ptg {
-    die_width 540 die_height 220 die_tolerance 0.1 max_channel 12
+    die_width 570.024 die_height 186.6 die_tolerance 0.01 max_channel 12
     max_routing_layer M7 max_supply_layer M9 chains 16
     south_ports {cap*_* pclk* prst_n*}
   }

@@ -232,7 +232,7 @@ NEUTRAL = (150, 150, 150)
 MACRO_FILL = (205, 214, 226)
 MACRO_EDGE = (40, 55, 80)
 OUTLINE = (20, 20, 20)
-BAND_EDGE = (120, 40, 120)
+STRIP_EDGE = (120, 40, 120)
 
 UNIT_COLOURS = {
     "u_capture": (31, 119, 180),
@@ -353,7 +353,7 @@ def main():
         width, height = footprint(sizes[master], orient)
         add(name, master, (x / dbu, y / dbu, x / dbu + width, y / dbu + height), top_named, top_logic)
 
-    # north band, from the top of the queue macros to the core's top edge
+    # pin strip, from the top of the queue macros and their halo to the core's top edge
     core_margin = float(setting(top_settings, "core_margin", arguments.top_settings))
     halo = float(setting(top_settings, "macro_halo", arguments.top_settings))
     queue_macros = [box for box, name in macros if name.startswith("u_queue")]
@@ -361,7 +361,7 @@ def main():
         fail(f"{arguments.top_def} has no queue macros")
     ram_top = max(box[3] for box in queue_macros)
     die_um = tuple(value / dbu for value in top_die)
-    band = (die_um[0] + core_margin, ram_top + halo, die_um[2] - core_margin, die_um[3] - core_margin)
+    strip = (die_um[0] + core_margin, ram_top + halo, die_um[2] - core_margin, die_um[3] - core_margin)
 
     # raster, drawn five times finer and reduced by area
     labels = pipe_labels + top_labels
@@ -419,8 +419,8 @@ def main():
         draw_box(die_image, (x0, y0, x1, y1), MACRO_EDGE)
     for name, outline in outlines:
         draw_box(die_image, pixel_box(outline), OUTLINE, 2)
-    band_box = pixel_box(band)
-    draw_dashed(die_image, band_box, BAND_EDGE)
+    strip_box = pixel_box(strip)
+    draw_dashed(die_image, strip_box, STRIP_EDGE)
     draw_box(die_image, (0, 0, width, height), OUTLINE)
 
     # canvas with the legend below the die
@@ -463,8 +463,8 @@ def main():
     draw_box(canvas, (x, y, x + swatch, y + swatch), OUTLINE, 2)
     text(x + swatch + 6, y - 1, "partition outline")
     x = margin + 3 * column_width
-    draw_dashed(canvas, (x, y, x + 2 * swatch, y + swatch), BAND_EDGE, dash=4)
-    text(x + 2 * swatch + 6, y - 1, "north band")
+    draw_dashed(canvas, (x, y, x + 2 * swatch, y + swatch), STRIP_EDGE, dash=4)
+    text(x + 2 * swatch + 6, y - 1, "pin strip")
     text(margin, y + row_height,
          "Dark: cells named in the unit (registers, clock gates). Light: unnamed logic given the unit "
          "of the cells on its nets. Fillers and taps not drawn.", 12)
@@ -481,10 +481,6 @@ def main():
         centre = (left + right) // 2
         text(margin + centre - 30, margin + top + 6, queue, 13, "white")
         text(margin + centre - 22, margin + top + 26, "SRAMs", 13, "white")
-    setting(top_settings, "band_patterns", arguments.top_settings)
-    band_patterns = ", ".join(pattern.rstrip(".*") for pattern in top_settings["band_patterns"])
-    text(margin + band_box[0] + 6, margin + band_box[1] + 5,
-         f"north band: AXI registers and clock ({band_patterns})", 13, "white")
 
     # picture
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)

@@ -68,3 +68,54 @@ proc require_placed_pins {} {
     error "ports without a place: [lrange $unplaced 0 9]"
   }
 }
+
+# Takes the port buffers off the inputs whose only loads are pins of
+# partitions, which buffer each of their inputs themselves: the partition
+# pins go back onto the port's net. Returns the number taken off.
+proc unbuffer_partition_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {![regexp {^input[0-9]+$} [$buffer getName]]} {
+      continue
+    }
+    set buffered ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffered [$iterm getNet]
+      }
+    }
+    if {$buffered eq "" || [llength [$buffered getBTerms]] > 0} {
+      continue
+    }
+    set loads [$buffered getITerms]
+    set partition_only 1
+    foreach iterm $loads {
+      if {[$iterm getInst] ne $buffer && ![[[$iterm getInst] getMaster] isBlock]} {
+        set partition_only 0
+      }
+    }
+    if {!$partition_only} {
+      continue
+    }
+    foreach iterm $loads {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered
+    incr count
+  }
+  return $count
+}

@@ -10,10 +10,26 @@ if {[regexp {unconstrained endpoints|unclocked} $setup_log]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 buffer_ports -buffer_cell $port_buffer_cell
-global_placement -timing_driven -density $place_density -random_seed 1
+# A partition buffers each of its inputs, so where a level says so, an input
+# whose only loads are partition pins keeps no buffer of its own.
+if {[info exists unbuffered_partition_inputs] && $unbuffered_partition_inputs} {
+  source $::env(FLOW_DIR)/common/floorplan_procs.tcl
+  puts "[unbuffer_partition_inputs] port buffers taken off inputs that only partitions load"
+}
+# placer options of the level
+set options {}
+if {[info exists place_options]} {
+  set options $place_options
+}
+global_placement -timing_driven -density $place_density -random_seed 1 {*}$options
 check_clock_gates
 estimate_parasitics -placement
 repair_design
+# Setup repair takes out the placement's buffers that do not pay for
+# themselves, as it would after the clock tree, where a level asks for it.
+if {[info exists place_setup_repair] && $place_setup_repair} {
+  repair_timing -setup
+}
 
 report_stage 3_1_global_place
 

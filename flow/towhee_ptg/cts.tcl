@@ -10,15 +10,6 @@ unset_timing_derate
 set block [ord::get_db_block]
 set port_net [[$block findBTerm cclk] getNet]
 
-# The north band's fence has served the placement. OpenROAD's check_placement
-# stops on a region whose members are held in a group, so it goes here.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # The partitions' cclk pins are kept off the tree builder, which would
 # stretch the whole top tree to their 300 ps of wire and then lose the
 # stretch to variation on every top path. They get a trunk of their own.

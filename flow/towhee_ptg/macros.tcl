@@ -45,24 +45,15 @@ for {set n 0} {$n < 4} {incr n} {
   place_fixed [find_macro *u_queue$n.u_ram_lo.*] $low_x $ram_y R0
 }
 
-# The AXI registers are held in a band along the north edge, under their
-# pins. The arbiter and assembly are left free, because a fence there cost
-# the four-queue beat mux 100 to 300 ps.
-set block [ord::get_db_block]
-set band [odb::dbRegion_create $block band]
-set band_y [expr {round(($ram_y + $ram_height + $macro_halo) * $dbu)}]
-odb::dbBox_create $band [$core xMin] $band_y [$core xMax] [$core yMax]
-set members [odb::dbGroup_create $band band]
-set count 0
-foreach inst [$block getInsts] {
-  foreach pattern $band_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      $members addInst $inst
-      incr count
-      break
-    }
+# The core's height counts the partitions' and the macros' heights.
+foreach {name built counted} [list partition $pipe_height $partition_height queue $ram_height $queue_macro_height] {
+  if {abs($built - $counted) > 0.001} {
+    error "the $name macro is $built um high, the core's height counts $counted um"
   }
 }
-puts "$count registers held in the north band"
+
+# No unit is fenced: the arbiter, assembly and egress settle between the
+# queue pairs of pipes 1 and 2 under the egress pins, and each pipe's
+# settings and status registers above that pipe's partition, by their wires.
 
 save_stage 2_3_macros

@@ -1,6 +1,15 @@
 # floorplan
+# The core is as wide as four partitions and three channels. Its height is
+# the strip under the partitions, the partitions, the space to the queue
+# macros, the macros, their halo and the strip of rows under the north pins.
 set core_width 567.864
-set core_height 224.37
+set south_strip 3.24
+set partition_height 84.24
+set queue_lift 6.48
+set queue_macro_height 84.0
+set macro_halo 2.16
+set pin_strip 4.32
+set core_height [expr {$south_strip + $partition_height + $queue_lift + $queue_macro_height + $macro_halo + $pin_strip}]
 set core_margin 1.08
 
 # scan
@@ -12,12 +21,8 @@ set macro_masters {fakeram_256x128}
 set block_master ptg_pipe
 set pipe_pattern {u_pipe[0-3]}
 set macro_pairs {*u_queue?.u_ram_hi.* *u_queue?.u_ram_lo.*}
-set macro_halo 2.16
-set south_strip 5.4
 set pipe_channel 10.8
 set queue_gap 21.6
-set queue_lift 6.48
-set band_patterns {u_axil.* u_aclk_gen.*}
 set queue_shift {36 12 -12 -36}
 
 # pins
@@ -39,7 +44,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # placement
+# The placer keeps none of its own repair here, because about 8,500 of its
+# buffers served only its estimate and the repair after the tree took out
+# up to 3,500 of them. Design repair and setup repair follow at placement.
 set place_density 0.5
+set place_options {-keep_resize_below_overflow 0}
+set place_setup_repair 1
+set unbuffered_partition_inputs 1
 
 # pictures
 set picture_groups {u_queue* u_arbiter.* u_assembly.* u_axil.* u_aclk_gen.* u_core_reset.* u_axi_reset.*}
