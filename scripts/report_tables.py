@@ -310,9 +310,16 @@ def clock_report(directory):
             misses, summary)
 
 
-# standard-cell utilization of the north band and the queue band
-BANDS = {"north": "north band", "queue": "queue band"}
-UNIT_PLACES = ["north", "queue", "elsewhere"]
+# standard-cell utilization of the top's regions, its cuts and its port buffers
+BAND_SESSIONS = {"towhee_ptg.bands": "Final layout", "towhee_ptg_placed.bands": "Placed layout"}
+REGIONS = {"pin": "pin strip", "queue": "queue band", "gap": "gap between queue pairs 1 and 2",
+           "south": "south strip"}
+# The gap is part of the queue band, so the places that add up to every cell leave it out.
+STRIPS = ["pin", "queue", "south", "other"]
+PLACE_HEADINGS = {"pin": "Pin strip", "queue": "Queue band", "gap": "Gap (in the queue band)", "south": "South strip",
+                  "other": "Beside the partitions"}
+CUTS = {"busiest": "busiest", "queue1_lo": "middle of u_queue1.u_ram_lo"}
+EDGES = ["north", "south", "east", "west"]
 FLOW_GROUPS = ["port buffers", "clock tree", "hold buffers", "repair buffers", "scan cells", "other cells",
                "logic not attributed"]
 END_NAMES = {"pins": "block pins", "none": "none (passes through)", "several": "several units",
@@ -331,6 +338,13 @@ def end_name(text):
                      for part in text.split("+"))
 
 
+def unit_name(text):
+    match = re.match(r"u_axil\.pipe(\d+)$", text)
+    if match:
+        return f"u_axil pipe {match.group(1)} registers"
+    return text if text.startswith("u_") else text.replace("_", " ")
+
+
 def unit_order(name):
     if name.startswith("u_"):
         return (0, name)
@@ -341,147 +355,282 @@ def share(part, whole):
     return f"{100.0 * part / whole:.1f}%"
 
 
-def band_report(directory):
-    session = read_session(directory / "towhee_ptg.bands")
-    bands, units, layers, edges, busiest, cuts, links = {}, {}, {}, {}, {}, {}, []
-    crossing = None
+def read_bands(session):
+    figures = {"method": None, "regions": {}, "units": {}, "pipes": {}, "layers": {}, "cuts": {}, "tracks": {},
+               "wires": {}, "nets": {}, "edges": {}, "crossing": None, "links": [], "ports": {}}
     for number, fields, line in session.rows:
         kind = fields[0]
 
         def number_at(index, cast=float):
             return value(fields[index], session, number, line, cast)
 
-        if kind == "band":
-            fields_of(session, number, line, fields, 14)
-            if fields[1] not in BANDS or fields[1] in bands:
+        if kind == "method":
+            fields_of(session, number, line, fields, 2)
+            if fields[1] not in ("routed", "placed") or figures["method"] is not None:
                 raise unparsed(session, number, line)
-            bands[fields[1]] = {"south": number_at(2), "north": number_at(3), "width": number_at(4),
-                                "rows": number_at(5, int), "row_area": number_at(6), "free": number_at(7),
-                                "cells": number_at(8, int), "cell_area": number_at(9), "taps": number_at(10, int),
-                                "tap_area": number_at(11), "fillers": number_at(12, int),
-                                "filler_area": number_at(13)}
+            figures["method"] = fields[1]
+        elif kind == "region":
+            fields_of(session, number, line, fields, 15)
+            if fields[1] not in REGIONS or fields[1] in figures["regions"]:
+                raise unparsed(session, number, line)
+            figures["regions"][fields[1]] = {
+                "west": number_at(2), "south": number_at(3), "east": number_at(4), "north": number_at(5),
+                "rows": number_at(6, int), "row_area": number_at(7), "free": number_at(8),
+                "cells": number_at(9, int), "cell_area": number_at(10), "taps": number_at(11, int),
+                "tap_area": number_at(12), "fillers": number_at(13, int), "filler_area": number_at(14)}
         elif kind == "unit":
             fields_of(session, number, line, fields, 5)
-            name = fields[2] if fields[2].startswith("u_") else fields[2].replace("_", " ")
-            if fields[1] not in UNIT_PLACES or (fields[1], name) in units:
+            if fields[1] not in PLACE_HEADINGS or (fields[1], fields[2]) in figures["units"]:
                 raise unparsed(session, number, line)
-            units[fields[1], name] = (number_at(3, int), number_at(4))
+            figures["units"][fields[1], fields[2]] = (number_at(3, int), number_at(4))
+        elif kind == "pipe":
+            fields_of(session, number, line, fields, 8)
+            pipe = number_at(1, int)
+            if pipe in figures["pipes"]:
+                raise unparsed(session, number, line)
+            figures["pipes"][pipe] = (number_at(2), number_at(3), number_at(4, int), number_at(5),
+                                      number_at(6, int), number_at(7))
         elif kind == "layer":
             fields_of(session, number, line, fields, 4)
-            if fields[2] not in ("horizontal", "vertical") or fields[1] in layers:
+            if fields[2] not in ("horizontal", "vertical") or fields[1] in figures["layers"]:
                 raise unparsed(session, number, line)
-            layers[fields[1]] = (fields[2], number_at(3))
+            figures["layers"][fields[1]] = (fields[2], number_at(3))
+        elif kind == "cut":
+            fields_of(session, number, line, fields, 3)
+            if fields[1] not in CUTS or fields[1] in figures["cuts"]:
+                raise unparsed(session, number, line)
+            figures["cuts"][fields[1]] = number_at(2)
+        elif kind in ("track", "wires"):
+            fields_of(session, number, line, fields, 4)
+            store = figures["tracks" if kind == "track" else "wires"]
+            if fields[1] not in CUTS or (fields[1], fields[2]) in store:
+                raise unparsed(session, number, line)
+            store[fields[1], fields[2]] = number_at(3, int)
+        elif kind == "nets":
+            fields_of(session, number, line, fields, 3)
+            if fields[1] not in CUTS or fields[1] in figures["nets"]:
+                raise unparsed(session, number, line)
+            figures["nets"][fields[1]] = number_at(2, int)
         elif kind == "edge":
             fields_of(session, number, line, fields, 5)
-            if fields[1] in edges:
+            if fields[1] in figures["edges"]:
                 raise unparsed(session, number, line)
-            edges[fields[1]] = (number_at(2, int), number_at(3, int), number_at(4, int))
-        elif kind == "busiest":
-            fields_of(session, number, line, fields, 4)
-            if fields[1] not in BANDS or fields[1] in busiest:
-                raise unparsed(session, number, line)
-            busiest[fields[1]] = (number_at(2), number_at(3, int))
-        elif kind == "cut":
-            fields_of(session, number, line, fields, 5)
-            if fields[1] not in BANDS or (fields[1], fields[2]) in cuts:
-                raise unparsed(session, number, line)
-            cuts[fields[1], fields[2]] = (number_at(3, int), number_at(4, int))
+            figures["edges"][fields[1]] = (number_at(2, int), number_at(3, int), number_at(4, int))
         elif kind == "crossing":
-            fields_of(session, number, line, fields, 3)
-            if crossing is not None:
+            if len(fields) not in (2, 3) or figures["crossing"] is not None:
                 raise unparsed(session, number, line)
-            crossing = (number_at(1, int), number_at(2, int))
+            figures["crossing"] = tuple(number_at(index, int) for index in range(1, len(fields)))
         elif kind == "link":
             fields_of(session, number, line, fields, 4)
-            links.append((fields[1], fields[2], number_at(3, int)))
+            figures["links"].append((fields[1], fields[2], number_at(3, int)))
+        elif kind == "port":
+            fields_of(session, number, line, fields, 6)
+            if fields[1] not in EDGES or fields[1] in figures["ports"]:
+                raise unparsed(session, number, line)
+            figures["ports"][fields[1]] = (number_at(2, int), number_at(3), number_at(4), number_at(5, int))
         else:
             raise unparsed(session, number, line)
+    return figures
 
-    # every figure must add up before it is shown
+
+# every figure must add up before it is shown
+def check_bands(session, figures):
     path = session.path
-    for band, title in BANDS.items():
-        if band not in bands:
+    method = figures["method"]
+    if method is None:
+        raise InputError(f"{path} does not say whether it measured wires or placed pins")
+    regions = figures["regions"]
+    units = figures["units"]
+    for region, title in REGIONS.items():
+        if region not in regions:
             raise InputError(f"{path} has no figures for the {title}")
-        figures = bands[band]
-        if figures["rows"] == 0 or figures["free"] == 0:
+        area = regions[region]
+        if area["rows"] == 0 or area["free"] == 0:
             raise InputError(f"the {title} holds no placement row in {path}")
-        if figures["cells"] == 0 or figures["cell_area"] == 0:
+        if region in ("queue", "gap") and (area["cells"] == 0 or area["cell_area"] == 0):
             raise InputError(f"the {title} holds no standard cell in {path}")
-        if figures["free"] > figures["row_area"] + ROUNDING:
+        if area["west"] >= area["east"] or area["south"] >= area["north"]:
+            raise InputError(f"the {title} has its edges out of order in {path}")
+        if area["free"] > area["row_area"] + ROUNDING:
             raise InputError(f"the {title} has more free row area than row area in {path}")
-        used = figures["cell_area"] + figures["tap_area"] + figures["filler_area"]
-        if used > figures["free"] * 1.0001:
-            raise InputError(f"the {title} holds {used:.1f} um2 of cells in {figures['free']:.1f} um2 of free rows "
+        used = area["cell_area"] + area["tap_area"] + area["filler_area"]
+        if used > area["free"] * 1.0001:
+            raise InputError(f"the {title} holds {used:.1f} um2 of cells in {area['free']:.1f} um2 of free rows "
                              f"in {path}")
-        members = [figures for (place, name), figures in units.items() if place == band]
-        cells = sum(count for count, area in members)
-        area = sum(area for count, area in members)
-        if cells != figures["cells"] or abs(area - figures["cell_area"]) > ROUNDING + 0.001 * len(members):
-            raise InputError(f"the units of the {title} give {cells} cells and {area:.3f} um2, the band "
-                             f"{figures['cells']} cells and {figures['cell_area']:.3f} um2 in {path}")
-        if band not in busiest:
-            raise InputError(f"{path} has no busiest cut of the {title}")
-        wires = sum(cut_wires for (cut_band, layer), (tracks, cut_wires) in cuts.items() if cut_band == band)
-        if wires != busiest[band][1] or wires == 0:
-            raise InputError(f"the layers at the busiest cut of the {title} give {wires} wires, the cut "
-                             f"{busiest[band][1]} in {path}")
-    for layer in list(edges) + [layer for band, layer in cuts]:
-        if layer not in layers:
-            raise InputError(f"{path} has figures for {layer}, which it does not list as a layer")
-    if crossing is None or crossing[0] == 0:
-        raise InputError(f"no net crosses the north band's south edge in {path}")
-    if sum(wires for tracks, wires, nets in edges.values()) != crossing[1]:
-        raise InputError(f"the layers' wires across the north band's south edge do not add up to {crossing[1]} "
-                         f"in {path}")
-    if sum(nets for north, south, nets in links) != crossing[0]:
-        raise InputError(f"the nets across the north band's south edge by their ends do not add up to "
+        members = [counted for (place, name), counted in units.items() if place == region]
+        cells = sum(count for count, cell_area in members)
+        cell_area = sum(cell_area for count, cell_area in members)
+        if cells != area["cells"] or abs(cell_area - area["cell_area"]) > ROUNDING + 0.001 * len(members):
+            raise InputError(f"the units of the {title} give {cells} cells and {cell_area:.3f} um2, the region "
+                             f"{area['cells']} cells and {area['cell_area']:.3f} um2 in {path}")
+    gap, queue = regions["gap"], regions["queue"]
+    if (gap["west"] < queue["west"] or gap["east"] > queue["east"] or gap["south"] != queue["south"]
+            or gap["north"] != queue["north"]):
+        raise InputError(f"the gap between queue pairs 1 and 2 is not part of the queue band in {path}")
+    for name in ("rows", "row_area", "free", "cells", "cell_area", "taps", "tap_area", "fillers", "filler_area"):
+        if gap[name] > queue[name] + ROUNDING:
+            raise InputError(f"the gap between queue pairs 1 and 2 has more {name.replace('_', ' ')} than the "
+                             f"queue band in {path}")
+    for (place, name), (count, cell_area) in units.items():
+        if place == "gap":
+            count_in_band, area_in_band = units.get(("queue", name), (0, 0.0))
+            if count > count_in_band or cell_area > area_in_band + ROUNDING:
+                raise InputError(f"{name} has more cells in the gap between queue pairs 1 and 2 than in the "
+                                 f"queue band in {path}")
+
+    pipes = figures["pipes"]
+    if not pipes:
+        raise InputError(f"{path} has no figures for the pipes' registers")
+    groups = {int(name[len("u_axil.pipe"):]) for place, name in units if re.match(r"u_axil\.pipe\d+$", name)}
+    for pipe in sorted(groups | set(pipes)):
+        if pipe not in pipes:
+            raise InputError(f"{path} has cells of pipe {pipe}'s registers, but no figures for their placement")
+        west, east, cells, cell_area, within, within_area = pipes[pipe]
+        if cells == 0:
+            raise InputError(f"{path} holds no register of pipe {pipe}")
+        if west >= east or within > cells or within_area > cell_area + ROUNDING:
+            raise InputError(f"the placement figures of pipe {pipe}'s registers are out of range in {path}")
+        parts = [units.get((place, f"u_axil.pipe{pipe}"), (0, 0.0)) for place in STRIPS]
+        if (sum(count for count, part in parts) != cells
+                or abs(sum(part for count, part in parts) - cell_area) > ROUNDING):
+            raise InputError(f"the regions give pipe {pipe}'s registers other figures than their placement "
+                             f"line in {path}")
+
+    layers = figures["layers"]
+    horizontal = [layer for layer, (direction, pitch) in layers.items() if direction == "horizontal"]
+    if not horizontal:
+        raise InputError(f"{path} lists no horizontal layer")
+    totals = {}
+    for cut, title in CUTS.items():
+        if cut not in figures["cuts"]:
+            raise InputError(f"{path} has no figures for the {title} cut")
+        for layer in horizontal:
+            if (cut, layer) not in figures["tracks"]:
+                raise InputError(f"{path} has no tracks on {layer} at the {title} cut")
+            if method == "routed" and (cut, layer) not in figures["wires"]:
+                raise InputError(f"{path} has no wires on {layer} at the {title} cut")
+        if method == "routed":
+            totals[cut] = sum(wires for (name, layer), wires in figures["wires"].items() if name == cut)
+        else:
+            if cut not in figures["nets"]:
+                raise InputError(f"{path} has no nets at the {title} cut")
+            totals[cut] = figures["nets"][cut]
+    for cut, layer in list(figures["tracks"]) + list(figures["wires"]):
+        if layer not in horizontal:
+            raise InputError(f"{path} has cut figures for {layer}, which it does not list as a horizontal layer")
+    if method == "placed" and (figures["wires"] or figures["edges"]):
+        raise InputError(f"{path} measured placed pins, but lists wires")
+    if method == "routed" and figures["nets"]:
+        raise InputError(f"{path} measured wires, but lists nets by their pins")
+    if totals["busiest"] == 0 or totals["busiest"] < totals["queue1_lo"]:
+        raise InputError(f"the busiest cut of the queue band has {totals['busiest']}, the cut over "
+                         f"u_queue1.u_ram_lo {totals['queue1_lo']} in {path}")
+
+    crossing = figures["crossing"]
+    if crossing is None or len(crossing) != (2 if method == "routed" else 1):
+        raise InputError(f"{path} has no crossing figures of the pin strip's south edge for a {method} layout")
+    if sum(nets for north, south, nets in figures["links"]) != crossing[0]:
+        raise InputError(f"the nets across the pin strip's south edge by their ends do not add up to "
                          f"{crossing[0]} in {path}")
-    for layer, (tracks, wires, nets) in edges.items():
-        if nets > wires or nets > crossing[0] or (wires and layers[layer][0] == "vertical" and tracks == 0):
-            raise InputError(f"{path} line for {layer} across the north band's south edge is out of range")
+    if method == "routed":
+        if sum(wires for tracks, wires, nets in figures["edges"].values()) != crossing[1]:
+            raise InputError(f"the layers' wires across the pin strip's south edge do not add up to {crossing[1]} "
+                             f"in {path}")
+        for layer, (tracks, wires, nets) in figures["edges"].items():
+            if layer not in layers or layers[layer][0] != "vertical":
+                raise InputError(f"{path} has edge figures for {layer}, which it does not list as a vertical layer")
+            if nets > wires or nets > crossing[0] or (wires and tracks == 0):
+                raise InputError(f"{path} line for {layer} across the pin strip's south edge is out of range")
+
+    ports = figures["ports"]
+    if not ports:
+        raise InputError(f"{path} has no port buffer")
+    for edge, (buffers, mean, maximum, through) in ports.items():
+        if buffers == 0 or mean > maximum + ROUNDING or through > buffers:
+            raise InputError(f"the port-buffer figures of the {edge} edge are out of range in {path}")
+    return totals
+
+
+def band_tables(layout, figures, totals):
+    method = figures["method"]
+    regions = figures["regions"]
+    units = figures["units"]
+    tables = []
 
     rows = []
-    for band, title in BANDS.items():
-        figures = bands[band]
-        rows.append([title, f"{figures['south']:.3f}", f"{figures['north']:.3f}", f"{figures['rows']:,}",
-                     f"{figures['row_area']:,.1f}", f"{figures['free']:,.1f}", f"{figures['cells']:,}",
-                     f"{figures['cell_area']:,.1f}", share(figures["cell_area"], figures["free"]),
-                     share(figures["cell_area"] + figures["tap_area"], figures["free"]),
-                     share(figures["cell_area"] + figures["tap_area"] + figures["filler_area"], figures["free"])])
-    utilization = Table("Standard-cell utilization of the bands",
-                        ["Band", "South edge (um)", "North edge (um)", "Rows", "Row area (um2)",
-                         "Outside keep-outs (um2)", "Standard cells", "Cell area (um2)", "Utilization",
-                         "With taps", "With taps and fillers"], rows)
+    for region, title in REGIONS.items():
+        area = regions[region]
+        rows.append([title, f"{area['west']:.3f} to {area['east']:.3f}", f"{area['south']:.3f} to {area['north']:.3f}",
+                     f"{area['rows']:,}", f"{area['row_area']:,.1f}", f"{area['free']:,.1f}", f"{area['cells']:,}",
+                     f"{area['cell_area']:,.1f}", share(area["cell_area"], area["free"]),
+                     share(area["cell_area"] + area["tap_area"], area["free"]),
+                     share(area["cell_area"] + area["tap_area"] + area["filler_area"], area["free"])])
+    tables.append(Table(f"{layout}: standard-cell utilization by region",
+                        ["Region", "x (um)", "y (um)", "Rows", "Row area (um2)", "Outside keep-outs (um2)",
+                         "Standard cells", "Cell area (um2)", "Utilization", "With taps", "With taps and fillers"],
+                        rows))
 
-    rows = []
+    places = ["pin", "queue", "gap", "south"] + (["other"] if any(place == "other" for place, name in units) else [])
     names = sorted({name for place, name in units}, key=unit_order)
+    rows = []
     for name in names:
-        areas = [units.get((place, name), (0, 0.0)) for place in UNIT_PLACES]
-        rows.append([name] + [f"{area:,.1f}" if count else "-" for count, area in areas]
-                    + [f"{sum(count for count, area in areas):,}"])
-    totals = [sum(units.get((place, name), (0, 0.0))[1] for name in names) for place in UNIT_PLACES]
-    rows.append(["all standard cells"] + [f"{total:,.1f}" for total in totals]
-                + [f"{sum(count for count, area in units.values()):,}"])
-    by_unit = Table("Standard-cell area by unit (um2)", ["Unit", "North band", "Queue band", "Elsewhere", "Cells"],
-                    rows)
+        areas = [units.get((place, name), (0, 0.0)) for place in places]
+        cells = sum(units.get((place, name), (0, 0.0))[0] for place in STRIPS)
+        rows.append([unit_name(name)] + [f"{area:,.1f}" if count else "-" for count, area in areas] + [f"{cells:,}"])
+    totals_by_place = [sum(units.get((place, name), (0, 0.0))[1] for name in names) for place in places]
+    rows.append(["all standard cells"] + [f"{total:,.1f}" for total in totals_by_place]
+                + [f"{sum(count for (place, name), (count, area) in units.items() if place in STRIPS):,}"])
+    tables.append(Table(f"{layout}: standard-cell area by unit and region (um2)",
+                        ["Unit"] + [PLACE_HEADINGS[place] for place in places] + ["Cells"], rows))
 
     rows = []
-    for layer, (direction, pitch) in layers.items():
-        if layer not in edges:
-            continue
-        tracks, wires, nets = edges[layer]
-        if direction != "vertical" and wires == 0:
-            continue
-        rows.append([layer, direction, f"{pitch:.4f}", f"{tracks:,}" if tracks else "-", f"{wires:,}", f"{nets:,}",
-                     share(wires, tracks) if tracks else "-"])
-    rows.append(["all layers", "", "", "", f"{crossing[1]:,}", f"{crossing[0]:,}", ""])
-    edge_table = Table("Wires across the north band's south edge",
-                       ["Layer", "Direction", "Mean pitch (um)", "Tracks across the band", "Wires", "Nets",
-                        "Share of tracks"], rows)
+    for pipe, (west, east, cells, cell_area, within, within_area) in sorted(figures["pipes"].items()):
+        rows.append([f"pipe {pipe}", f"{west:.3f} to {east:.3f}", f"{cells:,}", f"{cell_area:,.1f}",
+                     f"{within:,}", f"{within_area:,.1f}", share(within_area, cell_area)])
+    tables.append(Table(f"{layout}: settings and status registers of each pipe over its partition",
+                        ["Pipe", "Partition x (um)", "Cells", "Cell area (um2)", "Cells over the partition",
+                         "Area over the partition (um2)", "Share of area"], rows))
+
+    rows = []
+    counted = "Wires" if method == "routed" else "Nets"
+    for cut, title in CUTS.items():
+        x = figures["cuts"][cut]
+        offered = 0
+        for layer, (direction, pitch) in figures["layers"].items():
+            if direction != "horizontal":
+                continue
+            tracks = figures["tracks"][cut, layer]
+            offered += tracks
+            if method == "routed":
+                wires = figures["wires"][cut, layer]
+                rows.append([title, f"{x:.3f}", layer, f"{pitch:.4f}", f"{tracks:,}", f"{wires:,}",
+                             share(wires, tracks) if tracks else "-"])
+            else:
+                rows.append([title, f"{x:.3f}", layer, f"{pitch:.4f}", f"{tracks:,}", "-", "-"])
+        rows.append([title, f"{x:.3f}", "all layers", "", f"{offered:,}", f"{totals[cut]:,}",
+                     share(totals[cut], offered) if offered else "-"])
+    caption = "the routed wires across each" if method == "routed" else "the nets whose pins span each"
+    tables.append(Table(f"{layout}: horizontal tracks at two vertical cuts of the queue band, and {caption} cut",
+                        ["Cut", "x (um)", "Layer", "Mean pitch (um)", "Tracks offered", counted,
+                         "Share of tracks"], rows))
+
+    crossing = figures["crossing"]
+    if method == "routed":
+        rows = []
+        for layer, (direction, pitch) in figures["layers"].items():
+            if layer not in figures["edges"]:
+                continue
+            tracks, wires, nets = figures["edges"][layer]
+            rows.append([layer, f"{pitch:.4f}", f"{tracks:,}", f"{wires:,}", f"{nets:,}",
+                         share(wires, tracks) if tracks else "-"])
+        rows.append(["all layers", "", "", f"{crossing[1]:,}", f"{crossing[0]:,}", ""])
+        tables.append(Table(f"{layout}: vertical wires across the pin strip's south edge",
+                            ["Layer", "Mean pitch (um)", "Tracks across the core", "Wires", "Nets",
+                             "Share of tracks"], rows))
 
     rows = []
     rest = [0, 0]
-    for north, south, nets in sorted(links, key=lambda link: -link[2]):
+    for north, south, nets in sorted(figures["links"], key=lambda link: -link[2]):
         if nets >= LINK_SHARE * crossing[0]:
             rows.append([end_name(north), end_name(south), f"{nets:,}"])
         else:
@@ -489,47 +638,66 @@ def band_report(directory):
             rest[1] += nets
     if rest[0]:
         rows.append([f"other ends ({rest[0]} groups)", "", f"{rest[1]:,}"])
-    link_table = Table("Nets across the north band's south edge by their ends",
-                       ["Ends in the band", "Ends below the band", "Nets"], rows)
+    rows.append(["all nets", "", f"{crossing[0]:,}"])
+    tables.append(Table(f"{layout}: nets across the pin strip's south edge by their ends",
+                        ["Ends in the pin strip and above", "Ends below it", "Nets"], rows))
 
     rows = []
-    for band, title in BANDS.items():
-        x, wires = busiest[band]
-        for layer, (direction, pitch) in layers.items():
-            if (band, layer) in cuts:
-                tracks, cut_wires = cuts[band, layer]
-                rows.append([title, f"{x:.3f}", layer, f"{pitch:.4f}", f"{tracks:,}", f"{cut_wires:,}",
-                             share(cut_wires, tracks) if tracks else "-"])
-        rows.append([title, f"{x:.3f}", "all layers", "", "", f"{wires:,}", ""])
-    cut_table = Table("Horizontal wires at the busiest vertical cut of each band",
-                      ["Band", "Cut at x (um)", "Layer", "Mean pitch (um)", "Tracks in the band", "Wires",
-                       "Share of tracks"], rows)
+    for edge in EDGES:
+        if edge in figures["ports"]:
+            buffers, mean, maximum, through = figures["ports"][edge]
+            rows.append([edge, f"{buffers:,}", f"{through:,}", f"{mean:.2f}", f"{maximum:.2f}"])
+    tables.append(Table(f"{layout}: distance from each port buffer to its pin",
+                        ["Edge", "Port buffers", "Through inserted buffers", "Mean (um)", "Max (um)"], rows))
+    return tables
 
-    notes = ["Both bands span the core's width. The north band runs from the top of the queue macros plus their "
-             "halo to the core's north edge, as the flow fences it, and the queue band from the partitions' north "
-             "edge to the north band. A row or a cell belongs to the band that holds the middle of its height, "
-             "and the row area outside keep-outs leaves out the macros and partitions with their halo and every "
-             "placement blockage.",
+
+def band_report(directory):
+    tables = []
+    summaries = []
+    layouts = {}
+    for name, layout in BAND_SESSIONS.items():
+        session = read_session(directory / name)
+        layouts[name] = session.layout
+        figures = read_bands(session)
+        totals = check_bands(session, figures)
+        tables += band_tables(layout, figures, totals)
+        regions = figures["regions"]
+        counted = "wires" if figures["method"] == "routed" else "nets"
+        summaries.append(f"{layout.lower()} gap {share(regions['gap']['cell_area'], regions['gap']['free'])} "
+                         f"and queue band {share(regions['queue']['cell_area'], regions['queue']['free'])}, "
+                         f"{totals['queue1_lo']:,} {counted} over u_queue1.u_ram_lo")
+
+    placed = layouts["towhee_ptg_placed.bands"]
+    notes = [f"The placed layout's figures come from {placed}.",
+             "The pin strip, the queue band and the south strip span the core's width. The pin strip runs from "
+             "the top of the queue macros plus their halo to the core's north edge, the queue band from the "
+             "partitions' north edge to the pin strip, and the south strip from the core's south edge to the "
+             "partitions. The gap is the part of the queue band between the halos of u_queue1.u_ram_lo and "
+             "u_queue2.u_ram_hi, and its rows and cells are also counted in the queue band. A row or a cell belongs "
+             "to the region that holds the middle of its height, and the row area outside keep-outs leaves out the "
+             "macros and partitions with their halo and every placement blockage.",
              "Standard cells are all cells but macros, partitions, tap and end cells and fillers, which include "
              "decaps. Utilization is their area over the row area outside keep-outs, and the next two columns add "
              "the tap cells and then the fillers.",
              "Logic that synthesis left without a unit's name takes the unit of most cells on its nets, as in the "
-             "floorplan picture, and the cells that the flow inserted are grouped by kind.",
-             "A net crosses the edge when one of its routed segments spans it. Its ends are found through the "
-             "buffers that the flow inserted, and each side lists at most two units. Tracks are the routing "
-             "grid's, power straps included."]
-    north = bands["north"]
-    queue = bands["queue"]
-    summary = (f"north band {share(north['cell_area'], north['free'])}, queue band "
-               f"{share(queue['cell_area'], queue['free'])} of the rows outside keep-outs, {crossing[0]:,} nets "
-               f"across the north band's south edge, busiest cuts {busiest['north'][1]:,} and "
-               f"{busiest['queue'][1]:,} wires")
-    return ("Band utilization", {"towhee_ptg": session.layout}, {},
-            [utilization, by_unit, edge_table, link_table, cut_table], notes, [], summary)
+             "floorplan picture, and the cells that the flow inserted are grouped by kind. The registers of pipe N "
+             "are u_axil.u_regs.g_pipe[N] with bit N of the status request and of its acknowledge synchronizer, "
+             "and a register lies over its partition when the middle of the cell does. The share has no limit.",
+             "Tracks offered at a cut are the routing grid's horizontal tracks in the queue band that no macro "
+             "obstructs there, power straps included. On a routed layout a wire crosses a cut or an edge when one "
+             "of its segments spans it. On a placed layout, which has no wires, a net crosses when the bounding "
+             "box of its pins spans the cut and touches the queue band, or spans the edge, and nets are not split "
+             "by layer.",
+             "The ends of a net are found through the buffers that the flow inserted, and each side lists at most "
+             "two units. A port buffer's distance is the Manhattan distance from the middle of the cell to the "
+             "middle of its port's pin, found through any buffers that repair put between them."]
+    summary = "; ".join(summaries)
+    return ("Band utilization", {"towhee_ptg": layouts["towhee_ptg.bands"]}, {}, tables, notes, [], summary)
 
 
 # output
-PASSED = {"Band utilization": "every figure adds up, and the bands have no limits of their own"}
+PASSED = {"Band utilization": "every figure adds up, and the regions have no limits of their own"}
 
 
 def text_table(table):
@@ -545,7 +713,7 @@ def text_table(table):
 
 # clock, pin and instance names as literals, as the documents write them
 def literal(text):
-    return re.sub(r"(?<![`\w/])(u_\w+\*?(?:/\w+)?|[pca]clk\d?|hold<N>|ptg_pipe|towhee_ptg)(?![`\w/*])", r"``\1``", text)
+    return re.sub(r"(?<![`\w/])(u_\w+(?:\.\w+(?:\[N\])?)*\*?(?:/\w+)?|[pca]clk\d?|hold<N>|ptg_pipe|towhee_ptg)(?![`\w/*])", r"``\1``", text)
 
 
 def rst_table(table):

@@ -11,6 +11,7 @@ REPORT_JOBS ?= 4
 # and never build them. Only the outer target asks the flow for the layouts.
 REPORT_PIPE_DEF ?= $(BUILD)/ptg_pipe/final.def
 REPORT_TOP_DEF ?= $(BUILD)/towhee_ptg/final.def
+REPORT_TOP_PLACED_DEF ?= $(BUILD)/towhee_ptg/3_3_detail_place.def
 REPORT_PIPE_SPEF ?= $(BUILD)/ptg_pipe/final.spef
 REPORT_TOP_SPEF ?= $(BUILD)/towhee_ptg/final.spef
 REPORT_PIPE_LEF ?= $(BUILD)/ptg_pipe/ptg_pipe.lef
@@ -23,8 +24,25 @@ REPORT_HOLD_FILES := $(foreach level,ptg_pipe towhee_ptg,$(REPORT_SESSIONS)/$(le
 REPORT_CLOCK_FILES := $(foreach corner,$(REPORT_CORNERS),$(REPORT_SESSIONS)/ptg_pipe_$(corner).clocks \
   $(REPORT_SESSIONS)/towhee_ptg_$(corner).clocks $(REPORT_SESSIONS)/towhee_ptg_$(corner).hierarchy)
 REPORT_BAND_FILE := $(REPORT_SESSIONS)/towhee_ptg.bands
+REPORT_PLACED_BAND_FILE := $(REPORT_SESSIONS)/towhee_ptg_placed.bands
 
-.PHONY: reports report-tables report-sessions reports-fail
+# cells that each stage of the top adds after synthesis, from the stage
+# databases (the layout tool reads them), with the scan stage as the
+# synthesized netlist
+ADDED_STAGES := 2_2_scan 3_1_global_place 3_3_detail_place 4_1_cts 4_2_repair 5_1_global_route 5_4_eco 6_2_final
+ADDED_DIR := $(REPORT_SESSIONS)/added
+ADDED_LISTS := $(foreach stage,$(ADDED_STAGES),$(ADDED_DIR)/$(stage).tsv)
+
+# hold of the capture ports, which the flow does not repair, on the placed
+# top (the placement's estimate) and the routed one (its extraction), one
+# corner a session with the partition's view of that corner
+CAPTURE_FILES := $(foreach layout,placed routed,$(foreach corner,$(REPORT_CORNERS),$(REPORT_SESSIONS)/capture_$(layout)_$(corner).txt))
+capture_def_placed := $(BUILD)/towhee_ptg/3_3_detail_place.def
+capture_def_routed := $(REPORT_TOP_DEF)
+capture_spef_placed :=
+capture_spef_routed := $(REPORT_TOP_SPEF)
+
+.PHONY: reports report-tables report-sessions reports-fail added-cells capture-hold capture-hold-fail
 
 reports: layout-pipe layout-top
 	$(MAKE) report-tables
@@ -41,9 +59,73 @@ report-tables:
 	$(call report_tables,clocks,$(REPORT_SESSIONS),$(REPORTS_DIR)/clock_insertion) || status=1; \
 	$(call report_tables,bands,$(REPORT_SESSIONS),$(REPORTS_DIR)/bands) || status=1; \
 	$(PYTHON) scripts/cell_counts.py --build $(BUILD) --output $(REPORTS_DIR)/cell_counts.txt || status=1; \
+	$(MAKE) --no-print-directory added-cells || status=1; \
+	$(MAKE) --no-print-directory capture-hold || status=1; \
 	exit $$status
 
-report-sessions: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES) $(REPORT_BAND_FILE)
+capture-hold:
+	@rm -f $(REPORTS_DIR)/capture_hold.txt
+	@$(MAKE) --no-print-directory -j $(REPORT_JOBS) $(CAPTURE_FILES)
+	@cat $(CAPTURE_FILES) > $(REPORTS_DIR)/capture_hold.txt
+	@cat $(REPORTS_DIR)/capture_hold.txt
+	@if grep -q ' hold -' $(REPORTS_DIR)/capture_hold.txt; then echo "capture hold: FAIL, a negative slack"; exit 1; fi
+
+# the capture session on the placed top with an early capture window, and
+# on a missing layout; the constraints find the partition's latency files
+# from their own folder, so the case's copy names the build's instead
+CAPTURE_CASES_DIR = $(REPORT_CASES_DIR)/capture
+
+capture-hold-fail: $(BUILD)/towhee_ptg/3_3_detail_place.def
+	@rm -rf $(CAPTURE_CASES_DIR) && mkdir -p $(CAPTURE_CASES_DIR)
+	sed -e 's/-min 25 \$$capture/-min -700 $$capture/' \
+	  -e 's#\[file dirname \[file dirname \[file normalize \[info script\]\]\]\]/build#$(abspath $(BUILD))#' \
+	  constraints/towhee_ptg_func.sdc > $(CAPTURE_CASES_DIR)/early_capture.sdc
+	grep -q -- '-min -700 \$$capture' $(CAPTURE_CASES_DIR)/early_capture.sdc
+	grep -q 'latency_file $(abspath $(BUILD))/ptg_pipe' $(CAPTURE_CASES_DIR)/early_capture.sdc
+	@CORNER=fast CHECK_DEF=$(capture_def_placed) CHECK_SDC=$(CAPTURE_CASES_DIR)/early_capture.sdc \
+	  CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) CHECK_BLOCK_LIB=$(call report_pipe_lib,fast) \
+	  CHECK_CAPTURE_OUT=$(CAPTURE_CASES_DIR)/early_capture.txt $(OPENROAD) -threads 1 -exit -no_init \
+	  scripts/capture_hold.tcl > $(CAPTURE_CASES_DIR)/early_capture.out 2>&1; status=$$?; \
+	  grep '^capture_hold: ' $(CAPTURE_CASES_DIR)/early_capture.out; \
+	  if [ $$status -eq 0 ]; then echo "early_capture passed"; exit 1; fi; \
+	  grep -q 'capture_hold: FAIL fast worst -' $(CAPTURE_CASES_DIR)/early_capture.out \
+	    || { echo "early_capture failed, but without a negative slack"; exit 1; }
+	@CORNER=fast CHECK_DEF=$(CAPTURE_CASES_DIR)/none.def CHECK_SDC=constraints/towhee_ptg_func.sdc \
+	  CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) CHECK_BLOCK_LIB=$(call report_pipe_lib,fast) \
+	  CHECK_CAPTURE_OUT=$(CAPTURE_CASES_DIR)/none.txt $(OPENROAD) -threads 1 -exit -no_init \
+	  scripts/capture_hold.tcl > $(CAPTURE_CASES_DIR)/none.out 2>&1; status=$$?; \
+	  grep '^capture_hold: ' $(CAPTURE_CASES_DIR)/none.out; \
+	  if [ $$status -eq 0 ]; then echo "the missing layout passed"; exit 1; fi; \
+	  grep -q 'cannot read .*none.def' $(CAPTURE_CASES_DIR)/none.out \
+	    || { echo "the missing layout failed, but without 'cannot read'"; exit 1; }
+	@echo "the capture session failed on both bad inputs"
+
+$(REPORT_SESSIONS)/capture_%.txt: FORCE
+	$(call report_session,CORNER=$(lastword $(subst _, ,$*)) CHECK_DEF=$(capture_def_$(firstword $(subst _, ,$*))) \
+	  CHECK_SPEF=$(capture_spef_$(firstword $(subst _, ,$*))) CHECK_SDC=constraints/towhee_ptg_func.sdc \
+	  CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) CHECK_BLOCK_LIB=$(call report_pipe_lib,$(lastword $(subst _, ,$*))) \
+	  CHECK_CAPTURE_OUT=$@,scripts/capture_hold.tcl,$(REPORT_LOGS)/capture_$*.log,$@)
+
+# the table of added cells, from the stage databases as they stand
+added-cells:
+	@rm -f $(REPORTS_DIR)/added_cells.txt
+	@$(MAKE) --no-print-directory -j $(REPORT_JOBS) $(ADDED_LISTS)
+	$(PYTHON) scripts/added_cells.py --lists $(ADDED_DIR) --stages $(ADDED_STAGES) --output $(REPORTS_DIR)/added_cells.txt
+
+$(ADDED_DIR)/2_2_scan.tsv: FORCE
+	@mkdir -p $(ADDED_DIR) $(REPORT_LOGS)
+	@rm -f $@
+	@ADDED_DB=$(BUILD)/towhee_ptg/2_2_scan.odb ADDED_OUT=$@ $(PNR) -threads 1 -exit scripts/added_cells.tcl \
+	  > $(REPORT_LOGS)/added_2_2_scan.log 2>&1 || { tail -n 5 $(REPORT_LOGS)/added_2_2_scan.log; exit 1; }
+	@cut -f 1 $@ > $(ADDED_DIR)/synthesized.txt
+
+$(ADDED_DIR)/%.tsv: $(ADDED_DIR)/2_2_scan.tsv FORCE
+	@rm -f $@
+	@ADDED_DB=$(BUILD)/towhee_ptg/$*.odb ADDED_SYNTH=$(ADDED_DIR)/synthesized.txt ADDED_OUT=$@ \
+	  $(PNR) -threads 1 -exit scripts/added_cells.tcl > $(REPORT_LOGS)/added_$*.log 2>&1 \
+	  || { tail -n 5 $(REPORT_LOGS)/added_$*.log; exit 1; }
+
+report-sessions: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES) $(REPORT_BAND_FILE) $(REPORT_PLACED_BAND_FILE)
 
 # $(call report_session,ENVIRONMENT,SCRIPT,LOG,OUTPUT) runs one single-thread session.
 # A session that wrote its figures goes on whatever its own verdict, so that
@@ -82,12 +164,17 @@ $(REPORT_SESSIONS)/towhee_ptg_%.hierarchy: $(REPORT_SESSIONS)/ptg_pipe_%.clocks
 $(REPORT_SESSIONS)/towhee_ptg_%.clocks: $(REPORT_SESSIONS)/towhee_ptg_%.hierarchy
 	@test -s $@ || { echo "no figures in $@"; exit 1; }
 
-# standard cells in the north band and the queue band, and the wires across them
+# standard cells by region, the cuts of the queue band and the port buffers,
+# of the routed top and of the placed top
 $(REPORT_BAND_FILE): FORCE
 	$(call report_session,CHECK_DEF=$(REPORT_TOP_DEF) CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) \
 	  CHECK_BANDS_OUT=$@,scripts/band_utilization.tcl,$(REPORT_LOGS)/band_utilization.log,$@)
 
-.SECONDARY: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES) $(REPORT_BAND_FILE)
+$(REPORT_PLACED_BAND_FILE): FORCE
+	$(call report_session,CHECK_DEF=$(REPORT_TOP_PLACED_DEF) CHECK_BLOCK_LEF=$(REPORT_PIPE_LEF) \
+	  CHECK_BANDS_OUT=$@,scripts/band_utilization.tcl,$(REPORT_LOGS)/band_utilization_placed.log,$@)
+
+.SECONDARY: $(REPORT_HOLD_FILES) $(REPORT_CLOCK_FILES) $(REPORT_BAND_FILE) $(REPORT_PLACED_BAND_FILE) $(CAPTURE_FILES)
 
 # the formatter on inputs that must fail
 REPORT_CASES := tests/cases/reports
@@ -116,6 +203,21 @@ define band_case
   if ! grep -q -e '$(3)' $(BAND_CASES_DIR)/$(1).out; then echo "$(1) failed, but without '$(3)'"; exit 1; fi
 endef
 
+# $(call added_case,NAME,SED,TEXT) passes when the added-cells table fails on
+# the small case with SED applied to its placement list, and prints TEXT; the
+# case missing_stage takes the placement list away instead
+define added_case
+@rm -rf $(REPORT_CASES_DIR)/added_$(1) && mkdir -p $(REPORT_CASES_DIR)/added_$(1)
+@cp $(REPORT_CASES)/added/* $(REPORT_CASES_DIR)/added_$(1)/
+@if [ $(1) = missing_stage ]; then rm $(REPORT_CASES_DIR)/added_$(1)/3_1_global_place.tsv; \
+  else sed -i -e '$(2)' $(REPORT_CASES_DIR)/added_$(1)/3_1_global_place.tsv; fi
+@$(PYTHON) scripts/added_cells.py --lists $(REPORT_CASES_DIR)/added_$(1) --stages 2_2_scan 3_1_global_place \
+  --output $(REPORT_CASES_DIR)/added_$(1)/table.txt > $(REPORT_CASES_DIR)/added_$(1).out 2>&1; status=$$?; \
+  grep '^added_cells: FAIL' $(REPORT_CASES_DIR)/added_$(1).out; \
+  if [ $$status -eq 0 ]; then echo "$(1) passed a bad input"; exit 1; fi; \
+  if ! grep -q -e '$(3)' $(REPORT_CASES_DIR)/added_$(1).out; then echo "$(1) failed, but without '$(3)'"; exit 1; fi
+endef
+
 # $(call report_copy,NAME) copies the good session outputs for one case
 report_copy = rm -rf $(REPORT_CASES_DIR)/$(1) && mkdir -p $(REPORT_CASES_DIR)/$(1) && \
   cp $(REPORT_CASES)/sessions/* $(REPORT_CASES_DIR)/$(1)/
@@ -141,18 +243,39 @@ reports-fail:
 	$(call report_case,unparsed_line,clocks,unparsed line 6 in .*towhee_ptg_fast.hierarchy)
 	@$(call report_copy,band_units)
 	sed -i -f $(REPORT_CASES)/band_units.sed $(REPORT_CASES_DIR)/band_units/towhee_ptg.bands
-	$(call report_case,band_units,bands,the units of the north band give 2525 cells and 705.41. um2)
+	$(call report_case,band_units,bands,the units of the pin strip give 691 cells and 679.09. um2)
+	@$(call report_copy,missing_placed)
+	rm $(REPORT_CASES_DIR)/missing_placed/towhee_ptg_placed.bands
+	$(call report_case,missing_placed,bands,missing session output .*towhee_ptg_placed.bands)
 	@mkdir -p $(BAND_CASES_DIR)
 	@OUTPUT=$(BAND_CASES_DIR) $(OPENROAD) -threads 1 -exit -no_init $(REPORT_CASES)/band_layouts.tcl \
 	  > $(BAND_CASES_DIR)/band_layouts.log 2>&1 || { tail -n 20 $(BAND_CASES_DIR)/band_layouts.log; exit 1; }
+	@env CHECK_DEF=$(BAND_CASES_DIR)/good.def CHECK_BLOCK_LEF=$(BAND_CASES_DIR)/ptg_pipe.lef \
+	  CHECK_BANDS_OUT=$(BAND_CASES_DIR)/good.bands $(OPENROAD) -threads 1 -exit -no_init scripts/band_utilization.tcl \
+	  > $(BAND_CASES_DIR)/good.out 2>&1 && test -s $(BAND_CASES_DIR)/good.bands \
+	  || { grep '^band_utilization: ' $(BAND_CASES_DIR)/good.out; echo "the band session failed on the small layout"; exit 1; }
 	$(call band_case,missing_def,$(BAND_CASES_DIR)/none.def,cannot read .*none.def)
-	$(call band_case,no_rows,$(BAND_CASES_DIR)/no_rows.def,the north band holds no row)
-	$(call band_case,blocked_band,$(BAND_CASES_DIR)/blocked_band.def,the north band holds no placement row outside the keep-outs)
-	$(call band_case,empty_band,$(BAND_CASES_DIR)/empty_band.def,no standard cell in the north band)
+	$(call band_case,no_rows,$(BAND_CASES_DIR)/no_rows.def,the pin strip holds no row)
+	$(call band_case,blocked_band,$(BAND_CASES_DIR)/blocked_band.def,the pin strip holds no placement row outside the keep-outs)
+	$(call band_case,empty_band,$(BAND_CASES_DIR)/empty_band.def,no standard cell in the gap between queue pairs 1 and 2)
 	@$(PYTHON) scripts/cell_counts.py --build $(BUILD) --output $(REPORT_CASES_DIR)/cell_counts.txt \
 	  --file ptg_pipe:final=tests/cases/cells/short_components.def > $(REPORT_CASES_DIR)/cell_counts.out 2>&1; \
 	  status=$$?; cat $(REPORT_CASES_DIR)/cell_counts.out; \
 	  if [ $$status -eq 0 ]; then echo "cell_counts passed a bad input"; exit 1; fi; \
 	  grep -q '2 components read of 3' $(REPORT_CASES_DIR)/cell_counts.out \
 	    || { echo "cell_counts failed, but without '2 components read of 3'"; exit 1; }
-	@echo "the report formatter and the band session failed on every bad input"
+	@rm -rf $(REPORT_CASES_DIR)/added && mkdir -p $(REPORT_CASES_DIR)/added
+	@cp $(REPORT_CASES)/added/* $(REPORT_CASES_DIR)/added/
+	@$(PYTHON) scripts/added_cells.py --lists $(REPORT_CASES_DIR)/added --stages 2_2_scan 3_1_global_place \
+	  --output $(REPORT_CASES_DIR)/added/good.txt > $(REPORT_CASES_DIR)/added_good.out 2>&1 \
+	  || { cat $(REPORT_CASES_DIR)/added_good.out; echo "added_cells failed on the good case"; exit 1; }
+	$(call added_case,unparsed_line,s/^input1\t[^\t]*\t/input1\t/,unparsed line 4 in)
+	$(call added_case,unknown_step,s/^rebuffer7/resynth7/,1 added cells with a name of no known step)
+	$(call added_case,missing_stage,1d,missing_stage)
+	@ADDED_DB=$(REPORT_CASES_DIR)/added/none.odb ADDED_OUT=$(REPORT_CASES_DIR)/added/none.tsv \
+	  $(PNR) -threads 1 -exit scripts/added_cells.tcl > $(REPORT_CASES_DIR)/added_none.out 2>&1; status=$$?; \
+	  grep '^added_cells: ' $(REPORT_CASES_DIR)/added_none.out; \
+	  if [ $$status -eq 0 ]; then echo "added_cells.tcl passed a missing database"; exit 1; fi; \
+	  grep -q 'cannot read .*none.odb' $(REPORT_CASES_DIR)/added_none.out \
+	    || { echo "added_cells.tcl failed, but without 'cannot read'"; exit 1; }
+	@echo "the report formatter, the band session and the added-cells table failed on every bad input"
