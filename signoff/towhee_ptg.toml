@@ -90,3 +90,8 @@ reason = "each reset is asserted asynchronously and released by a two-flop reset
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the layout flow puts at each change of clock tree in a scan chain, transparent while the clock of the segment before them is low"
+
+# release 1.1's outline, without the north band
+[[goal]]
+figure = "die_area_um2"
+max = 108000
