@@ -10,12 +10,6 @@ if {[regexp {unconstrained endpoints|unclocked} $setup_log]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 buffer_ports -buffer_cell $port_buffer_cell
-# A partition buffers each of its inputs, so where a level says so, an input
-# whose only loads are partition pins keeps no buffer of its own.
-if {[info exists unbuffered_partition_inputs] && $unbuffered_partition_inputs} {
-  source $::env(FLOW_DIR)/common/floorplan_procs.tcl
-  puts "[unbuffer_partition_inputs] port buffers taken off inputs that only partitions load"
-}
 # placer options of the level
 set options {}
 if {[info exists place_options]} {

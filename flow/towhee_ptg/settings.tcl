@@ -50,7 +50,6 @@ set max_routing_layer M7
 set place_density 0.5
 set place_options {-keep_resize_below_overflow 0}
 set place_setup_repair 1
-set unbuffered_partition_inputs 1
 
 # pictures
 set picture_groups {u_queue* u_arbiter.* u_assembly.* u_axil.* u_aclk_gen.* u_core_reset.* u_axi_reset.*}
