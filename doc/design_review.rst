@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed against the requirements before design work (rows DR-1 to
 DR-11), and its later changes were reviewed in the same way (rows R2-1 to
-R2-3). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
+R2-3, and rows DR-12 to DR-16 for release 1.1's outline of the top). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
 and placement runs found in the RTL and that changed the architecture, with
 the fix now in the specification. Rows M-1 and M-2 are mutants that survive
 the sign-off mutant check, settled by equivalence or by a run of the
@@ -209,6 +209,69 @@ sign-off items name the run record that holds their result.
      - bench run test=dedup_hazard (repeat on the next cycle), and the
        counter reads of every run, whose model decides each candidate seven
        pclk cycles after its capture
+   * - DR-12
+     - The 404 north pins span 98.64 um (217.33 to 315.97 um), and the rows
+       between ``u_queue1.u_ram_lo`` and ``u_queue2.u_ram_hi`` only 61.04 um,
+       so at least 157 pins lie over a macro or its halo. With the core ending
+       at the halo, 72 AXI pins and seven egress pins (``egr_ready`` among
+       them) had no row within 5 to 20 um for their port buffers.
+     - moderate
+     - A pin strip of 4.32 um (16 rows) above the macros' halo, under the
+       north pins.
+     - ``make floorplan-check-top`` (every pin on its edge, the die's
+       outline), and the band report of run 12 (24 rows in the pin strip,
+       the 392 north port buffers 11.8 um from their pins on average and
+       87.2 um at most)
+   * - DR-13
+     - The gap between queue pairs 1 and 2 has 5,523 um2 of rows.
+       ``ptg_axil``, the arbiter, the assembly and ``ptg_aclk_gen`` would
+       fill 40% of it, and about 50% with their buffers, at a placement
+       density of 0.5, and they hold the top's worst setup paths.
+     - moderate
+     - Each pipe's settings and status registers were to stand above its
+       partition. A fence that held them there cost 350 ps and 9,500 cells
+       (run 12, trial 9), so no unit is fenced, and the placer puts the
+       registers of pipes 1 and 2 over their partitions and those of pipes 0
+       and 3 beside the AXI logic.
+     - band report of run 12 (the gap at 48.5% of its 5,519 um2 of rows,
+       routed), and setup at SS on the token loop, beat multiplexer and AXI
+       read multiplexer in the top's sign-off
+   * - DR-14
+     - Without the band, the vertical cut over ``u_queue1.u_ram_lo`` offers
+       about 1,800 horizontal tracks, and the queues' beats and counters, the
+       settings and status of partitions 0 and 1 and the west AXI pins put
+       1,173 nets across it, 65% of the tracks against the half-use rule.
+     - moderate
+     - The registers of pipes 0 and 1 were to move west of pair 1 (DR-13).
+       As placed, 888 routed wires cross the cut, 48.0% of its 1,850 tracks.
+     - band report of run 12 (routed wires at the cut), and its global
+       route (no overflow, the tightest spot at 122% beside
+       ``u_queue1.u_ram_lo``, 1.3% of the die over 100%)
+   * - DR-15
+     - Each ``pclkN`` has its BUFx12f root buffer in the strip under the
+       partitions, and the top trims ``pclkN`` with it. Without it the
+       capture registers' clock comes 29.8, 20.6 and 15.6 ps earlier at SS,
+       TT and FF with no cell left to trim. The partition row snaps to
+       2.16 um, so without the capture port buffers the strip is 3.24 um.
+     - moderate
+     - The four root buffers stay, and the die is 570.024 um by 186.60 um
+       (106,366 um2). The capture port buffers stay too, in the same strip,
+       because sign-off requires a buffer at each switching port, and without
+       them the capture ports' hold in the shift mode failed by 12.6 ps at FF
+       (run 12, trial 8).
+     - the insertion report per clock at SS, TT and FF in ``make reports``,
+       and the capture ports' hold in sign-off, in flat timing (+32.4 ps at
+       FF, run 12) and in ``make capture-hold`` (+30.4 ps at FF, routed)
+   * - DR-16
+     - The plan's 36,945 cells are the count after placement repair, while
+       sign-off records the final 37,424 with 3,807 hold buffers and the
+       trees, and the plan laid repair buffers to the band's wires with no
+       report that does so.
+     - minor
+     - The target is the Placed column of the integration notes, and a count
+       of the cells that each step adds, by net group, came before the fixes.
+     - run 11 (the count on release 1.0.1's top), and ``make added-cells``
+       with the cell counts per stage in ``make reports``
    * - M-1
      - A mutant of ``ptg_aclk_gen`` that sets the start flag ``started`` when
        ``toggle`` is low, not high, survives the sign-off mutant check. It

@@ -34,13 +34,14 @@ Levels
    * - Top
      - ``towhee_ptg``
      - 1
-     - 37,424 at the top level as routed, planned at 17,000
+     - 33,885 at the top level as routed, planned at 17,000
      - 8 x ``fakeram_256x128`` (report queues)
 
 The requirements estimate the block at about 117,000 cells as placed, with
 16 macros. The table below gives the standard cells of the frozen RTL
-without taps, fillers and macros, counted by ``make reports`` in the layouts
-of run 10 (``runs/10_release.rst``).
+without taps, fillers and macros, counted by ``make reports`` in the
+partition's layout of run 10 (``runs/10_release.rst``), which release 1.1
+reuses, and the top's layout of run 12 (``runs/12_top_outline.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -55,21 +56,21 @@ of run 10 (``runs/10_release.rst``).
      - 30,184
    * - ``towhee_ptg``, own cells
      - 22,278
-     - 36,945
-     - 37,424
+     - 29,706
+     - 33,885
    * - block, top and four partitions
      - 123,910
-     - 147,277
-     - 158,160
+     - 140,038
+     - 154,621
 
-The block as placed is about 147,000 cells and as routed 158,000, over the
+The block as placed is about 140,000 cells and as routed 155,000, over the
 estimate. The first synthesis (run 01) already gave 25,268 cells for the
-partition at depth 4 and 27,355 for the top's own logic. Most of the growth
-from synthesis to placement is at the top, whose placed netlist adds 2,877
-port buffers, 9,610 buffers from timing repair and 1,874 buffers on long
-wires. Routing adds the clock trees and the hold buffers (2,159 in each
-partition and 3,807 at the top). No function was cut or padded to approach
-the estimate.
+partition at depth 4 and 27,355 for the top's own logic. At the top,
+placement adds the port buffers (2,933) and the buffers of design and setup
+repair, and routing adds the clock trees and the hold buffers (2,159 in each
+partition and 3,643 at the top). Release 1.0.1's top placed 36,945 cells,
+because the placer kept its own repair (runs 11 and 12). No function was cut
+or padded to approach the estimate.
 
 The partition is hardened once and placed four times, and its RTL has no
 parameter that the top overrides. The sizing parameter is ``FIFO_DEPTH`` of
@@ -1202,175 +1203,139 @@ Each queue's pair of macros stands above its partition, mirrored, with 21.6 um
 between the macros and the pins facing the queue logic between them. The
 pairs are shifted 36, 12, -12 and -36 um from the middle of their partitions
 towards the middle of the die, because the assembly reads all four queues in
-one cycle. The queue band runs from the partitions' north edge to the north
-band.
+one cycle. The queue band runs from the partitions' north edge to the macros'
+halo, and a pin strip of rows lies above it, under the north pins.
 
-The north band runs from the top of the queue macros and their halo to the
-core's north edge, under the egress and AXI pins. Only ``ptg_axil`` and
-``ptg_aclk_gen`` are fenced there. The fence holds the cells named after
-these units, which are their 1,506 and 3 registers and clock gates, and it is
-removed once placement is done. The arbiter and the assembly with its egress
-stage are not fenced, because a fence on them cost the four-queue beat
-multiplexer 100 to 300 ps. They are placed in the upper half of the queue
-band between the queue pairs of pipes 1 and 2 (x from about 215 to 315 um),
-where the four queues' records meet. The logic of ``ptg_axil`` between its
-registers carries no unit name, so it is placed below the band as well.
+The core is as wide as the four partitions (133.326 um each) and the three
+channels, 567.864 um. Its height is the sum of the parts below, so the die is
+570.024 um by 186.60 um (106,366 um2), within the limit of 108,000 um2.
 
-.. list-table:: Heights of the top's core, run 10
+.. list-table:: Heights of the top's core
    :header-rows: 1
 
    * - Part
      - Height (um)
-   * - strip under the partitions (capture port buffers)
-     - 5.4
+     - Set by
+   * - strip under the partitions
+     - 3.24
+     - 12 rows for the capture port buffers and the four ``pclkN`` root
+       buffers, and the partition row's 2.16 um snap, which puts the
+       partitions at y = 4.32 um in the die
    * - partitions
      - 84.24
+     - the partition's outline
    * - space to the queue macros
      - 6.48
+     - the queue macros' 2.16 um halo and 16 rows along the partitions'
+       north pins, where the records and settings enter and leave them
    * - queue macros
      - 84.0
+     - the macro
    * - halo above the queue macros
      - 2.16
-   * - north band
-     - 42.09
-   * - core, 567.864 um wide
-     - 224.37
+     - the macro's halo
+   * - pin strip
+     - 4.32
+     - 16 rows for the port buffers of the north pins that lie over macros
+   * - core
+     - 184.44
+     -
 
-Release 1.0's outline set the band's height from the record data and the
-configuration and status wires that were to run along it, about 680 wires at a vertical cut near
-its centre and 38 um at half use of M4 and M6. As built, the records meet in
-the queue band, and the band's height follows from the wires that cross it in
-run 10. The vertical wires across its south edge use at most 13% of the
-tracks, so they set no limit. Along the band, the busiest vertical cut holds
-171 wires on M4 and M6, which give 20.8 and 15.6 tracks per um. At half use
-they need 171 / (0.5 x 36.4) = 9.4 um, under a quarter of the 42.09 um built.
-The band's cells set no height either, since they fill 2.8% of its rows.
+The north edge holds 404 pins (egress 260, AXI 107, ``cclk``, ``crst_n`` and
+``aclk_phase``, test 34). On M5 at a pitch of 0.24 um (five tracks) they span
+98.64 um, from x = 217.33 to 315.97 um, in the order of release 1.0. The rows
+between ``u_queue1.u_ram_lo`` and ``u_queue2.u_ram_hi`` span only 61.04 um, so
+at least 157 pins lie over a macro or its halo. Without rows above the halo,
+72 AXI pins and seven egress pins (``egr_ready`` among them) would have no
+row within 5 to 20 um for a port buffer. The pin strip gives every north pin
+rows right under it. The top routes M1 to M7, and M8 and M9 carry the power
+mesh, which reaches the partitions' M5 pins through M6, M7 and M8 straps of
+their own over each partition.
 
-.. list-table:: Wires across the north band, run 10
-   :header-rows: 1
+Every port that switches has one port buffer, because sign-off requires a
+buffer or pad at each. This holds for the 2,564 capture ports too, although
+their only loads are partition pins that the partition buffers itself. A
+layout without their buffers (run 12, trial 8) failed the top's sign-off on
+the port-buffer item at every capture port, and on the capture ports' hold in
+the shift mode by up to 12.6 ps at FF, where the launch is the tester's
+mean clock and no longer the pipe's tree. The capture port buffers stand in
+the strip under the partitions, under their pins, with the four ``pclkN``
+root buffers, which the top trims ``pclkN`` with. The flow repairs no hold on
+the capture ports, because the top's constraints time them against the
+capture flops inside the partition's timing view, so ``make reports`` reads
+their hold at each corner on the placed and the routed top
+(``capture_hold.txt``).
 
-   * - Crossing
-     - Layer
-     - Wires
-     - Tracks
-     - Use
-   * - south edge
-     - M3
-     - 2,039
-     - 15,774
-     - 12.9%
-   * - south edge
-     - M5
-     - 1,139
-     - 11,830
-     - 9.6%
-   * - south edge
-     - M7
-     - 924
-     - 8,873
-     - 10.4%
-   * - vertical cut at x = 252.4 um
-     - M2
-     - 56
-     - 1,091
-     - 5.1%
-   * - vertical cut at x = 252.4 um
-     - M4
-     - 77
-     - 877
-     - 8.8%
-   * - vertical cut at x = 252.4 um
-     - M6
-     - 94
-     - 658
-     - 14.3%
+Placement follows the data flow. The arbiter, the assembly with its egress
+stage and ``ptg_aclk_gen`` are placed between the queue pairs of pipes 1 and
+2, under the egress pins, where the four queues' records meet. ``ptg_axil``
+is placed beside them, under the AXI pins. Its registers for each pipe
+(``u_regs.g_pipe[N]``, with the status handshake) are written from the AXI
+write data and read back through the read multiplexer, and they drive that
+pipe's ``cfg_*`` pins. The placer puts those of pipes 1 and 2 over their
+partitions (85% of their area) and those of pipes 0 and 3 beside the AXI
+logic. A fence that held each pipe's registers above its partition cost
+350 ps on the AXI read path and 9,500 cells (run 12, trial 9), so no unit is
+fenced.
 
-The 4,102 wires across the south edge belong to 3,847 nets. Of these, 2,993
-join the ``ptg_axil`` registers in the band to their logic below, 380 join the
-north pins to logic below (259 of them the egress outputs to the assembly),
-104 reach several units on both sides, and 158 pass through the band without
-an end in it. The other 212 are clock nets and nets from the band's registers
-to other units. For comparison, the queue band's busiest vertical cut
-(x = 293.7 um, beside the assembly) holds 1,585 wires, with M4 and M6 at 31%
-and 33% of their tracks.
+The placer keeps none of its own repair at this level. In release 1.0.1 it
+added 9,610 buffers for its estimate, and the repair after the clock tree
+took out 4,120 of the placement's buffers without losing slack (run 11).
+Design repair for slew and wire length and then setup repair run at
+placement instead. The top's own standard cells then number 29,706 when
+placed (36,945 in release 1.0.1), against the limit of 30,000.
 
 Utilization is the standard-cell area over the row area left outside the
 macros, the partitions, their halos and any placement blockage, with taps, end
-cells and fillers left out. Each band spans the core's width. ``make reports``
-measures these figures and the ones above on the routed top, and those of
-run 10 are the starting point of the next release.
+cells and fillers left out. The gap between the queue pairs of pipes 1 and 2
+is the part of the queue band between the halos of ``u_queue1.u_ram_lo`` and
+``u_queue2.u_ram_hi``. ``make reports`` measures these figures on the placed
+and the routed top (``bands.txt``).
 
-.. list-table:: Standard-cell utilization of the bands, run 10
+.. list-table:: Standard-cell utilization of the top, run 12 (trial 10), routed
    :header-rows: 1
 
-   * - Band
+   * - Region
      - Edges, y in the die (um)
      - Row area (um2)
      - Standard cells
      - Cell area (um2)
      - Utilization
-   * - north band
-     - 183.36 to 225.45
-     - 23,872.9
-     - 2,525
-     - 656.7
-     - 2.8%
+   * - pin strip
+     - 181.20 to 185.49
+     - 2,407.7
+     - 1,325
+     - 165.5
+     - 6.9%
    * - queue band
-     - 90.72 to 183.36
+     - 88.56 to 181.20
      - 36,488.2
-     - 32,322
-     - 4,412.2
-     - 12.1%
+     - 29,982
+     - 4,680.7
+     - 12.8%
+   * - gap between queue pairs 1 and 2, in the queue band
+     - 88.56 to 181.20 (x 254.75 to 315.79)
+     - 5,519.3
+     - 16,257
+     - 2,677.5
+     - 48.5%
+   * - strip under the partitions
+     - 1.08 to 4.32
+     - 613.3
+     - 2,578
+     - 151.6
+     - 24.7%
 
-.. list-table:: Standard-cell area by unit, run 10
-   :header-rows: 1
-
-   * - Unit
-     - North band (um2)
-     - Queue band (um2)
-   * - ``ptg_axil`` (``u_axil``)
-     - 551.3
-     - 415.5
-   * - ``ptg_aclk_gen`` (``u_aclk_gen``)
-     - 1.1
-     - 0.5
-   * - ``ptg_arbiter`` (``u_arbiter``)
-     -
-     - 490.4
-   * - ``ptg_assembly`` (``u_assembly``)
-     -
-     - 774.1
-   * - ``ptg_queue`` (``u_queue0`` to ``u_queue3``)
-     -
-     - 1,785.3
-   * - reset synchronizers
-     -
-     - 14.7
-   * - repair buffers
-     - 62.8
-     - 576.5
-   * - hold buffers
-     - 5.3
-     - 236.5
-   * - clock tree
-     - 36.0
-     - 98.0
-   * - port buffers and scan cells
-     - 0.2
-     - 20.7
-   * - all standard cells
-     - 656.7
-     - 4,412.2
-
-Logic without a unit name is given the unit of most cells on its nets. The
-capture port buffers in the strip under the partitions (151.5 um2) lie in
-neither band.
-
-The top's north edge holds 404 pins (egress 260, AXI 107, ``cclk``,
-``crst_n`` and ``aclk_phase``, test 34). On M5 at a pitch of 0.24 um (five
-tracks) they span 98.6 um above the north band. The top routes M1 to M7, and M8 and M9
-carry the power mesh, which reaches the partitions' M5 pins through M6, M7
-and M8 straps of their own over each partition.
+The gap holds the arbiter, the assembly and most of ``ptg_axil``, and stays
+under the placement density of 0.5. Along the queue band, the horizontal
+wires of the queues' read data and counters, of the settings and status of
+pipes 0 and 1, and of the west AXI pins cross the cut over
+``u_queue1.u_ram_lo``, where the macro leaves 1,850 tracks on M2, M4 and M6.
+In run 12 888 routed wires cross there (48.0%), within the half-use rule, and
+the busiest cut of the band (x = 283.4 um, in the gap) holds 2,026 wires on
+35.1% of its 5,778 tracks. The 392 port buffers of the north pins stand
+11.8 um from their pins on average and at most 87.2 um, and the 2,568 in the
+strip under the partitions 1.6 um.
 
 Clock trees and scan
 ====================
@@ -1544,9 +1509,9 @@ its port registers, with the same drivers and loads.
    * - ``cap_valid``, ``cap_data``
      - func, pclk
      - valid 345 ps, held 20 ps
-     - the top's 330 and 25 ps, less 15 ps for the top's port buffer and
-       wire and 5 ps of clock-to-data wire skew, since the partition pins lie
-       right above the top's ports
+     - the top's 330 and 25 ps, with 15 ps for the top's wire (and for its
+       port buffer, which release 1.0.1 had) and 5 ps of clock-to-data wire
+       skew, since the partition pins lie right above the top's ports
    * - ``rec_*``
      - func, ``cclk``
      - 470 ps in and out

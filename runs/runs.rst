@@ -119,3 +119,22 @@ macros.
      - 0
      - 0
      - 30,184 / 37,424 cells, layouts identical to run 09's
+   * - 11
+     - ``towhee_ptg``
+     - count of the cells that each stage adds, on run 10's stage databases
+     -
+     -
+     -
+     -
+     -
+     - 22,278 synthesized, 36,945 placed, 37,424 final
+   * - 12
+     - ``towhee_ptg``
+     - release 1.1's outline: nine placement trials, trial 8 routed (the
+       partition rebuilt, views identical to run 10's)
+     - +41.6 at global route, +59.8 routed (trial 8)
+     - 0
+     - +10.5 at FF, capture +17.1 at FF
+     - 0
+     - 0
+     - 28,107 placed, 31,585 final (trial 8)

@@ -32,17 +32,17 @@ towhee_ptg,bench_pclk_slow_overflow_distance_max,14
 towhee_ptg,bench_pclk_slow_record_spacing_min,11
 towhee_ptg,bench_reset_queue_discards,8
 towhee_ptg,bench_reset_records_lost,20
-towhee_ptg,cell_area_um2,5220.38
-towhee_ptg,core_area_um2,127412
-towhee_ptg,die_area_um2,129128
+towhee_ptg,cell_area_um2,4997.81
+towhee_ptg,core_area_um2,104720
+towhee_ptg,die_area_um2,106366
 towhee_ptg,excepted_endpoints,1936
 towhee_ptg,exceptions,16
-towhee_ptg,hold_slack_ns,0.007331
+towhee_ptg,hold_slack_ns,0.004547
 towhee_ptg,max_delays_ns,3.682
 towhee_ptg,multicycles,1
 towhee_ptg,period_ns,0.941
 towhee_ptg,power_mw,161.358
-towhee_ptg,setup_slack_ns,0.045999
+towhee_ptg,setup_slack_ns,0.04805
 towhee_ptg,synth_cells,22278
 towhee_ptg,timed_endpoints,31045
-towhee_ptg,wire_length_um,688126
+towhee_ptg,wire_length_um,593689
