@@ -234,8 +234,9 @@ sign-off items name the run record that holds their result.
        registers of pipes 1 and 2 over their partitions and those of pipes 0
        and 3 beside the AXI logic.
      - band report of run 12 (the gap at 48.5% of its 5,519 um2 of rows,
-       routed), and setup at SS on the token loop, beat multiplexer and AXI
-       read multiplexer in the top's sign-off
+       routed), and setup at SS on the routed top of run 13 (+48.1 ps at
+       worst in sign-off, on the AXI read multiplexer, with the token loop
+       at +72.1 ps and the queue read data at +389.5 ps)
    * - DR-14
      - Without the band, the vertical cut over ``u_queue1.u_ram_lo`` offers
        about 1,800 horizontal tracks, and the queues' beats and counters, the

@@ -14,9 +14,11 @@ figures below are taken from them.
 Outlines and pins
 =================
 
-Both levels are hard blocks with all their pins on M5, placed R0. The figures
-come from the routed layouts of run 10 (release 1.0.1, commit bc9d7c6), which
-are those of run 09.
+Both levels are hard blocks with all their pins on M5, placed R0. Release
+1.1 keeps the partition of release 1.0.1 and lays out only the top again.
+The partition's figures come from the routed layouts of run 10 (release
+1.0.1, commit bc9d7c6), and the top's from those of run 12 (trial 10), which
+run 13 repeats.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,9 @@ are those of run 09.
      - ``VDD``, ``VSS``: 25 M5 straps each, 0.12 um wide, pitch 5.4 um
      - M2 to M5, M1 rails
    * - ``towhee_ptg``
-     - 570.024 x 226.53 (129,128 um2), core margin 1.08 um
+     - 570.024 x 186.60 (106,366 um2), core margin 1.08 um
      - M5, 2,572 on the south edge (643 under each partition), 404 on the
-       north edge at 0.24 um pitch
+       north edge at 0.24 um pitch from x = 217.33 to 315.97 um
      - ``VDD``, ``VSS``: 15 M9 straps each, 1.6 um wide, pitch 43.2 um
      - M2 to M7, M8 and M9 for the power mesh
 
@@ -43,46 +45,80 @@ The partition's south pins carry ``cap_valid``, ``cap_data[639:0]``,
 ``pclk`` and ``prst_n`` in bit order with ``pclk`` at the middle. Its north
 pins carry ``rec_*``, ``cfg_*``, ``sts_*``, ``cclk``, ``crst_n`` and the test
 ports, with ``rec_*`` centred under the queue above. In the top the four
-partitions sit in a row 6.48 um above the south edge with 10.96 um channels
-between them, and each queue's macro pair stands above its partition. The
-top's capture pins repeat the x positions of the partition pins that they
-feed.
+partitions sit in a row 4.32 um above the south edge with 10.96 um channels
+between them, and each queue's macro pair stands 6.48 um above its
+partition. The top's capture pins repeat the x positions of the partition
+pins that they feed.
 
-The north band runs along the north edge, under the egress and AXI pins, from
-the top of the queue macros and their halo (y = 183.36 um) to the core's
-north edge (y = 225.45 um). Only ``ptg_axil`` and ``ptg_aclk_gen`` are fenced
-there, and only during placement. The arbiter and the assembly with its egress
-stage sit in the queue band below, between the queue pairs of pipes 1 and 2,
-because a fence in the band cost the four-queue beat multiplexer 100 to
-300 ps. The band's height follows from what crosses it (Towhee-PTG
-specification, Top outline). In run 10, 3,847 nets cross its south edge on
-M3, M5 and M7 at no more than 13% of their tracks, and its busiest vertical
-cut holds 171 wires on M4 and M6, which need 9.4 um of the 42.09 um at half
-use. ``make reports`` writes these figures and the utilization below to
-``build/reports/bands.txt``, and those of run 10 are the starting point of the
-next release.
+The top's core is 567.864 um by 184.44 um. From the south edge up it holds a
+strip of rows under the partitions (3.24 um), the partitions (84.24 um), the
+space to the queue macros (6.48 um), the macros (84.0 um) with their halo
+(2.16 um), and a pin strip of rows (4.32 um) under the north pins
+(Towhee-PTG specification, Top outline). The strip under the partitions holds
+the capture port buffers and the four ``pclkN`` root buffers. The north pins
+span more than the rows between the queue pairs of pipes 1 and 2, and the pin
+strip gives rows to the port buffers of the pins that lie over a macro.
 
-.. list-table:: Standard-cell utilization of the bands, run 10
+No unit is fenced. The arbiter, the assembly with its egress stage,
+``ptg_aclk_gen`` and most of ``ptg_axil`` are placed in the gap between the
+queue pairs of pipes 1 and 2, under the egress and AXI pins. The placer puts
+85% of the area of the settings and status registers of pipes 1 and 2 over
+their partitions, while those of pipes 0 and 3 lie mostly beside the AXI
+logic (31% and 0% over their partitions).
+
+``make reports`` measures these regions on the placed and the routed top and
+writes them to ``build/reports/bands.txt``. In run 12 (trial 10), routed,
+888 wires cross the vertical cut over ``u_queue1.u_ram_lo`` (x = 244.2 um) on
+48.0% of the 1,850 horizontal tracks that the macro leaves on M2, M4 and M6.
+The busiest cut of the queue band (x = 283.4 um, in the gap) holds 2,026
+wires on 35.1% of its tracks, and 718 nets cross the pin strip's south edge
+on no more than 2.5% of the M3, M5 and M7 tracks. The 392 port buffers of the
+north pins stand 11.8 um from their pins on average and 87.2 um at most, and
+the 2,568 in the strip under the partitions stand 1.6 um from theirs.
+
+.. list-table:: Standard-cell utilization of the top's regions, run 12 (trial 10)
    :header-rows: 1
 
-   * - Band
-     - Height (um)
+   * - Region
+     - y in the die (um)
      - Row area (um2)
-     - Cell area (um2)
-     - Utilization
-   * - north band
-     - 42.09
-     - 23,872.9
-     - 656.7
-     - 2.8%
-   * - queue band, from the partitions to the north band
-     - 92.64
+     - Standard cells, routed
+     - Cell area, routed (um2)
+     - Utilization, placed
+     - Utilization, routed
+   * - pin strip
+     - 181.20 to 185.49
+     - 2,407.7
+     - 1,325
+     - 165.5
+     - 6.2%
+     - 6.9%
+   * - queue band, from the partitions to the pin strip
+     - 88.56 to 181.20
      - 36,488.2
-     - 4,412.2
-     - 12.1%
+     - 29,982
+     - 4,680.7
+     - 12.2%
+     - 12.8%
+   * - gap between queue pairs 1 and 2 (x = 254.75 to 315.79 um), in the
+       queue band
+     - 88.56 to 181.20
+     - 5,519.3
+     - 16,257
+     - 2,677.5
+     - 47.4%
+     - 48.5%
+   * - strip under the partitions
+     - 1.08 to 4.32
+     - 613.3
+     - 2,578
+     - 151.6
+     - 24.6%
+     - 24.7%
 
 Row area is what the macros, the partitions and their halos leave, and the
-cell area leaves out taps, end cells and fillers.
+cell area leaves out taps, end cells and fillers. The gap's rows and cells
+are also counted in the queue band.
 
 Keep-outs inside the top:
 
@@ -102,25 +138,36 @@ signal across it and joins its supplies on the M9 straps.
 Cells
 =====
 
-.. list-table:: Standard cells without taps, fillers and macros, run 10
+.. list-table:: Standard cells without taps, fillers and macros
    :header-rows: 1
 
    * - Level
+     - Run
      - Synthesized
      - Placed
      - Routed
    * - ``ptg_pipe``, each
+     - 10
      - 25,408
      - 27,583
      - 30,184
    * - ``towhee_ptg``, own cells
+     - 12 (trial 10)
      - 22,278
-     - 36,945
-     - 37,424
+     - 29,706
+     - 33,885
    * - block, top and four partitions
+     - 10 and 12 (trial 10)
      - 123,910
-     - 147,277
-     - 158,160
+     - 140,038
+     - 154,621
+
+The placer keeps none of its own repair at the top. Design repair for slew
+and wire length and then setup repair run at placement instead, and the top
+places 29,706 cells against the specification's limit of 30,000 (36,945 in
+release 1.0.1). ``make added-cells`` counts the cells that each stage of the
+top adds after synthesis, by the step that adds them and the nets that they
+sit on, into ``build/reports/added_cells.txt``.
 
 Hand-off views
 ==============
@@ -176,10 +223,10 @@ The committed constraints take the mean clock arrival at the port registers
 from an SDC procedure of the sign-off installation, and the top's functional
 constraints read the partition's launch latency per corner. The SDC views
 carry both resolved: port delays name their reference register pin, and the
-``pclkN_launch`` clocks carry their source latency as numbers (499.8 ps
-early and 576.0 ps late for ``pclk0_launch`` at SS). They differ between
-corners only in those numbers and in the register chosen, so the integrator
-reads the file of the corner being timed.
+``pclkN_launch`` clocks carry their source latency as numbers (499.6 ps
+early and 575.9 ps late for ``pclk0_launch`` at SS in run 12, trial 10).
+They differ between corners only in those numbers and in the register
+chosen, so the integrator reads the file of the corner being timed.
 
 The macros have typical views only, so the Liberty models and every timing
 figure at SS and FF that passes through a queue or table macro is an
@@ -187,7 +234,7 @@ estimate, and so is every power and IR figure that includes them. The GDS
 cells of the macros are empty, since the PDK draws no layout for them.
 
 ``write_timing_model`` leaves out the constraints' exceptions that use
-``-through`` or ``-to`` (message LPN-0006). The models are therefore tighter
+``-through`` or ``-to``. The models are therefore tighter
 than the layout on the crossings and the settings paths, which the level
 times with its own constraints.
 
@@ -199,8 +246,9 @@ writes ``build/views/readback.txt``. It fails on any mismatch, and
 ``make views-readback-fail`` shows each reading failing on a bad copy (a GDS
 1 um too wide, a LEF without ``VSS``, a Liberty model without ``rec_ready``,
 a SPEF one net short, an SDC naming a missing pin, a netlist with one supply
-connection dropped, and fast figures no faster than slow). The run below is
-from the run 10 layouts.
+connection dropped, and fast figures no faster than slow). Below, the
+partition's column is from the layouts of run 10 and the top's from those of
+run 12 (trial 10).
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +260,7 @@ from the run 10 layouts.
    * - GDS
      - KLayout
      - top cell ``ptg_pipe``, 133.326 x 84.240 um equal to the LEF, 196 cells
-     - top cell ``towhee_ptg``, 570.024 x 226.530 um equal to the LEF, 262
+     - top cell ``towhee_ptg``, 570.024 x 186.600 um equal to the LEF, 281
        cells, 4 placements of ``ptg_pipe``
    * - LEF
      - OpenROAD, with the PDK's LEFs
@@ -227,41 +275,44 @@ from the run 10 layouts.
        ``pclk``. ``cclk`` to ``rec_valid`` 195.2 / 126.6 / 85.9 ps, setup of
        ``rec_ready`` 275.1 / 196.6 / 150.8 ps at SS / TT / FF.
      - pins equal to the LEF and netlist at each corner, clocks ``cclk`` and
-       ``pclk0`` to ``pclk3``. ``cclk`` to ``egr_valid`` 184.3 / 118.2 /
-       81.0 ps, setup of ``egr_ready`` 116.7 / 86.4 / 70.3 ps.
+       ``pclk0`` to ``pclk3``. ``cclk`` to ``egr_valid`` 157.0 / 99.8 /
+       65.4 ps, setup of ``egr_ready`` 174.4 / 120.5 / 92.5 ps.
    * - SPEF
      - OpenSTA, with the level's netlist
      - 31,120 nets in the file, every driven net with a load annotated
-     - 42,803 nets in the file, every driven net with a load annotated
+     - 39,286 nets in the file, every driven net with a load annotated
    * - SDC
      - OpenSTA, with the netlist, models and SPEF
      - no unmatched object. ``func`` worst setup / hold 78.8 / 21.8 ps at SS,
        hold 2.6 ps at FF. ``shift`` hold 13.5 ps at FF.
-     - no unmatched object. ``func`` worst setup / hold 38.2 / 21.6 ps at
-       SS, hold 7.4 ps at FF. ``shift`` hold 14.6 ps at FF.
+     - no unmatched object. ``func`` worst setup / hold 44.0 / 20.5 ps at
+       SS, hold 5.3 ps at FF. ``shift`` hold 11.8 ps at FF.
    * - netlist with supplies
      - OpenROAD
      - 32,141 instances, each joined to ``VDD`` and ``VSS``
-     - 48,684 instances, each joined to ``VDD`` and ``VSS``
+     - 42,777 instances, each joined to ``VDD`` and ``VSS``
 
 The slacks of the readback come from OpenSTA on the views and are a record of
 what was read. The figures of record are sign-off's. A driven net without a
 load has no wire and is counted but not judged (499 in the partition, the
-dangling repair buffers and unused outputs, and 26 at the top, with the
+dangling repair buffers and unused outputs, and 4 at the top, the
 partitions' unread ``rec_eop``). Tap cells have no Liberty view and link as
 black boxes, which is the one warning that the readback allows.
 
 Hand-off reports
 ================
 
-``make reports`` writes three reports from the final databases into
-``build/reports/``, as text and as tables: the hold-buffer area and the clock
-insertion of both levels, given below, and the top's bands
-(``bands.txt``), given under Outlines and pins. The standard cells per level
-are in ``cell_counts.txt``. It fails when a figure is over its
-limit or a session's output is missing or cannot be read, and
-``make reports-fail`` shows it failing on such inputs. The tables below come
-from the run 10 layouts.
+``make reports`` writes its reports from the final databases into
+``build/reports/``. The hold-buffer area and the clock insertion of both
+levels are given below, and the top's regions (``bands.txt``) under Outlines
+and pins, each as text and as a table. The standard cells per level are in
+``cell_counts.txt``, the cells that each stage of the top adds in
+``added_cells.txt``, and the capture ports' hold in ``capture_hold.txt``,
+given under Ports and budgets. It fails when a figure is over its limit or a
+session's output is missing or cannot be read, and ``make reports-fail``
+shows it failing on such inputs. In the tables below the partition's rows
+come from the layouts of run 10 and the top's from those of run 12
+(trial 10).
 
 Hold buffers are the buffer instances that the router's hold repair names
 ``hold<N>``. Standard cells are each level's own, without macros,
@@ -287,11 +338,11 @@ partitions, tap cells and fillers.
      - under 8%
      - PASS
    * - ``towhee_ptg``
-     - 3,807
-     - 241.82
-     - 37,424
-     - 5,220.38
-     - 4.63%
+     - 3,643
+     - 239.96
+     - 33,885
+     - 4,997.81
+     - 4.80%
      - under 10%
      - PASS
 
@@ -379,60 +430,60 @@ there also contain the top's own sinks, and the mean is taken over all sinks.
      - ``cclk``
      - SS
      - 5,957
-     - 530.0
-     - 562.4
-     - 574.0
-     - 44.1
+     - 532.3
+     - 567.7
+     - 585.3
+     - 53.0
      - 595
      - PASS
    * - ``towhee_ptg``
      - ``cclk``
      - TT
      - 5,957
-     - 370.8
-     - 391.9
-     - 401.3
-     - 30.5
+     - 371.1
+     - 395.4
+     - 409.6
+     - 38.5
      - 595
      - PASS
    * - ``towhee_ptg``
      - ``cclk``
      - FF
      - 5,957
-     - 282.0
-     - 296.7
-     - 305.1
-     - 23.1
+     - 280.1
+     - 299.1
+     - 311.3
+     - 31.2
      - 595
      - PASS
    * - ``towhee_ptg``
      - ``aclk``
      - SS
      - 1,506
-     - 355.2
-     - 377.4
-     - 391.8
-     - 36.6
+     - 364.6
+     - 379.1
+     - 392.2
+     - 27.6
      - 420
      - PASS
    * - ``towhee_ptg``
      - ``aclk``
      - TT
      - 1,506
-     - 246.0
-     - 261.8
-     - 271.5
-     - 25.5
+     - 253.0
+     - 263.7
+     - 276.5
+     - 23.5
      - 420
      - PASS
    * - ``towhee_ptg``
      - ``aclk``
      - FF
      - 1,506
-     - 184.9
-     - 197.3
-     - 205.1
-     - 20.1
+     - 190.4
+     - 199.5
+     - 213.8
+     - 23.4
      - 420
      - PASS
 
@@ -451,136 +502,136 @@ there also contain the top's own sinks, and the mean is taken over all sinks.
    * - ``pclk0``
      - SS
      - 9,079
-     - 544.4
-     - 562.1
-     - 578.1
+     - 544.3
+     - 562.0
+     - 578.0
      - 33.7
      - 595
      - PASS
    * - ``pclk0``
      - TT
      - 9,079
-     - 381.2
-     - 392.9
-     - 404.8
+     - 381.1
+     - 392.8
+     - 404.7
      - 23.6
      - 595
      - PASS
    * - ``pclk0``
      - FF
      - 9,079
-     - 287.5
-     - 297.3
-     - 307.4
+     - 287.4
+     - 297.2
+     - 307.3
      - 19.9
      - 595
      - PASS
    * - ``pclk1``
      - SS
      - 9,079
-     - 544.4
-     - 562.1
-     - 578.1
+     - 544.3
+     - 562.0
+     - 578.0
      - 33.7
      - 595
      - PASS
    * - ``pclk1``
      - TT
      - 9,079
-     - 381.3
-     - 392.9
-     - 404.8
+     - 381.1
+     - 392.8
+     - 404.7
      - 23.6
      - 595
      - PASS
    * - ``pclk1``
      - FF
      - 9,079
-     - 287.6
-     - 297.3
-     - 307.5
+     - 287.4
+     - 297.2
+     - 307.3
      - 19.9
      - 595
      - PASS
    * - ``pclk2``
      - SS
      - 9,079
-     - 544.4
-     - 562.1
-     - 578.1
+     - 544.3
+     - 562.0
+     - 578.0
      - 33.7
      - 595
      - PASS
    * - ``pclk2``
      - TT
      - 9,079
-     - 381.2
-     - 392.9
-     - 404.8
+     - 381.1
+     - 392.8
+     - 404.7
      - 23.6
      - 595
      - PASS
    * - ``pclk2``
      - FF
      - 9,079
-     - 287.5
-     - 297.3
-     - 307.4
+     - 287.4
+     - 297.2
+     - 307.3
      - 19.9
      - 595
      - PASS
    * - ``pclk3``
      - SS
      - 9,079
-     - 544.6
-     - 562.3
-     - 578.3
+     - 544.3
+     - 562.0
+     - 578.0
      - 33.7
      - 595
      - PASS
    * - ``pclk3``
      - TT
      - 9,079
-     - 381.4
-     - 393.0
-     - 404.9
+     - 381.1
+     - 392.8
+     - 404.7
      - 23.6
      - 595
      - PASS
    * - ``pclk3``
      - FF
      - 9,079
-     - 287.6
-     - 297.4
-     - 307.5
+     - 287.4
+     - 297.2
+     - 307.3
      - 19.9
      - 595
      - PASS
    * - ``cclk``
      - SS
      - 7,117
-     - 526.6
-     - 558.4
-     - 574.0
-     - 47.4
+     - 532.3
+     - 566.1
+     - 585.3
+     - 53.0
      - 595
      - PASS
    * - ``cclk``
      - TT
      - 7,117
-     - 370.8
-     - 390.2
-     - 401.3
-     - 30.5
+     - 371.1
+     - 395.3
+     - 409.6
+     - 38.5
      - 595
      - PASS
    * - ``cclk``
      - FF
      - 7,117
-     - 282.0
-     - 296.2
-     - 305.1
-     - 23.1
+     - 280.1
+     - 299.5
+     - 311.3
+     - 31.2
      - 595
      - PASS
 
@@ -594,44 +645,44 @@ there also contain the top's own sinks, and the mean is taken over all sinks.
      - FF (ps)
    * - ``u_pipe0/pclk``
      - ``pclk0``
-     - 29.8
-     - 20.6
-     - 15.6
+     - 29.7
+     - 20.5
+     - 15.5
    * - ``u_pipe1/pclk``
      - ``pclk1``
-     - 29.9
-     - 20.7
-     - 15.6
+     - 29.7
+     - 20.5
+     - 15.5
    * - ``u_pipe2/pclk``
      - ``pclk2``
-     - 29.8
-     - 20.6
-     - 15.6
+     - 29.7
+     - 20.5
+     - 15.5
    * - ``u_pipe3/pclk``
      - ``pclk3``
-     - 30.0
-     - 20.8
-     - 15.7
+     - 29.7
+     - 20.5
+     - 15.5
    * - ``u_pipe0/cclk``
      - ``cclk``
-     - 245.2
-     - 174.5
-     - 135.2
+     - 268.2
+     - 190.2
+     - 145.8
    * - ``u_pipe1/cclk``
      - ``cclk``
-     - 245.3
-     - 174.6
-     - 135.2
+     - 267.1
+     - 189.1
+     - 144.7
    * - ``u_pipe2/cclk``
      - ``cclk``
-     - 248.8
-     - 177.9
-     - 138.4
+     - 266.8
+     - 188.8
+     - 144.3
    * - ``u_pipe3/cclk``
      - ``cclk``
-     - 248.5
-     - 177.7
-     - 138.1
+     - 265.9
+     - 187.9
+     - 143.4
 
 Clocks
 ======
@@ -677,8 +728,8 @@ Interface clock insertion
 
 The port budgets assume that the neighbour's tree at each interface is as
 long as the figure in the table of clocks above, and they count from the
-register nearest the mean arrival of the interface's clock, which lies 4 to
-23 ps after the mean of the port registers at SS. The port registers are the
+register nearest the mean arrival of the interface's clock, which the SDC
+views name as the reference pin of each port delay. The port registers are the
 registers that the input ports reach first and those that launch the outputs,
 on the interface's own clock. Clock gates are left out, as in the mean
 arrival of the constraints.
@@ -703,16 +754,16 @@ arrival of the constraints.
      - ``aclk``
      - 169
 
-``make interface-clocks`` measures them flat, on both
-levels' netlists and SPEFs, one corner per session, into
-``build/interface_clocks/``. The figures below come from the run 10 layouts
-of the top and the partition. Insertion is the nominal arrival from the
-block's clock pin (``aclk`` from the ``cclk`` pin), and the arrival midway
-between the early and late derates differs from it by less than 1 ps. The
-figures are given at SS. At TT and FF each figure is scaled by the ratio of
-the interface's own mean insertion at that corner to that at SS, on the
-assumption that the neighbours' trees are built from the same PDK cells and
-scale alike. The gap is the figure less the mean.
+``make interface-clocks`` measures them flat, on both levels' netlists and
+SPEFs, one corner per session, into ``build/interface_clocks/``. The figures
+below come from the top's layouts of run 12 (trial 10) with the partition's
+of run 10. Insertion is the nominal arrival from the block's clock pin
+(``aclk`` from the ``cclk`` pin), and the arrival midway between the early and
+late derates differs from it by less than 1 ps. The figures are given at SS.
+At TT and FF each figure is scaled by the ratio of the interface's own mean
+insertion at that corner to that at SS, on the assumption that the
+neighbours' trees are built from the same PDK cells and scale alike. The
+gap is the figure less the mean.
 
 Each side is given as the worst slack of the sign-off constraints and the
 slack with the neighbour's tree at the figure. A tree of ours shorter than
@@ -721,8 +772,8 @@ gives it setup, and data from a neighbour with the longer tree arrives late,
 which costs our setup and gives hold. The neighbour's tree takes the same
 derates as ours, late on the setup side and early on the hold side. The
 signed-off AXI input slacks also include a reconvergence credit between the
-reference register and the port registers (27.0 ps at SS, 17.9 ps at TT,
-13.2 ps at FF) that a neighbour's tree does not get. The target fails when a
+reference register and the port registers (26.1 ps at SS, 17.5 ps at TT,
+13.0 ps at FF) that a neighbour's tree does not get. The target fails when a
 side misses at any corner, and it passes at all three.
 
 .. list-table:: Capture, ``pclkN``
@@ -737,88 +788,88 @@ side misses at any corner, and it passes at all three.
      - Input hold, signed off / at figure (ps)
    * - SS
      - 0
-     - 539.7
+     - 539.5
      - 595.0
-     - 55.3
-     - +247.5 / +203.6
-     - +58.2 / +121.0
+     - 55.5
+     - +248.1 / +204.0
+     - +57.7 / +120.8
    * - SS
      - 1
-     - 539.7
+     - 539.5
      - 595.0
-     - 55.3
-     - +247.5 / +203.6
-     - +58.1 / +121.0
+     - 55.5
+     - +248.2 / +204.1
+     - +57.5 / +120.6
    * - SS
      - 2
-     - 539.7
+     - 539.5
      - 595.0
-     - 55.3
-     - +247.6 / +203.7
-     - +58.1 / +120.9
+     - 55.5
+     - +248.2 / +204.1
+     - +57.6 / +120.7
    * - SS
      - 3
-     - 539.9
+     - 539.5
      - 595.0
-     - 55.1
-     - +238.2 / +194.5
-     - +61.9 / +124.5
+     - 55.5
+     - +239.0 / +194.8
+     - +60.7 / +123.8
    * - TT
      - 0
-     - 377.6
+     - 377.4
      - 416.2
-     - 38.7
-     - +346.2 / +315.6
-     - +44.3 / +86.1
+     - 38.8
+     - +346.6 / +315.8
+     - +44.4 / +86.3
    * - TT
      - 1
-     - 377.6
-     - 416.3
-     - 38.7
-     - +346.2 / +315.6
-     - +44.4 / +86.1
+     - 377.4
+     - 416.2
+     - 38.8
+     - +346.7 / +315.9
+     - +44.2 / +86.1
    * - TT
      - 2
-     - 377.6
+     - 377.4
      - 416.2
-     - 38.7
-     - +346.3 / +315.6
-     - +44.2 / +85.9
+     - 38.8
+     - +346.7 / +315.9
+     - +44.4 / +86.3
    * - TT
      - 3
-     - 377.7
-     - 416.3
-     - 38.5
-     - +341.2 / +310.7
-     - +44.4 / +86.0
+     - 377.4
+     - 416.2
+     - 38.8
+     - +341.7 / +310.9
+     - +43.7 / +85.6
    * - FF
      - 0
-     - 285.5
+     - 285.3
      - 314.7
-     - 29.2
-     - +398.4 / +376.5
-     - +32.8 / +63.1
+     - 29.4
+     - +398.7 / +376.6
+     - +32.8 / +63.2
    * - FF
      - 1
-     - 285.6
-     - 314.8
-     - 29.2
-     - +398.4 / +376.5
-     - +32.8 / +63.1
+     - 285.4
+     - 314.7
+     - 29.4
+     - +398.8 / +376.7
+     - +32.8 / +63.2
    * - FF
      - 2
-     - 285.5
+     - 285.3
      - 314.7
-     - 29.2
-     - +398.5 / +376.5
-     - +32.7 / +63.0
+     - 29.4
+     - +398.8 / +376.7
+     - +32.8 / +63.2
    * - FF
      - 3
-     - 285.6
-     - 314.8
-     - 29.1
-     - +395.6 / +373.8
-     - +32.8 / +63.1
+     - 285.3
+     - 314.7
+     - 29.4
+     - +396.0 / +373.9
+     - +32.4 / +62.8
 
 .. list-table:: Report egress, ``cclk``
    :header-rows: 1
@@ -832,29 +883,29 @@ side misses at any corner, and it passes at all three.
      - Output setup, signed off / at figure (ps)
      - Output hold, signed off / at figure (ps)
    * - SS
-     - 552.7
+     - 553.1
      - 595.0
-     - 42.3
-     - +86.6 / +50.6
-     - +51.5 / +107.3
-     - +189.8 / +225.7
-     - +134.0 / +78.3
+     - 41.9
+     - +45.3 / +16.4
+     - +59.7 / +107.7
+     - +229.7 / +258.6
+     - +108.0 / +60.0
    * - TT
-     - 384.8
-     - 414.3
-     - 29.5
-     - +204.6 / +180.3
-     - +36.1 / +71.7
-     - +281.0 / +305.2
-     - +88.9 / +53.3
+     - 387.8
+     - 417.2
+     - 29.4
+     - +180.4 / +157.8
+     - +36.7 / +69.8
+     - +313.2 / +335.9
+     - +71.2 / +38.0
    * - FF
-     - 291.2
-     - 313.5
-     - 22.3
-     - +269.3 / +252.0
-     - +28.1 / +53.4
-     - +326.1 / +343.4
-     - +62.0 / +36.6
+     - 295.4
+     - 317.8
+     - 22.4
+     - +253.1 / +234.5
+     - +22.7 / +49.4
+     - +353.4 / +372.0
+     - +49.6 / +22.9
 
 .. list-table:: AXI4-Lite, ``aclk``
    :header-rows: 1
@@ -868,42 +919,42 @@ side misses at any corner, and it passes at all three.
      - Output setup, signed off / at figure (ps)
      - Output hold, signed off / at figure (ps)
    * - SS
-     - 361.1
+     - 371.2
      - 420.0
-     - 58.9
-     - +130.7 / +59.3
-     - +57.3 / +87.2
-     - +474.4 / +518.8
-     - +132.7 / +75.8
+     - 48.8
+     - +103.7 / +33.9
+     - +56.4 / +86.8
+     - +394.8 / +438.5
+     - +150.3 / +93.8
    * - TT
-     - 249.5
-     - 290.3
-     - 40.7
-     - +349.3 / +301.5
-     - +37.8 / +57.4
-     - +625.4 / +655.2
-     - +84.9 / +47.5
+     - 256.9
+     - 290.7
+     - 33.8
+     - +328.1 / +281.9
+     - +37.6 / +57.5
+     - +575.7 / +604.3
+     - +96.7 / +59.3
    * - FF
-     - 187.0
-     - 217.5
-     - 30.5
-     - +462.8 / +428.7
-     - +27.1 / +40.7
-     - +709.1 / +730.1
-     - +58.0 / +31.2
+     - 192.9
+     - 218.3
+     - 25.4
+     - +444.8 / +412.5
+     - +26.6 / +40.5
+     - +676.2 / +695.5
+     - +66.4 / +39.4
 
 Every interface closes with its neighbour at the figure, and the least
-margin is 31.2 ps on AXI output hold at FF. The trees should not be trimmed
-to the figures. The means lie 42 to 59 ps under them at SS, but the latest
-sinks already lie within 17 to 28 ps of the 595 ps and 420 ps caps,
-so the skew of the trees leaves no room to raise the mean to the figure
-without going over the caps. The top's trim stage pads the ``cclk`` root and
-the ``aclk`` gate until the latest sink is within 560 to 590 ps and 380 to
-418 ps, nominal at SS, and both are inside (574.0 ps and 391.8 ps). Moving the
-egress and AXI means onto their figures would take 42.3 ps more on the
-``cclk`` root and 58.9 ps more on the ``aclk`` gate, which puts the latest
-sinks near 616 ps and 451 ps. The gaps are therefore left in place and are
-covered by the slack above.
+margin is 16.4 ps on the egress input setup (``egr_ready``) at SS. The trees
+should not be trimmed to the figures. The means lie 42 to 56 ps under them at
+SS, but the latest sinks already lie within 10 to 28 ps of the 595 ps and
+420 ps caps, so the skew of the trees leaves no room to raise the mean to the
+figure without going over the caps. The top's trim stage pads the ``cclk``
+root and the ``aclk`` gate until the latest sink is within 560 to 590 ps and
+380 to 418 ps, nominal at SS, and both are inside (585.3 ps and 392.2 ps).
+Moving the egress and AXI means onto their figures would take 41.9 ps more on
+the ``cclk`` root and 48.8 ps more on the ``aclk`` gate, which puts the
+latest sinks near 627 ps and 441 ps. The gaps are therefore left in place
+and are covered by the slack above.
 
 Ports and budgets
 =================
@@ -956,6 +1007,31 @@ The top's capture pins repeat the x positions of the partition pins that they
 feed, so each pipe's bus is routed straight up into its partition.
 ``crst_n``, ``cclk`` and ``aclk_phase`` stand at the middle of the north
 edge, with the egress pins on either side of them.
+
+Every port that switches has one port buffer at the top, the capture ports
+included, because sign-off requires a buffer or pad at each. The capture
+port buffers stand in the strip under the partitions, under their pins. The
+flow repairs no hold on the capture ports, since the top's constraints time
+them against the capture flops inside the partition's timing view.
+``make capture-hold`` reads their worst hold at each corner on the placed
+and the routed top into ``build/reports/capture_hold.txt``, and
+``make reports`` runs it too.
+
+.. list-table:: Worst hold of the capture ports, run 12 (trial 10)
+   :header-rows: 1
+
+   * - Layout
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - placed, wires estimated from placement
+     - +58.4
+     - +40.7
+     - +31.8
+   * - routed, extracted
+     - +53.8
+     - +39.3
+     - +30.4
 
 Resets
 ======
@@ -1079,12 +1155,14 @@ it.
 The chains are stitched by the layout and exist only in the routed netlists
 (``scan_chains.txt`` of each level lists them by clock). ``make scan-shift``
 shifts a pattern through every chain of both levels' routed netlists with the
-simulator, and all 4 partition chains and all 16 top chains passed in run 10.
-The shift mode's timing is signed off at SS, TT and FF with the functional
-mode. In run 10 the top's worst shift slacks were +2,099 ps of setup between
-registers and +161.5 ps at ``scan_out`` at SS, and hold +21.5, +13.1 and
-+7.3 ps at SS, TT and FF. No ATPG pattern
-set or fault coverage figure is produced here.
+simulator. All 4 partition chains and all 16 top chains passed on the
+layouts of run 12 (trial 10), whose partition is that of run 10. The shift
+mode's timing is signed off at SS, TT and FF with the functional mode.
+
+In run 13 sign-off gives the top's worst shift
+slacks as +2,086 ps of setup between registers and +110.4 ps at ``scan_out``
+at SS, and hold +20.2, +11.5 and +4.5 ps at SS, TT and FF. No ATPG pattern set or fault
+coverage figure is produced here.
 
 Power
 =====
@@ -1110,7 +1188,7 @@ partition over its M5 pins and the top over its M9 pins as ideal sources. The
 chip must therefore bring both rails to every M9 strap with its own drop
 outside these figures.
 
-.. list-table:: Static IR drop, run 10
+.. list-table:: Static IR drop, partition from run 10, top from run 13
    :header-rows: 1
 
    * - Level
@@ -1123,7 +1201,7 @@ outside these figures.
      - 1.0%
    * - ``towhee_ptg``, own grid
      - 0.85% (5.94 mV)
-     - 0.81% (5.67 mV)
+     - 0.75% (5.26 mV)
      - 1.5%
 
 The worst drops of the two levels added give at most 1.19% (0.34% + 0.85%),
@@ -1137,7 +1215,7 @@ typical-only Liberty models and the specification's fixed figures for IR
 analysis (2.5 mW a queue macro, 1.2 mW a table macro) give, so every figure
 that includes them is an estimate.
 
-.. list-table:: Power at TT on the workload run, run 10
+.. list-table:: Power at TT on the workload run, partition from run 10, top from run 13
    :header-rows: 1
 
    * - Part
@@ -1149,18 +1227,18 @@ that includes them is an estimate.
    * - one partition
      - 27.27
    * - top, own standard cells
-     - 8.23
+     - 8.10
    * - top, eight queue macros (estimate)
-     - 44.05
+     - 44.07
    * - four partitions
      - 109.08
    * - whole block
-     - 161.36
+     - 161.24
 
 Open items
 ==========
 
-Both levels end in SIGNOFF PASS with an empty pending list. The items below
+Both levels end in SIGNOFF PASS with an empty pending list (run 13). The items below
 are open for the chip team, each with what stands in for it.
 
 .. list-table::
@@ -1170,9 +1248,10 @@ are open for the chip team, each with what stands in for it.
      - Best figure and cause
      - Stand-in
    * - Size against the customer's estimate of about 117,000 cells
-     - 147,277 cells placed and 158,160 routed for the block (run 10). The
-       top's placed netlist adds port, repair and long-wire buffers to its
-       22,278 synthesized cells, and routing adds trees and hold buffers.
+     - 140,038 cells placed and 154,621 routed for the block (partition from
+       run 10, top from run 12, trial 10). The top's placed netlist adds
+       port, repair and long-wire buffers to its 22,278 synthesized cells,
+       and routing adds trees and hold buffers.
      - None. No function was cut or padded.
    * - Macro models
      - The queue and table macros have typical views only, and no drawn
@@ -1199,18 +1278,20 @@ are open for the chip team, each with what stands in for it.
      - None needed for AXI, which allows the delay. The specification states
        it under Crossings.
    * - DRC coverage
-     - Sign-off's deck ran on 36 of the partition's 126 windows and 267 of
-       the top's 1,334 in each of three draws (run 09's, which run 10 drew
-       again, and seeds 2 and 3 on run 09's build, ``runs/09_release.rst``),
-       and all passed. The draws' overlap
-       was not measured. Its markers in up to 11 and 18 rules that stock
-       blocks break too are not judged.
+     - Sign-off's deck ran on 36 of the partition's 126 windows in each of
+       three draws (run 09's, which run 10 drew again, and seeds 2 and 3 on
+       run 09's build, in Run 09: release 1.0, section Further DRC windows),
+       and all passed. The top's deck ran on 221 of its 1,102 windows in
+       run 13, and all passed. The draws' overlap was not measured. Markers
+       in rules that stock blocks break too (up to 11 in the partition, 18
+       at the top) are not judged.
      - None beyond the further draws.
    * - Tree means under the insertion figures
-     - The port registers' means lie 42 to 59 ps under the 595 and 420 ps
-       figures at SS, while the latest sinks lie 17 to 28 ps under the caps.
+     - The port registers' means lie 42 to 56 ps under the 595 and 420 ps
+       figures at SS, while the latest sinks lie 10 to 28 ps under the caps
+       (run 12, trial 10).
      - ``make interface-clocks``: every interface closes with the
-       neighbours' trees at their figures (least +31.2 ps).
+       neighbours' trees at their figures (least +16.4 ps).
    * - Test patterns
      - No ATPG pattern set or fault coverage is produced.
      - ``make scan-shift`` shifts every chain of both routed netlists.

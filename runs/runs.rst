@@ -138,3 +138,14 @@ macros.
      - 0
      - 0
      - 28,107 placed, 31,585 final (trial 8)
+   * - 13
+     - both
+     - release 1.1 (4a1b00d): clean-checkout ``make signoff`` with the
+       release bars (PASS at both levels), the partition's layouts identical
+       to run 10's and the top's to run 12's trial 10
+     - +89.0 (partition), +48.1 (top)
+     - 0
+     - +2.3 (partition), +4.5 (top), capture +32.4 at FF (flat)
+     - 0
+     - 0
+     - 30,184 / 33,885 cells, top 29,706 placed
