@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before design work (rows DR-1 to
 DR-11), and its later changes were reviewed in the same way (rows R2-1 to
-R2-3, and rows DR-12 to DR-16 for release 1.1's outline of the top). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
+R2-3, rows DR-12 to DR-16 for release 1.1's outline of the top, and rows
+R4-1 to R4-8 for the specification of that outline as built, reviewed once
+with only the requirements and the specification in hand). Rows R3-1 to R3-7 are faults that the testbench and the first synthesis
 and placement runs found in the RTL and that changed the architecture, with
 the fix now in the specification. Rows M-1 and M-2 are mutants that survive
 the sign-off mutant check, settled by equivalence or by a run of the
@@ -273,6 +275,74 @@ sign-off items name the run record that holds their result.
        of the cells that each step adds, by net group, came before the fixes.
      - run 11 (the count on release 1.0.1's top), and ``make added-cells``
        with the cell counts per stage in ``make reports``
+   * - R4-1
+     - The shift constraints disable the scan flops' D-pin checks, and the
+       capture ports load only scan flops, yet a layout without capture port
+       buffers was said to fail the capture ports' hold in the shift mode by
+       12.6 ps at FF, with no reason or budget given.
+     - serious
+     - The specification gives the cause. The partition's timing view is
+       written for the functional mode and keeps its capture pins' hold
+       checks in the shift mode, where the bits launch from the tester's
+       mean clock with no delay. Each capture port keeps its port buffer.
+     - the top's sign-off of run 13 (hold in the shift mode at SS, TT and FF,
+       +4.5 ps at worst), and that of run 12's trial 8 without the buffers
+       (-12.6 ps at FF)
+   * - R4-2
+     - The heights table counted the halos as rows. The strip under the
+       partitions has 613.3 um2 of rows, which is 4 rows and not 12, the
+       space to the macros 8 and not 16, and the pin strip 15 full rows.
+     - moderate
+     - The table gives the rows that the halos leave.
+     - band report of run 13 (row area per region)
+   * - R4-3
+     - The capture ports' budget row said that release 1.0.1 alone had the
+       port buffer, while release 1.1 keeps it.
+     - minor
+     - The row gives 15 ps for the port buffer and the wire.
+     - capture hold in flat timing of run 13 (+32.4 ps at FF)
+   * - R4-4
+     - The partition's capture hold budget holds 20 ps against the top's
+       25 ps, and the capture tree has no common point with the launch tree,
+       so the partition's input path needs more than one hold buffer per bit.
+     - minor
+     - No change, since the partition is not laid out again and meets its
+       budget in its own sign-off.
+     - the partition's sign-off in run 13 (+2.3 ps hold at FF), and the
+       capture ports' hold at the top (+30.4 ps at FF from the launch
+       clocks, ``make capture-hold``)
+   * - R4-5
+     - The core was said to be as wide as the four partitions and three
+       channels, but these sum to 566.19 um of the 567.864 um.
+     - minor
+     - The specification gives the partitions' pitch on the 0.432 um grid
+       and their x positions.
+     - ``make floorplan-check-top`` in run 13 (capture pins under their
+       partitions, channels of 10.96 um)
+   * - R4-6
+     - The north pins were said to put at least 157 pins over a macro or its
+       halo, which their positions do not give.
+     - minor
+     - The specification gives the count from the layout, 81 pins.
+     - the routed top of run 13
+   * - R4-7
+     - The ``rec_*`` pins cannot be centred under every queue, because the
+       hardened partition has one pin plan and the pairs are shifted by 36,
+       12, -12 and -36 um.
+     - minor
+     - The specification says that the record wires take up the offset above
+       the partitions.
+     - detailed routing of run 13 with no violation, and global routing with
+       no overflow
+   * - R4-8
+     - The port buffers were given as 2,933 while the band report counts
+       2,960, and a north port buffer stands 87.2 um from its pin although
+       the pin strip gives rows under every pin.
+     - minor
+     - The counts differ by the 32 scan port buffers of the chains, less 5
+       that repair took out. Distance to the pin has no limit here, and the
+       band report states the mean and the largest.
+     - band report of run 13 (392 north port buffers, 11.8 um on average)
    * - M-1
      - A mutant of ``ptg_aclk_gen`` that sets the start flag ``started`` when
        ``toggle`` is low, not high, survives the sign-off mutant check. It

@@ -66,7 +66,8 @@ reuses, and the top's layout of run 12 (``runs/12_top_outline.rst``).
 The block as placed is about 140,000 cells and as routed 155,000, over the
 estimate. The first synthesis (run 01) already gave 25,268 cells for the
 partition at depth 4 and 27,355 for the top's own logic. At the top,
-placement adds the port buffers (2,933) and the buffers of design and setup
+placement adds the port buffers (2,933, and 32 scan port buffers with the
+chains) and the buffers of design and setup
 repair, and routing adds the clock trees and the hold buffers (2,159 in each
 partition and 3,643 at the top). Release 1.0.1's top placed 36,945 cells,
 because the placer kept its own repair (runs 11 and 12). No function was cut
@@ -1184,8 +1185,10 @@ On the south edge a pitch of four tracks would span 123.3 um of the 132.6 um
 edge. Three tracks leave two free tracks between neighbours for the router and
 about 20 um at each end, and a pin that falls on an M5 power strap moves to the
 next free track. The capture pins are in bit order with ``pclk`` at the
-middle. On the north edge the ``rec_*`` pins are centred under the queue
-above.
+middle. On the north edge the ``rec_*`` pins lie in the middle, under the
+queue pair above, which the top shifts by up to 36 um towards the middle of
+the die. The record wires take up that offset in the space above the
+partitions.
 
 Top outline
 -----------
@@ -1206,9 +1209,13 @@ towards the middle of the die, because the assembly reads all four queues in
 one cycle. The queue band runs from the partitions' north edge to the macros'
 halo, and a pin strip of rows lies above it, under the north pins.
 
-The core is as wide as the four partitions (133.326 um each) and the three
-channels, 567.864 um. Its height is the sum of the parts below, so the die is
-570.024 um by 186.60 um (106,366 um2), within the limit of 108,000 um2.
+The core is 567.864 um wide, as in release 1.0.1. The four partitions
+(133.326 um each) stand at a pitch of 144.288 um on the 0.432 um grid of the
+sites and M5 tracks, from x = 2.16 to 568.35 um in the die, so the row of
+partitions and channels takes 566.19 um of it. The core's height is the sum
+of the parts below, so the die is 570.024 um by 186.60 um (106,366 um2),
+within the limit of 108,000 um2. The partitions' and macros' halos hold no
+rows, so the strips give fewer rows than their heights.
 
 .. list-table:: Heights of the top's core
    :header-rows: 1
@@ -1218,16 +1225,17 @@ channels, 567.864 um. Its height is the sum of the parts below, so the die is
      - Set by
    * - strip under the partitions
      - 3.24
-     - 12 rows for the capture port buffers and the four ``pclkN`` root
-       buffers, and the partition row's 2.16 um snap, which puts the
-       partitions at y = 4.32 um in the die
+     - 4 rows (1.08 um) under the partitions' 2.16 um halo, for the capture
+       port buffers and the four ``pclkN`` root buffers, and the partition
+       row's 2.16 um snap, which puts the partitions at y = 4.32 um in the die
    * - partitions
      - 84.24
      - the partition's outline
    * - space to the queue macros
      - 6.48
-     - the queue macros' 2.16 um halo and 16 rows along the partitions'
-       north pins, where the records and settings enter and leave them
+     - the partitions' and the queue macros' 2.16 um halos and 8 rows
+       (2.16 um) along the partitions' north pins, where the records and
+       settings enter and leave them
    * - queue macros
      - 84.0
      - the macro
@@ -1236,19 +1244,20 @@ channels, 567.864 um. Its height is the sum of the parts below, so the die is
      - the macro's halo
    * - pin strip
      - 4.32
-     - 16 rows for the port buffers of the north pins that lie over macros
+     - 15 full rows and a row cut by the halos (2,407.7 um2 of rows), for the
+       port buffers of the north pins that lie over macros
    * - core
      - 184.44
      -
 
 The north edge holds 404 pins (egress 260, AXI 107, ``cclk``, ``crst_n`` and
 ``aclk_phase``, test 34). On M5 at a pitch of 0.24 um (five tracks) they span
-98.64 um, from x = 217.33 to 315.97 um, in the order of release 1.0. The rows
-between ``u_queue1.u_ram_lo`` and ``u_queue2.u_ram_hi`` span only 61.04 um, so
-at least 157 pins lie over a macro or its halo. Without rows above the halo,
-72 AXI pins and seven egress pins (``egr_ready`` among them) would have no
-row within 5 to 20 um for a port buffer. The pin strip gives every north pin
-rows right under it. The top routes M1 to M7, and M8 and M9 carry the power
+98.64 um with the gaps between their groups, from x = 217.33 to 315.97 um, in
+the order of release 1.0. The rows between ``u_queue1.u_ram_lo`` and
+``u_queue2.u_ram_hi`` span only 61.04 um, and 81 pins lie over
+``u_queue1.u_ram_lo`` or its halo (run 13). Without rows above the halo, their
+port buffers would have no row within 5 to 20 um. The pin strip gives every
+north pin rows right under it. The top routes M1 to M7, and M8 and M9 carry the power
 mesh, which reaches the partitions' M5 pins through M6, M7 and M8 straps of
 their own over each partition.
 
@@ -1257,8 +1266,12 @@ buffer or pad at each. This holds for the 2,564 capture ports too, although
 their only loads are partition pins that the partition buffers itself. A
 layout without their buffers (run 12, trial 8) failed the top's sign-off on
 the port-buffer item at every capture port, and on the capture ports' hold in
-the shift mode by up to 12.6 ps at FF, where the launch is the tester's
-mean clock and no longer the pipe's tree. The capture port buffers stand in
+the shift mode by up to 12.6 ps at FF. In the shift mode the partition's
+timing view, which is written for the functional mode, keeps the hold checks
+of its capture pins, the capture bits launch from the tester's mean clock
+with no delay, and the view asks 251 ps of hold at FF, which the capture
+flops' clock inside the partition sets. With the port buffer these checks
+pass at SS, TT and FF in the top's sign-off (run 13). The capture port buffers stand in
 the strip under the partitions, under their pins, with the four ``pclkN``
 root buffers, which the top trims ``pclkN`` with. The flow repairs no hold on
 the capture ports, because the top's constraints time them against the
@@ -1509,9 +1522,9 @@ its port registers, with the same drivers and loads.
    * - ``cap_valid``, ``cap_data``
      - func, pclk
      - valid 345 ps, held 20 ps
-     - the top's 330 and 25 ps, with 15 ps for the top's wire (and for its
-       port buffer, which release 1.0.1 had) and 5 ps of clock-to-data wire
-       skew, since the partition pins lie right above the top's ports
+     - the top's 330 and 25 ps, with 15 ps for the top's port buffer and
+       wire and 5 ps of clock-to-data wire skew, since the partition pins lie
+       right above the top's ports
    * - ``rec_*``
      - func, ``cclk``
      - 470 ps in and out

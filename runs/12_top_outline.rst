@@ -228,3 +228,11 @@ routing passed and renewed the record's area, wire length and slack
 figures. The power total there counts no partition power, because no
 sign-off report of the partition lay in that build, so the record keeps
 release 1.0.1's power figure.
+
+.. image:: towhee_ptg_floorplan.png
+   :width: 900
+
+Trial 10's top as routed, drawn by ``make floorplan-picture``: the top's
+logic gathers between the queue pairs of pipes 1 and 2, the queue logic
+stands between and beside each pair, and the dashed strip along the north
+edge is the pin strip.
