@@ -37,13 +37,16 @@ ROUTE_STEPS := \
   6_final:5_4_eco:common/final.tcl
 
 # At the top the routed clock trees come out 40 to 60 ps faster than their
-# estimate, so their delays are trimmed again on the extracted wires.
+# estimate, so their delays are trimmed again on the extracted wires. Then
+# logic cells with setup slack to spare take a higher threshold voltage
+# (power recovery), which changes no wire.
 TOP_TRIM_STEPS := \
   6_1_trim:6_final:towhee_ptg/trim.tcl \
-  6_2_final:6_1_trim:common/final.tcl
+  6_2_power:6_1_trim:towhee_ptg/power.tcl \
+  6_3_final:6_2_power:common/final.tcl
 
 LAST_STAGE_ptg_pipe := 6_final
-LAST_STAGE_towhee_ptg := 6_2_final
+LAST_STAGE_towhee_ptg := 6_3_final
 
 # the ECO mends the shift mode's reset release with its sign-off constraints
 extra_inputs_5_4_eco = constraints/LEVEL_shift.sdc
