@@ -24,6 +24,28 @@ repair_design
 if {[info exists place_setup_repair] && $place_setup_repair} {
   repair_timing -setup
 }
+# Where a level asks for it, the setup repair's own buffers on paths that
+# keep more than the given slack in ps come out again, and design repair
+# mends the slew, load and wire length that they served.
+if {[info exists place_buffer_recovery_slack]} {
+  set recovered {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match rebuffer* $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set slack [get_property [get_pins $name/Y] slack_max]
+      if {[string is double -strict $slack] && $slack > $place_buffer_recovery_slack} {
+        lappend recovered $name
+      }
+    }
+  }
+  puts "setup repair buffers taken out: [llength $recovered]"
+  # remove_buffers with no name strips every buffer
+  if {[llength $recovered] > 0} {
+    remove_buffers {*}$recovered
+    estimate_parasitics -placement
+    repair_design
+  }
+}
 
 report_stage 3_1_global_place
 

@@ -50,6 +50,10 @@ set max_routing_layer M7
 set place_density 0.5
 set place_options {-keep_resize_below_overflow 0}
 set place_setup_repair 1
+# The setup repair at placement buffers nets of the partitions' record
+# outputs and others that keep hundreds of ps once placed; its buffers on
+# paths with more than this slack in ps come out again.
+set place_buffer_recovery_slack 200
 # Port buffers stand within 20 um of their pins, where the wire costs under
 # 5 ps of a port's budget at SS (BUFx4 driver, the platform's signal wire).
 set port_buffer_reach 20
