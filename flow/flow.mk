@@ -37,19 +37,22 @@ ROUTE_STEPS := \
   6_final:5_4_eco:common/final.tcl
 
 # At the top the routed clock trees come out 40 to 60 ps faster than their
-# estimate, so their delays are trimmed again on the extracted wires. Then
-# logic cells with setup slack to spare take a higher threshold voltage
-# (power recovery), which changes no wire.
+# estimate, so their delays are trimmed again on the extracted wires. The
+# scan outputs, which only the shift mode times, are then repaired under its
+# constraints, and logic cells with setup slack to spare take a higher
+# threshold voltage (power recovery), which changes no wire.
 TOP_TRIM_STEPS := \
   6_1_trim:6_final:towhee_ptg/trim.tcl \
-  6_2_power:6_1_trim:towhee_ptg/power.tcl \
-  6_3_final:6_2_power:common/final.tcl
+  6_2_shift:6_1_trim:towhee_ptg/shift_eco.tcl \
+  6_3_power:6_2_shift:towhee_ptg/power.tcl \
+  6_4_final:6_3_power:common/final.tcl
 
 LAST_STAGE_ptg_pipe := 6_final
-LAST_STAGE_towhee_ptg := 6_3_final
+LAST_STAGE_towhee_ptg := 6_4_final
 
-# the ECO mends the shift mode's reset release with its sign-off constraints
+# the ECOs read the shift mode's sign-off constraints
 extra_inputs_5_4_eco = constraints/LEVEL_shift.sdc
+extra_inputs_6_2_shift = constraints/LEVEL_shift.sdc
 
 ROUTE_SDC_ptg_pipe := constraints/ptg_pipe_flow.sdc
 ROUTE_SDC_towhee_ptg := constraints/towhee_ptg_flow.sdc

@@ -29,7 +29,7 @@ REPORT_PLACED_BAND_FILE := $(REPORT_SESSIONS)/towhee_ptg_placed.bands
 # cells that each stage of the top adds after synthesis, from the stage
 # databases (the layout tool reads them), with the scan stage as the
 # synthesized netlist
-ADDED_STAGES := 2_2_scan 3_1_global_place 3_3_detail_place 4_1_cts 4_2_repair 5_1_global_route 5_4_eco 6_2_power 6_3_final
+ADDED_STAGES := 2_2_scan 3_1_global_place 3_3_detail_place 4_1_cts 4_2_repair 5_1_global_route 5_4_eco 6_2_shift 6_3_power 6_4_final
 ADDED_DIR := $(REPORT_SESSIONS)/added
 ADDED_LISTS := $(foreach stage,$(ADDED_STAGES),$(ADDED_DIR)/$(stage).tsv)
 

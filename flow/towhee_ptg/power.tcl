@@ -102,6 +102,9 @@ foreach inst [$block getInsts] {
 }
 puts "power recovery: [dict size $candidates] candidate cells; kept: $kept"
 
+# A cell that no path of the flow's constraints times, such as those on the
+# scan outputs, which only the shift mode times, reads as having no slack and
+# keeps its cell.
 proc cell_slack {name} {
   global candidates
   set worst 1e9
@@ -110,6 +113,9 @@ proc cell_slack {name} {
     if {[string is double -strict $slack]} {
       set worst [expr {min($worst, $slack)}]
     }
+  }
+  if {$worst == 1e9} {
+    return -1e9
   }
   return $worst
 }
