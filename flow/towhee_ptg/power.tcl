@@ -5,9 +5,10 @@ source $::env(FLOW_DIR)/common/open.tcl
 # Power recovery on the routed layout: a logic cell whose paths keep setup
 # slack takes a higher threshold voltage of the same cell, SLVT to LVT and
 # then LVT to RVT. The flavors of a cell share their outline and pins, so
-# the wires stay as they are. Registers, clock gates, latches and the clock
-# network keep their cells, so clock arrivals and the registers' own timing
-# stay as they were; a slower data cell only adds to hold slack.
+# the wires stay as they are. Clock gates, latches and the clock network keep
+# their cells, so clock arrivals stay as they were; a slower data cell only
+# adds to hold slack, and a register swaps only where its data inputs keep
+# their hold floor.
 
 # A logic cell takes the next higher threshold voltage where its paths keep
 # this much setup slack in ps on the flow's constraints at every corner, and
@@ -16,6 +17,8 @@ source $::env(FLOW_DIR)/common/open.tcl
 set power_swap_margin 45
 set power_swap_floor 30
 set power_swap_batch 200
+# a register keeps its swap only while its data inputs keep this much hold
+set power_hold_floor 15
 
 # extracted wires of this database, at every corner
 extract_parasitics -ext_model_file $rc_rules
@@ -80,25 +83,51 @@ foreach inst [$block getInsts] {
   if {[slower_master $name] eq ""} {
     continue
   }
-  if {[regexp {^(DFF|SDF|ICG|DLL|DHL|DLH|ASYNC)} $name]} {
+  # clock gates and latches keep their cells, and so do registers that
+  # drive a clock
+  if {[regexp {^(ICG|DLL|DHL|DLH|ASYNC)} $name]} {
     dict incr kept register
     continue
   }
-  if {[on_clock_network $inst]} {
+  set register [regexp {^(DFF|SDF)} $name]
+  if {$register} {
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
+      dict incr kept register
+      continue
+    }
+  } elseif {[on_clock_network $inst]} {
     dict incr kept clock
     continue
   }
-  set outputs {}
+  # the pins whose setup slack counts (a register's data inputs too), and a
+  # register's data inputs, whose hold a slower register may take from
+  set timed {}
+  set held {}
   foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND CLOCK} || [$mterm getName] eq "CLK"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[$mterm getName]]
     if {[$iterm isOutputSignal]} {
-      lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend timed $pin
+    } elseif {$register && [$iterm isInputSignal]} {
+      lappend timed $pin
+      lappend held $pin
     }
   }
-  if {[llength $outputs] == 0} {
+  if {[llength $timed] == 0} {
     dict incr kept other
     continue
   }
-  dict set candidates [$inst getName] [list $inst $outputs]
+  dict set candidates [$inst getName] [list $inst $timed $held]
 }
 puts "power recovery: [dict size $candidates] candidate cells; kept: $kept"
 
@@ -120,6 +149,19 @@ proc cell_slack {name} {
   return $worst
 }
 
+# hold at a register's data inputs
+proc cell_hold {name} {
+  global candidates
+  set worst 1e9
+  foreach pin [lindex [dict get $candidates $name] 2] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 set base_setup [worst_slack -max]
 set base_hold [worst_slack -min]
 set base_violators [violators]
@@ -131,7 +173,7 @@ leakage_report "before"
 # of the batch keeps at least the floor; a failing batch is halved down to
 # single cells
 proc try_swap {names} {
-  global candidates power_swap_floor base_setup
+  global candidates power_swap_floor power_hold_floor base_setup base_hold
   set done {}
   foreach name $names {
     set inst [lindex [dict get $candidates $name] 0]
@@ -141,10 +183,10 @@ proc try_swap {names} {
     }
     lappend done $inst $old
   }
-  set ok [expr {[worst_slack -max] >= $base_setup - 0.05}]
+  set ok [expr {[worst_slack -max] >= $base_setup - 0.05 && [worst_slack -min] >= $base_hold - 0.05}]
   if {$ok} {
     foreach name $names {
-      if {[cell_slack $name] < $power_swap_floor} {
+      if {[cell_slack $name] < $power_swap_floor || [cell_hold $name] < $power_hold_floor} {
         set ok 0
         break
       }
