@@ -55,20 +55,20 @@ towhee_ptg,bench_pclk_slow_overflow_distance_max,14
 towhee_ptg,bench_pclk_slow_record_spacing_min,11
 towhee_ptg,bench_reset_queue_discards,8
 towhee_ptg,bench_reset_records_lost,20
-towhee_ptg,cell_area_um2,5003.74
+towhee_ptg,cell_area_um2,5033.05
 towhee_ptg,core_area_um2,104720
 towhee_ptg,die_area_um2,106366
 towhee_ptg,excepted_endpoints,1936
 towhee_ptg,exceptions,16
-towhee_ptg,hold_slack_ns,0.00793
+towhee_ptg,hold_slack_ns,0.006692
 towhee_ptg,max_delays_ns,3.682
 towhee_ptg,multicycles,1
 towhee_ptg,period_ns,0.941
-towhee_ptg,power_mw,161.372
-towhee_ptg,setup_slack_ns,0.020726
+towhee_ptg,power_mw,161.347
+towhee_ptg,setup_slack_ns,0.038571
 towhee_ptg,synth_cells,22109
 towhee_ptg,timed_endpoints,31045
-towhee_ptg,wire_length_um,601960
+towhee_ptg,wire_length_um,600972
 towhee_ptg_1125,bench_capture_cycles_per_candidate,1
 towhee_ptg_1125,bench_egress_cycles_per_report,5
 towhee_ptg_1125,bench_pclk_fast_egress_cycles_per_report,5
@@ -79,17 +79,17 @@ towhee_ptg_1125,bench_pclk_slow_overflow_distance_max,14
 towhee_ptg_1125,bench_pclk_slow_record_spacing_min,11
 towhee_ptg_1125,bench_reset_queue_discards,8
 towhee_ptg_1125,bench_reset_records_lost,20
-towhee_ptg_1125,cell_area_um2,5003.74
+towhee_ptg_1125,cell_area_um2,5033.05
 towhee_ptg_1125,core_area_um2,104720
 towhee_ptg_1125,die_area_um2,106366
 towhee_ptg_1125,excepted_endpoints,1936
 towhee_ptg_1125,exceptions,16
-towhee_ptg_1125,hold_slack_ns,0.00793
+towhee_ptg_1125,hold_slack_ns,0.006692
 towhee_ptg_1125,max_delays_ns,3.55
 towhee_ptg_1125,multicycles,1
 towhee_ptg_1125,period_ns,0.888
-towhee_ptg_1125,power_mw,170.942
-towhee_ptg_1125,setup_slack_ns,0.020726
+towhee_ptg_1125,power_mw,170.917
+towhee_ptg_1125,setup_slack_ns,0.021598
 towhee_ptg_1125,synth_cells,22109
 towhee_ptg_1125,timed_endpoints,31045
-towhee_ptg_1125,wire_length_um,601960
+towhee_ptg_1125,wire_length_um,600972
