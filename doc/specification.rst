@@ -1357,7 +1357,12 @@ added 9,610 buffers for its estimate, and the repair after the clock tree
 took out 4,120 of the placement's buffers without losing slack (run 11).
 Design repair for slew and wire length and then setup repair run at
 placement instead. The top's own standard cells then number 29,706 when
-placed (36,945 in release 1.0.1), against the limit of 30,000.
+placed (36,945 in release 1.0.1), against the limit of 30,000. Laid out at
+888 ps for the 1.125 GHz grade, the setup repair at placement put in 2,009
+buffers of its own, most on paths that keep hundreds of ps once it is done,
+and the top placed 30,259 cells (run 16). Its buffers on paths that keep
+more than 200 ps now come out again after it, and design repair puts back
+what slew, load and wire length need: the top places 28,544 cells (run 17).
 
 Utilization is the standard-cell area over the row area left outside the
 macros, the partitions, their halos and any placement blockage, with taps, end

@@ -183,3 +183,15 @@ macros.
      - 0
      - 0 (221 of 1,102 windows at the top)
      - 30,184 / 33,942 cells, top 30,259 placed
+   * - 17
+     - ``towhee_ptg``
+     - the top laid out again: the setup repair's spare buffers out at
+       placement, a shift-mode ECO and power recovery on the routed layout;
+       sign-off of both top configurations with ``--record`` (PASS)
+     - +38.6 / +21.6 (top); interfaces +26.1 (``egr_ready``) and +72.4 (AXI)
+       at 1.125 GHz
+     - 0
+     - +6.7 (top), capture +9.7 at FF in the shift mode
+     - 0
+     - 0 (221 of 1,102 windows at the top)
+     - 28,544 placed, 32,716 final (top); own power 8.208 / 8.696 mW
