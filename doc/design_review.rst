@@ -364,8 +364,9 @@ sign-off items name the run record that holds their result.
        port buffer stands within 20 um of its pin (specification, Budgets
        and Top outline). Setup repair at the grade took more than the
        needed 44 ps out of the path, so the ``aclk`` tree was not raised.
-     - run 14 (the grade on release 1.1's layouts), run 15 (the trials) and
-       run 16 (release 1.2), ``make interface-clocks`` at 1.125 GHz
+     - run 14 (the grade on release 1.1's layouts), run 15 (the trials),
+       run 16 and run 18 (release 1.2), ``make interface-clocks`` at
+       1.125 GHz
    * - DR-18
      - The top's worst path in run 13 (+48.1 ps, from the status pins of
        ``u_pipe0`` to the read data registers) is bound by the 1,330 ps
@@ -389,7 +390,9 @@ sign-off items name the run record that holds their result.
      - The limit stays 8.23 mW at 1.0625 GHz and is 8.71 mW at 1.125 GHz,
        the same figure scaled by the clock (specification, section Speed
        grades).
-     - run 16, the workload's power at both clocks
+     - run 16, the workload's power at both clocks (8.233 and 8.72 mW,
+       missed); run 17 and run 18 (power recovery on the routed top: 8.208
+       and 8.696 mW)
    * - DR-20
      - The macros have a typical view only and take a late derate of 1.10,
        twice a cell's, so a read of 218 ps counts as 228 ps in the budget's

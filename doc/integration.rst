@@ -165,7 +165,10 @@ Cells
 The placer keeps none of its own repair at the top. Design repair for slew
 and wire length and then setup repair run at placement instead, and the top
 places 29,706 cells against the specification's limit of 30,000 (36,945 in
-release 1.0.1). ``make added-cells`` counts the cells that each stage of the
+release 1.0.1). Release 1.2's top, laid out at 888 ps, takes the setup
+repair's own buffers out again where their paths keep more than 200 ps
+(``place_buffer_recovery_slack`` in ``flow/towhee_ptg/settings.tcl``) and
+places 28,544 cells (run 17). ``make added-cells`` counts the cells that each stage of the
 top adds after synthesis, by the step that adds them and the nets that they
 sit on, into ``build/reports/added_cells.txt``.
 
@@ -1178,7 +1181,23 @@ mode's timing is signed off at SS, TT and FF with the functional mode.
 
 In run 13 sign-off gives the top's worst shift
 slacks as +2,086 ps of setup between registers and +110.4 ps at ``scan_out``
-at SS, and hold +20.2, +11.5 and +4.5 ps at SS, TT and FF. No ATPG pattern set or fault
+at SS, and hold +20.2, +11.5 and +4.5 ps at SS, TT and FF.
+
+The flow's constraints leave out both the scan outputs (a false path) and
+the capture ports' hold (``set_false_path -hold``), and in the shift mode
+sign-off judges the capture ports' hold against the partition's view at the
+top's mean ``tclk`` arrival. Release 1.2's top therefore repairs both under
+the shift mode's sign-off constraints on the routed layout (stage
+``6_2_shift``, ``flow/towhee_ptg/shift_eco.tcl``): buffers on a scan
+output's path that keeps under 60 ps take ``BUFx6f``, and a capture port's
+port buffer under 8 ps of hold takes the next slower delay cell
+(``HB1xp67``, ``HB2xp67``, ``HB3xp67``), with every other cell locked and
+only the changed nets routed again. The stage stops if a scan output keeps
+under 30 ps once routed. In run 17 it took the worst scan output from
+-108.8 ps to +160.1 ps on the extracted wires, and 2,253 capture ports'
+buffers to ``HB2xp67``, 331 of them on to ``HB3xp67``. Sign-off of run 18
+gives the top's shift hold as +28.5, +16.6 and +6.7 ps at SS, TT and FF, the
+capture ports' +43.9, +24.4 and +9.7 ps. No ATPG pattern set or fault
 coverage figure is produced here.
 
 Power
@@ -1251,6 +1270,34 @@ that includes them is an estimate.
      - 109.08
    * - whole block
      - 161.24
+
+.. list-table:: Power at TT on the workload run, release 1.2 (run 18), both grades
+   :header-rows: 1
+
+   * - Part
+     - 1.0625 GHz (mW)
+     - 1.125 GHz (mW)
+   * - one partition
+     - 27.27
+     - 28.90
+   * - top, own standard cells
+     - 8.21
+     - 8.70
+   * - top, eight queue macros (estimate, Liberty and the fixed figures)
+     - 44.06
+     - 46.64
+   * - four partitions
+     - 109.08
+     - 115.58
+   * - whole block
+     - 161.35
+     - 170.92
+
+The top's own power fell from 8.233 and 8.72 mW (run 16) once the routed
+top's logic cells and registers with setup slack to spare took a higher
+threshold voltage (stage ``6_3_power``, ``flow/towhee_ptg/power.tcl``). The
+capture ports' slower port buffers of the shift-mode ECO switch with the
+capture data and take back part of that.
 
 Open items
 ==========

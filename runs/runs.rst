@@ -195,3 +195,15 @@ macros.
      - 0
      - 0 (221 of 1,102 windows at the top)
      - 28,544 placed, 32,716 final (top); own power 8.208 / 8.696 mW
+   * - 18
+     - both
+     - release 1.2 (7333b42): clean-checkout ``make signoff`` with the
+       release bars at both grades, exit 0 after 4,491 s; SIGNOFF PASS for
+       all four configurations, every project check passed
+     - +89.0 / +36.0 (partition), +38.6 / +21.6 (top); interfaces +26.1
+       (``egr_ready``) and +72.4 (AXI) at 1.125 GHz
+     - 0
+     - +2.3 (partition), +6.7 (top), capture +9.7 at FF (shift, sign-off)
+     - 0
+     - 0 (221 of 1,102 windows at the top)
+     - 30,184 / 32,716 cells, top 28,544 placed; own power 8.208 / 8.696 mW
