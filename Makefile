@@ -121,6 +121,7 @@ ci: tools-present
 	$(MAKE) mutant-proof
 	$(MAKE) bench
 	$(MAKE) settle
+	$(MAKE) assertions-fail
 
 # every level from a clean checkout to GDS, then sign-off of both grades with
 # the release bars and the project's own checks, the hand-off views and

@@ -120,11 +120,27 @@ set_output_delay {*}$cclk_mean -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # aclk to cclk
-# Every cclk register that loads from an aclk register is enabled only in
-# the cclk cycle between two aclk edges (aclk_phase low), as an assertion in
-# ptg_aclk_gen checks. The edge that coincides with aclk never loads, so
-# hold is checked one cclk cycle earlier and setup keeps the full cycle.
-set_multicycle_path -hold -end 1 -from [get_clocks aclk] -to [get_clocks cclk]
+# The cclk copies of the settings sit behind clock gates that cfg_load
+# enables, and the copy of CTRL.enable reaches the grant only through
+# u_enable_clearing, whose other input is cfg_load. cfg_load is low at every
+# cclk edge that coincides with an aclk edge, as assertions on both gates'
+# enables and on that cell's output check, so these paths never capture at that
+# edge: their hold is checked one cclk cycle earlier and setup keeps the
+# full cycle. Every other path from aclk to cclk is timed as it stands.
+set settings_copies {}
+foreach pattern {u_arbiter.primed* u_arbiter.enabled* u_arbiter.deep_enough[*
+        u_arbiter.rate[* u_arbiter.rate_less_cost[* u_arbiter.depth[*
+        u_arbiter.limit_kept[* u_arbiter.limit_paid[* u_arbiter.floor_kept[*
+        u_arbiter.floor_paid[* u_assembly.template[* u_assembly.checksum_base[*
+        u_assembly.ipid_start[* u_assembly.seq_start[*} {
+    set copies [get_cells $pattern]
+    if {[llength $copies] == 0} {
+        error "no settings copy matches $pattern"
+    }
+    lappend settings_copies {*}$copies
+}
+set_multicycle_path -hold -end 1 -from [get_clocks aclk] -to $settings_copies
+set_multicycle_path -hold -end 1 -from [get_clocks aclk] -through [get_pins u_arbiter.u_enable_clearing/A2]
 
 # resets
 foreach pipe {0 1 2 3} {

@@ -112,3 +112,29 @@ check-scripts-fail: $(foreach case,$(BAD_LAYOUTS),$(CASES_DIR)/$(case).done)
 	$(call expect_fail,xprop,scripts/xprop_check.sh rtl $(CASES_DIR)/xprop \
 	  tests/cases/checks/xprop_unreset_divider.patch,aclk_phase is x)
 	@echo "every check failed on its bad input"
+
+# Each assertion that the aclk to cclk hold exceptions rest on must fail the
+# bench on a copy of the RTL that breaks it.
+ASSERTIONS_DIR ?= $(BUILD)/assertions
+ASSERTION_CASES := $(basename $(notdir $(wildcard tests/cases/assertions/*.patch)))
+
+.PHONY: assertions-fail
+
+assertions-fail: $(addprefix $(ASSERTIONS_DIR)/,$(addsuffix .done,$(ASSERTION_CASES)))
+	@echo "every assertion failed on its bad input"
+
+$(ASSERTIONS_DIR)/%.done: tests/cases/assertions/%.patch $(BENCH_RTL) $(BENCH_FILES)
+	@rm -rf $(ASSERTIONS_DIR)/$* $@
+	@mkdir -p $(ASSERTIONS_DIR)/$*/src
+	@for file in $(BENCH_RTL); do mkdir -p $(ASSERTIONS_DIR)/$*/src/`dirname $$file`; cp $$file $(ASSERTIONS_DIR)/$*/src/$$file; done
+	patch -s -p1 -d $(ASSERTIONS_DIR)/$*/src < $<
+	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
+	    -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) --top-module towhee_ptg_tb -o bench -Mdir $(ASSERTIONS_DIR)/$*/obj \
+	    $(addprefix $(ASSERTIONS_DIR)/$*/src/,$(BENCH_RTL)) $(BENCH_FILES) > $(ASSERTIONS_DIR)/$*/build.log 2>&1 \
+	    || { tail -n 20 $(ASSERTIONS_DIR)/$*/build.log; false; }
+	@log=$(ASSERTIONS_DIR)/$*/workload.log; \
+	$(ASSERTIONS_DIR)/$*/obj/bench +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$*: the bench passed a broken design"; exit 1; fi; \
+	grep -m 1 -E 'Assertion failed in .*(u_arbiter|u_assembly)' $$log \
+	    || { echo "$*: the bench failed (exit $$status), but not on the assertion"; tail -n 5 $$log; exit 1; }
+	@touch $@

@@ -156,25 +156,20 @@ module ptg_pipe_ctrl (
             sts_ack <= 1'b0;
     end
 
+    // The snapshot keeps its value through a pipe reset, because the top can
+    // still take it for two aclk edges after the acknowledge falls.
     ptg_clock_gate u_snapshot_gate (
         .clk         (pclk),
-        .enable      (snapshot || !pipe_rst_n),
+        .enable      (snapshot && pipe_rst_n),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
     );
 
     always @(posedge snapshot_clk) begin
-        if (!pipe_rst_n) begin
-            sts_candidates <= 32'd0;
-            sts_records <= 32'd0;
-            sts_dedup_drops <= 32'd0;
-            sts_overflow_drops <= 32'd0;
-        end else begin
-            sts_candidates <= candidates;
-            sts_records <= records;
-            sts_dedup_drops <= dedup_drops;
-            sts_overflow_drops <= overflow_drops;
-        end
+        sts_candidates <= candidates;
+        sts_records <= records;
+        sts_dedup_drops <= dedup_drops;
+        sts_overflow_drops <= overflow_drops;
     end
 
 endmodule

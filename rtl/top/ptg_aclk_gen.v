@@ -8,12 +8,20 @@ module ptg_aclk_gen (
     output wire cfg_load
 );
 
-    reg toggle;
-    reg started;
+    reg       toggle;
+    reg       started;
+    reg [2:0] both_low;
 
-    // Hold the divider only while both domains are in reset, so that aclk and
-    // its phase run on through a reset of either domain alone.
-    wire hold = !core_rst_n && !axi_rst_n;
+    // Hold the divider only once both domains' resets have been low together
+    // for four edges. Their synchronizers release two or three edges after
+    // the pins, so a reset that follows the other's release overlaps it
+    // inside for up to three edges although the pins never were low together.
+    wire resets_low = !core_rst_n && !axi_rst_n;
+    wire hold = resets_low && (&both_low);
+
+    always @(posedge cclk) begin
+        both_low <= {both_low[1:0], resets_low};
+    end
 
     always @(posedge cclk) begin
         if (hold) begin
@@ -45,11 +53,5 @@ module ptg_aclk_gen (
     // cclk registers that take aclk values load only between two aclk edges,
     // which gives those paths a full cclk period and no same-edge hold race
     assign cfg_load = started && !toggle;
-
-    always @(posedge cclk) begin
-        if (!hold) begin
-            assert (!(cfg_load && aclk_phase));
-        end
-    end
 
 endmodule

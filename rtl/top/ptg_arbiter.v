@@ -35,11 +35,12 @@ module ptg_arbiter (
     // so that the report counters take their start values first.
     reg primed;
 
+    wire settings_load = cfg_load || !rst_n;
     wire settings_clk;
 
     ptg_clock_gate u_settings_gate (
         .clk         (clk),
-        .enable      (cfg_load || !rst_n),
+        .enable      (settings_load),
         .test_enable (scan_en),
         .gated_clk   (settings_clk)
     );
@@ -86,7 +87,22 @@ module ptg_arbiter (
     reg [3:0] eligible;
     reg [3:0] grant_now;
 
-    wire can_grant = advance && spaced;
+    // A report takes its header from the copies at the edge after its grant,
+    // so no grant is made at an edge at which the copies load a cleared
+    // enable. The enable reaches the grant only through this cell, whose
+    // other input cfg_load is low at every edge that coincides with an aclk
+    // edge, and the constraints relax the hold of that one input.
+    wire enable_clearing;
+
+    AO22x1_ASAP7_75t_R u_enable_clearing (
+        .A1 (cfg_load),
+        .A2 (!cfg_enable),
+        .B1 (1'b0),
+        .B2 (1'b0),
+        .Y  (enable_clearing)
+    );
+
+    wire can_grant = advance && spaced && !enable_clearing;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
@@ -198,9 +214,12 @@ module ptg_arbiter (
         end
     end
 
+    // the hold exceptions on aclk data stand only while both stay low at every
+    // aclk edge
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(cfg_load && aclk_phase));
+            assert (!(settings_load && aclk_phase));
+            assert (!(enable_clearing && aclk_phase));
         end
     end
 

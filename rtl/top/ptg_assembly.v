@@ -40,11 +40,12 @@ module ptg_assembly (
     reg [15:0]  ipid_start;
     reg [31:0]  seq_start;
 
+    wire settings_load = cfg_load || !rst_n;
     wire settings_clk;
 
     ptg_clock_gate u_settings_gate (
         .clk         (clk),
-        .enable      (cfg_load || !rst_n),
+        .enable      (settings_load),
         .test_enable (scan_en),
         .gated_clk   (settings_clk)
     );
@@ -262,7 +263,7 @@ module ptg_assembly (
 
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(cfg_load && aclk_phase));
+            assert (!(settings_load && aclk_phase));
             assert (!(push && tail_valid));
         end
     end
