@@ -63,8 +63,9 @@ netlist() {
 }
 
 # job NAME GOLDEN CANDIDATE equal|different [KEY: VALUE]..
-# Without extra keys both designs start from one cclk tick with the two
-# resets low, which clears toggle and started whatever they powered up as.
+# Without extra keys both designs start from four cclk ticks with the two
+# resets low, which hold the divider and so clear toggle and started whatever
+# they powered up as.
 job() {
     local name=$1
     local golden=$2
@@ -83,7 +84,7 @@ job() {
         if [ $# -eq 0 ]; then
             echo "mode: reset"
             echo "reset: {core_rst_n: 0, axi_rst_n: 0}"
-            echo "reset_cycles: 1"
+            echo "reset_cycles: 4"
         else
             printf '%s\n' "$@"
         fi
