@@ -722,7 +722,8 @@ judge it at 1.0625 GHz, and ``signoff/ptg_pipe_1125.toml`` and
 ``signoff/towhee_ptg_1125.toml`` at 1.125 GHz. The constraints are the same
 files at both grades and take the period in ps from ``PERIOD_PS``, which each
 configuration sets for its functional mode. The insertion delays, the skew
-targets and the 5 ns test clock do not change with the grade.
+targets and the 5 ns test clock do not change with the grade. Every clock
+must run throughout the functional mode, also that of an unused pipe.
 
 The block's trees are built to these insertion delays, not only under them,
 because the port budgets assume that the pipes' launch trees and the
@@ -1098,8 +1099,10 @@ the reset synchronizers.
        cleared no new report is granted.
 
 The ``aclk`` divider is held, with ``aclk`` stopped, only while ``crst_n``
-and ``s_axil_aresetn`` are both low. It runs on through either alone, and the
-neighbours realign to ``aclk_phase`` after both have been low.
+and ``s_axil_aresetn`` are both low. ``aclk`` has its last edge at most seven
+``cclk`` edges after both are low, and its first edge after the hold at most
+five ``cclk`` edges after either is released. It runs on through either
+alone, and the neighbours realign to ``aclk_phase`` after both have been low.
 
 The six resets may be released in any order, and each alone may be asserted
 at any time in traffic with the effects above. At power-up they are held

@@ -448,10 +448,10 @@ The slave handles one transaction at a time in each direction.
   hold the last response in between, also while a counter read waits for its
   status handshake. Both are 0 after reset.
 * The address is decoded from bits 11:2, and bits 1:0 are ignored.
-* ``wstrb`` enables bytes of RW registers. A write with no strobe set is
-  answered OKAY and changes nothing.
-* An unmapped address or a write to an RO register is answered SLVERR and has
-  no effect. An unmapped read returns 0. Every other access is answered OKAY.
+* ``wstrb`` enables bytes of RW registers. A write with no strobe set to an
+  RW register is answered OKAY and changes nothing.
+* An unmapped address or a write to an RO register is answered SLVERR,
+  whatever its strobes, and has no effect. An unmapped read returns 0. Every other access is answered OKAY.
 * Every ready and valid output is forced low from the asynchronous assertion
   of ``s_axil_aresetn``.
 
@@ -621,8 +621,10 @@ requests can meet on one address or resource.
    * - Filter setting written under traffic
      - The partition keeps the old values while ``cfg_valid`` is low and never
        uses a mix of old and new bits of one register. The candidate at which
-       the new setting starts is not fixed, and one candidate may be bucketed
-       with the old thresholds and windowed with the new one. From the third
+       the new setting starts is not fixed, and up to three candidates in a
+       row (those whose C1 cycle comes before the change and whose C4 cycle
+       after it) may be bucketed with the old thresholds and windowed with
+       the new window. From the third
        pclk edge after ``cfg_valid`` rises again, which is within 4 ``aclk``
        cycles and 3 pclk cycles after the write's handshake edge, every
        candidate captured uses the new setting in every stage.
@@ -689,8 +691,12 @@ requests can meet on one address or resource.
        after the release.
    * - ``s_axil_aresetn`` during a report
      - A report already granted is completed with the IP ID, sequence number
-       and template that it took after its grant. No new report is granted,
-       because ``CTRL.enable`` is 0.
+       and template that it took after its grant. The last ``cclk`` edge at
+       which a report can be granted is the first ``aclk`` edge after the
+       assertion (the first or second ``cclk`` edge after it), at which the
+       register file takes its reset values, and such a report carries the
+       header from before the reset. No later report is granted, because
+       ``CTRL.enable`` is 0.
    * - ``s_axil_aresetn`` during a status handshake
      - The request is dropped and the partition lowers ``sts_ack``. The next
        request waits for ``sts_ack`` to be seen low.

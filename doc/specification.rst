@@ -113,15 +113,19 @@ Clocks and modes
      - every scan flop
      -
 
-The pipe clocks are asynchronous to each other and to ``cclk``. ``aclk`` is
+The pipe clocks are asynchronous to each other and to ``cclk``. Every clock
+must run throughout the functional mode, also that of an unused pipe. ``aclk`` is
 ``cclk`` divided by two and synchronous to it. Its ICG is enabled in every
 other cycle by a toggle register. Because that register is an ordinary ``cclk``
 sink, the divider needs no early clock. ``aclk_phase`` is registered on
 ``cclk`` and is high in the ``cclk`` cycle that ends with a rising edge of
 ``aclk``. The neighbours align their ``aclk`` dividers to it. The toggle
-register is reset only while ``crst_n`` and ``s_axil_aresetn`` are both low,
-which keeps ``aclk`` and ``aclk_phase`` running through a reset of either
-alone.
+register is held at 0, with ``aclk`` stopped, only once the synchronized
+``crst_n`` and ``s_axil_aresetn`` have both been low at four consecutive
+``cclk`` edges, which keeps ``aclk`` and ``aclk_phase`` running through a
+reset of either alone. ``aclk`` has its last edge at most seven ``cclk``
+edges after both resets are low, and its first edge after the hold at most
+five ``cclk`` edges after either is released.
 
 .. list-table::
    :header-rows: 1
@@ -218,16 +222,24 @@ from.
      - 941 - 175 - 30 = 736 ps, 888 - 175 - 30 = 683 ps
    * - ``aclk`` to ``cclk``
      - the capturing register loads only in ``cclk`` cycles in which
-       ``aclk_phase`` is low
+       ``aclk_phase`` is low, or the data passes a gate that ``cfg_load``
+       opens
      - 941 + 175 - 30 = 1,086 ps, 888 + 175 - 30 = 1,033 ps
 
 A ``cclk`` cycle in which ``aclk_phase`` is low ends at the ``cclk`` edge
 between two ``aclk`` edges. A register that takes data from an ``aclk``
 register is disabled at the ``cclk`` edge that follows an ``aclk`` edge by
-175 ps and does not sample the same-edge race. The constraints give these
-paths a multicycle hold of one cycle for this reason, and the RTL carries an
-assertion that such an enable is never high in a cycle in which ``aclk_phase``
-is high.
+175 ps and does not sample the same-edge race. These are the ``cclk`` copies
+behind the settings clock gates of ``ptg_arbiter`` and ``ptg_assembly``. One
+further path leaves ``CTRL.enable`` for the grant, through the cell
+``u_enable_clearing``, whose other input is ``cfg_load``. It blocks the grant
+at an edge at which the copy of the enable loads 0, and at an ``aclk`` edge
+its output is held low by ``cfg_load``. The constraints give a multicycle
+hold of one cycle to the paths into those copies and to the paths through
+that cell's enable input, and to no other path from ``aclk`` to ``cclk``. The
+RTL asserts that neither settings gate is enabled, and that the output of
+``u_enable_clearing`` is low, at a ``cclk`` edge at which ``aclk_phase`` was
+high, outside reset.
 
 The top keeps a ``cclk`` copy of every register that ``cclk`` logic uses
 (``CTRL``, ``IPID_START``, ``SEQ_START``, ``RATE``, ``DEPTH``, the template,
@@ -283,8 +295,8 @@ the copies first load at the end of the third cycle out of hold.
 The condition on ``toggle`` in the set term of ``started`` is redundant. The
 flag may be set at the end of cycle 0 or of cycle 1, because a flag set in
 cycle 0 is masked by ``aclk_phase`` in cycle 1, so the condition adds nothing
-to a plain set out of hold. The equivalence tool proves this from a hold of
-one ``cclk`` cycle, for the condition inverted (a mutant that survives the
+to a plain set out of hold. The equivalence tool proves this from both resets
+held low for four ``cclk`` edges, which gives a hold, for the condition inverted (a mutant that survives the
 sign-off mutant check) and for an unconditional set. It also shows that
 ``cfg_load`` without the flag (``!toggle``) is high in a hold after its first
 edge and in cycle 0 (``make mutant-proof``). The condition is kept, since the flag costs
@@ -450,7 +462,10 @@ writes a way sets its live flop and clears its epoch.
 Time is counted in ticks of 2^k pclk cycles, where k is the tick shift
 setting. A 16-bit prescaler counts pclk cycles, and the 16-bit tick counter
 advances in each cycle in which the low k bits of the prescaler are all ones
-(every cycle for k = 0). Both clear in a pipe reset. A candidate's time stamp
+(every cycle for k = 0). Both clear in a pipe reset. The tick advances at
+edge 3 under the shadow's reset value of k = 0, so in the cycle after edge 3
+the prescaler and the tick counter are both 1 at every tick shift, and the
+candidate captured at edge 3 has stamp 1. A candidate's time stamp
 is the tick counter value while it is in C0. The table stores its low seven
 bits and the record all sixteen. The bucket uses the thresholds of the
 shadow registers in the candidate's C1 cycle. Every compare of one candidate
@@ -587,10 +602,13 @@ below 96, because any 96 consecutive ticks hold three multiples of 32. Then
 
 An expired way has seen three advances after T_w, which needs T_e - T_w of at
 least 65. Then b - s >= 65 - n6, which is at least 64 ticks for k of 3 or more
-and 63 for k = 2. An expired way is therefore beyond any window of 63 ticks or
-less. For k = 0 and k = 1 a way can expire at a stamp age as low as 59 or 62
-ticks, and a repeat is then kept as window expired where a window above that
-age would have dropped it. The epoch rule is the specified behaviour at every
+and 63 for k = 2. At k = 0 and k = 1 the write edge comes exactly eight pclk
+cycles after the capture edge and B's C6 cycle starts exactly six cycles after
+its own, so T_w - s is 8 and T_e - b is 6 ticks at k = 0, and 4 and 3 at
+k = 1. An expired way then has a stamp age of at least 65 + 2 = 67 ticks at
+k = 0 and 65 + 1 = 66 at k = 1. Every expired way is therefore beyond any
+window of 63 ticks or less, at every k, and no repeat within the window is
+kept. The epoch rule is the specified behaviour at every
 k, and the reference model follows it.
 
 Advancing every 64 ticks would let an unexpired way reach an age of 191 ticks.
@@ -749,8 +767,8 @@ a reset on either side. The shadows reset to zero.
 
 A write to any of pipe N's four filter registers lowers ``cfg_valid`` at once.
 The ``cfg_*`` values change two ``aclk`` cycles later, and ``cfg_valid`` rises
-one ``aclk`` cycle after that. A further write during this sequence restarts
-it. The shadows hold the new values from the third pclk edge after
+one ``aclk`` cycle after that. A further write during this sequence, up to and
+including the edge at which ``cfg_valid`` would rise, restarts it. The shadows hold the new values from the third pclk edge after
 ``cfg_valid`` rises.
 
 The four status counters (candidates captured, records accepted, dedup drops
@@ -786,9 +804,11 @@ which the report being assembled moves on. While ``egr_ready`` holds the
 egress, a granted queue leaves its port to the writes, since the macro keeps
 its last read word, so its intake goes on. Every beat passes the port twice,
 and a report costs six port cycles (three writes and three reads) and leaves
-in five. One queue alone therefore sustains at most one report every six
-cycles. The egress rate of one report every five cycles needs two or more
-pipes busy.
+in five. While records arrive, one queue alone therefore sustains at most one
+report every six cycles, and the egress rate of one report every five cycles
+needs two or more pipes busy. A backlog that receives no records, such as one
+filled while ``CTRL.enable`` was 0 or ``egr_ready`` was low, drains at one
+report every five cycles.
 
 ``rec_ready`` is registered. It is low while the write buffer is full, while
 the queue holds 85 records and no record is in transfer, and while the queue
@@ -824,9 +844,10 @@ the grant and charges the tokens, and it is called the grant edge below.
 
 The line rate of the collector port is 32 bytes per cycle (one beat), which is
 ``RATE`` 0x2000. The sum of the four rates should not exceed it, or the egress
-rather than the buckets sets the shares. One queue alone cannot exceed five
-sixths of the line rate (26.67 bytes per cycle, ``RATE`` 0x1AAA). A larger rate
-gives it no more. A queue refills to one report in 40,960 / RATE cycles, and
+rather than the buckets sets the shares. While records arrive, one queue alone
+cannot exceed five sixths of the line rate (26.67 bytes per cycle, ``RATE``
+0x1AAA), and a larger rate gives it no more. A backlog with no records
+arriving drains at the full line rate. A queue refills to one report in 40,960 / RATE cycles, and
 with ``DEPTH`` below 160 it does not become eligible. A full bucket allows a
 burst of about ``DEPTH`` / 160 reports from one queue.
 
@@ -935,7 +956,8 @@ Throughput
      - one report per five ``cclk`` cycles
    * - egress, one pipe alone
      - one report per 12 to 13 cycles (FIFO at depth 4), never better than
-       one per six cycles (queue port)
+       one per six cycles (queue port) while records arrive, and one per five
+       cycles for a backlog that receives none
 
 Resets
 ======
@@ -1009,7 +1031,8 @@ Pipe reset
 ``prst_nN`` alone clears partition N's pclk logic: the capture and lookup
 pipeline, the live flops and epochs, the prescaler and tick counter, the
 record builder with its sequence number and drop count, the status counters
-and snapshot, and the setting shadows. The macros keep their contents, which
+and the setting shadows. The status snapshot keeps its value, because the top
+can still take it while the acknowledge passes its synchronizer. The macros keep their contents, which
 the cleared live flops hide. The FIFO write side drops a record that it has
 partly written, and the read side finishes a record in transfer and skips the
 records left in the FIFO, as given under Record FIFO in reset. Queue N
@@ -1088,7 +1111,13 @@ take their reset values only at the third ``aclk`` edge after the assertion,
 which keeps the partitions from loading a value that is changing.
 ``cfg_valid`` rises at edge 3 after the release, and the partitions reload the
 reset values. With ``CTRL.enable`` cleared no new report is granted, and a
-report already granted is completed with the header it took after its grant. A status handshake in flight is dropped, and the next one starts
+report already granted is completed with the header it took after its grant.
+The register file takes its reset values at the first ``aclk`` edge after the
+assertion, which is the first or second ``cclk`` edge after it. That edge is
+the last at which a report can be granted, and such a report carries the
+header from before the reset. At the next ``cclk`` edge the copies load the
+cleared enable and the reset template, and the arbiter makes no grant at an
+edge at which its copy of the enable loads 0. A status handshake in flight is dropped, and the next one starts
 only when the synchronized ``sts_ack`` is low. ``cclk`` logic and the pipes
 carry on.
 
@@ -1467,7 +1496,7 @@ below.
    * - partition
      - ``ptg_pipe_ctrl``
      - 2
-     - setting shadows, status snapshot
+     - setting shadows, status snapshot (no reset)
    * - top
      - ``ptg_queue``, four
      - 12
