@@ -9,12 +9,19 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_FILES := tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v \
     tb/ptg_model.sv tb/towhee_ptg_tb.sv
 
-BENCH_RUNS := workload single_pipe reset_pipe reset_core reset_axi reset_overlap dedup_hazard ageing parser \
-    cdc_ratio axi_regs random1 random2
+BENCH_RUNS := workload single_pipe reset_pipe reset_core reset_axi reset_overlap reset_handover axi_reset_grant \
+    dedup_hazard ageing parser cdc_ratio axi_regs random1 random2
 
 bench_args = $(if $(filter random%,$1),+test=random +seed=$(patsubst random%,%,$1),+test=$1)
 
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+# The status crossing between ptg_pipe_ctrl and ptg_axil runs in a testbench of
+# its own, with a routed delay on every snapshot wire, because the full bench
+# gives every wire the same delay and cannot tear a snapshot.
+STATUS_RTL := $(filter %/ptg_clock_gate.v %/ptg_reset_sync.v %/ptg_sync.v %/ptg_pipe_ctrl.v %/ptg_axil.v %/ptg_regs.v,$(BENCH_RTL))
+STATUS_FILES := tb/models/ICGx1_ASAP7_75t_R.v tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v tb/ptg_status_tb.sv
+STATUS_RUNS := status_reset
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS) $(STATUS_RUNS))
 
 $(BENCH_DIR)/bench: $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
@@ -23,15 +30,35 @@ $(BENCH_DIR)/bench: $(BENCH_RTL) $(BENCH_FILES)
 	    $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_DIR)/build.log; false; }
 	cp $(BENCH_DIR)/obj/bench $@
 
-# A run passes when its last line before the simulator's own report is BENCH PASS.
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/bench
-	@$(BENCH_DIR)/bench $(call bench_args,$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
-	verdict=`grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/$*.log | grep -v '^ *$$' | tail -n 1`; \
-	grep '^FIGURE ' $(BENCH_DIR)/$*.log || true; \
-	echo "$*: $$verdict"; \
-	test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log
+# $(call status_verilate,FILES,FOLDER)
+define status_verilate
+@mkdir -p $2
+$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
+    -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) --top-module ptg_status_tb -o bench -Mdir $2/obj \
+    $1 > $2/build.log 2>&1 || { tail -n 20 $2/build.log; false; }
+cp $2/obj/bench $2/bench
+endef
 
-bench: $(addprefix bench-,$(BENCH_RUNS))
+$(BENCH_DIR)/status/bench: $(STATUS_RTL) $(STATUS_FILES)
+	$(call status_verilate,$(STATUS_RTL) $(STATUS_FILES),$(@D))
+
+# A run passes when its last line before the simulator's own report is BENCH PASS.
+# $(call bench_run,BINARY,ARGUMENTS,NAME)
+define bench_run
+@$1 $2 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$3.log 2>&1; \
+verdict=`grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/$3.log | grep -v '^ *$$' | tail -n 1`; \
+grep '^FIGURE ' $(BENCH_DIR)/$3.log || true; \
+echo "$3: $$verdict"; \
+test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$3.log
+endef
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/bench
+	$(call bench_run,$(BENCH_DIR)/bench,$(call bench_args,$*),$*)
+
+$(addprefix bench-,$(STATUS_RUNS)): bench-%: $(BENCH_DIR)/status/bench
+	$(call bench_run,$(BENCH_DIR)/status/bench,+test=$*,$*)
+
+bench: $(addprefix bench-,$(BENCH_RUNS) $(STATUS_RUNS))
 
 # Settling runs: the same bench on the design with the synchronizer models of
 # tb/settle, whose first stage takes a changed input at this edge or the next,
@@ -39,19 +66,21 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 # a run in which no change was taken late fails.
 SETTLE_DIR ?= build/settle
 SETTLE_SEEDS ?= 11 23 37 41 53 67
-SETTLE_RUNS := reset_pipe reset_overlap reset_core reset_axi cdc_ratio workload
+SETTLE_RUNS := reset_pipe reset_overlap reset_core reset_axi reset_handover axi_reset_grant cdc_ratio workload
 SETTLE_MODELS := tb/settle/ptg_settle_source.sv tb/settle/ptg_sync.sv tb/settle/ptg_reset_sync.sv
 SETTLE_RTL := $(filter-out rtl/common/ptg_sync.v rtl/common/ptg_reset_sync.v,$(BENCH_RTL))
 SETTLE_JOBS := $(foreach run,$(SETTLE_RUNS),$(foreach seed,$(SETTLE_SEEDS),settle-$(run)-$(seed)))
+SETTLE_STATUS_RTL := $(filter-out %/ptg_sync.v %/ptg_reset_sync.v,$(STATUS_RTL))
+SETTLE_STATUS_JOBS := $(foreach run,$(STATUS_RUNS),$(foreach seed,$(SETTLE_SEEDS),settle-$(run)-$(seed)))
 
 # the FIFO mutant that the sign-off bench cannot reach, and the run that catches it
 SETTLE_MUTANT_PATCH := tests/cases/settle/peer_reset_last.patch
 SETTLE_MUTANT_RUN := reset_overlap
 SETTLE_MUTANT_FIFO := $(SETTLE_DIR)/mutant/ptg_cdc_fifo.v
 
-.PHONY: settle settle-repeat settle-mutant settle-fail $(SETTLE_JOBS)
+.PHONY: settle settle-repeat settle-mutant settle-fail $(SETTLE_JOBS) $(SETTLE_STATUS_JOBS)
 
-settle: $(SETTLE_JOBS) settle-repeat settle-mutant settle-fail
+settle: $(SETTLE_JOBS) $(SETTLE_STATUS_JOBS) settle-repeat settle-mutant settle-fail
 
 # $(call settle_verilate,RTL,FOLDER)
 define settle_verilate
@@ -76,6 +105,14 @@ $(SETTLE_DIR)/bench: $(SETTLE_RTL) $(SETTLE_MODELS) $(BENCH_FILES)
 $(SETTLE_JOBS): settle-%: $(SETTLE_DIR)/bench
 	@test=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); log=$(SETTLE_DIR)/$$test.$$seed.log; \
 	$(call settle_run,$(SETTLE_DIR)/bench,$$test,$$seed,$$log); \
+	test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log && test "$${late%% *}" -gt 0
+
+$(SETTLE_DIR)/status/bench: $(SETTLE_STATUS_RTL) $(SETTLE_MODELS) $(STATUS_FILES)
+	$(call status_verilate,$(SETTLE_STATUS_RTL) $(SETTLE_MODELS) $(STATUS_FILES),$(@D))
+
+$(SETTLE_STATUS_JOBS): settle-%: $(SETTLE_DIR)/status/bench
+	@test=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); log=$(SETTLE_DIR)/$$test.$$seed.log; \
+	$(call settle_run,$(SETTLE_DIR)/status/bench,$$test,$$seed,$$log); \
 	test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log && test "$${late%% *}" -gt 0
 
 settle-repeat: $(SETTLE_DIR)/bench

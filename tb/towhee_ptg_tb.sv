@@ -270,6 +270,25 @@ package ptg_bench_pkg;
         bit          last_phase;
         bit          aclk_edge;
         longint      aclk_edges;
+        realtime     last_aclk_edge_at;
+        longint      last_aclk_edge_cycle;
+
+        // Reset pins moved between clock edges. A request with a delay moves its
+        // pin that many ps after the falling cclk edge that takes it, through
+        // move_core_pin and move_axi_pin of the bench module.
+        int unsigned core_pin_delay_ps;
+        int unsigned axi_pin_delay_ps;
+        bit          core_pin_timed;
+        bit          axi_pin_timed;
+        bit          core_pin_level;
+        bit          axi_pin_level;
+        realtime     core_pin_moved_at;
+        realtime     axi_pin_moved_at;
+        longint      core_pin_moved_cycle;
+        longint      axi_pin_moved_cycle;
+        longint      axi_fall_cycle;
+        bit          axi_fall_watch;
+        longint      axi_fall_aclk_cycle;
 
         // egress
 
@@ -283,6 +302,7 @@ package ptg_bench_pkg;
         int          sop_pipes [$];
         realtime     sop_times [$];
         int unsigned reports_seen [4];
+        bit [511:0]  report_headers [$];
         int unsigned reports_total;
         longint      last_beat_cycle;
         bit [15:0]   expected_ip_id;
@@ -365,6 +385,7 @@ package ptg_bench_pkg;
             end
             reports_seen[pipe]++;
             sop_pipes.push_back(pipe);
+            report_headers.push_back(header);
 
             if (core_reset_ids) begin
                 // the first report after a core reset restarts its numbering
@@ -695,6 +716,12 @@ package ptg_bench_pkg;
 
             if (aclk_edge) begin
                 aclk_edges++;
+                last_aclk_edge_at = $realtime;
+                last_aclk_edge_cycle = cclk_count;
+                if (axi_fall_watch) begin
+                    axi_fall_aclk_cycle = cclk_count;
+                    axi_fall_watch = 1'b0;
+                end
                 if (bus.s_axil_aresetn && axi_release_aclk_edges == 1 && !axi_release_waited && axi_release_lag() > 0) begin
                     axi_release_waited = 1'b1;
                 end else if (bus.s_axil_aresetn && axi_release_aclk_edges < 3) begin
@@ -755,31 +782,62 @@ package ptg_bench_pkg;
             if (error_count >= error_limit) finish_run();
         endfunction
 
-        function void core_drive();
-            if (core_reset_request) begin
-                if ($test$plusargs("trace")) $display("TRACE %0.3f crst_n low", $realtime);
-                bus.crst_n = 1'b0;
-                core_reset_request = 1'b0;
-            end
-            if (core_release_request) begin
-                if ($test$plusargs("trace")) $display("TRACE %0.3f crst_n high", $realtime);
-                bus.crst_n = 1'b1;
-                core_release_request = 1'b0;
-            end
-            if (axi_reset_request) begin
-                bus.s_axil_aresetn = 1'b0;
-                axi_reset_request = 1'b0;
-                axi_release_aclk_edges = 0;
-                axi_release_waited = 1'b0;
+        function void core_pin(bit level);
+            if ($test$plusargs("trace")) $display("TRACE %0.3f crst_n %s", $realtime, level ? "high" : "low");
+            bus.crst_n = level;
+            core_pin_moved_at = $realtime;
+            core_pin_moved_cycle = cclk_count;
+        endfunction
+
+        function void axi_pin(bit level);
+            bus.s_axil_aresetn = level;
+            axi_pin_moved_at = $realtime;
+            axi_pin_moved_cycle = cclk_count;
+            axi_release_aclk_edges = 0;
+            axi_release_waited = 1'b0;
+            if (!level) begin
                 axi_abort();
                 axi_settle_edges = 4;
                 axi_forced_low = 1'b1;
+                axi_fall_cycle = cclk_count;
+                axi_fall_watch = 1'b1;
+            end
+        endfunction
+
+        function void move_core(bit level);
+            if (core_pin_delay_ps > 0) begin
+                core_pin_timed = 1'b1;
+                core_pin_level = level;
+            end else begin
+                core_pin(level);
+            end
+        endfunction
+
+        function void move_axi(bit level);
+            if (axi_pin_delay_ps > 0) begin
+                axi_pin_timed = 1'b1;
+                axi_pin_level = level;
+            end else begin
+                axi_pin(level);
+            end
+        endfunction
+
+        function void core_drive();
+            if (core_reset_request) begin
+                core_reset_request = 1'b0;
+                move_core(1'b0);
+            end
+            if (core_release_request) begin
+                core_release_request = 1'b0;
+                move_core(1'b1);
+            end
+            if (axi_reset_request) begin
+                axi_reset_request = 1'b0;
+                move_axi(1'b0);
             end
             if (axi_release_request) begin
-                bus.s_axil_aresetn = 1'b1;
                 axi_release_request = 1'b0;
-                axi_release_aclk_edges = 0;
-                axi_release_waited = 1'b0;
+                move_axi(1'b1);
             end
             bus.s_axil_awvalid = next_awvalid;
             bus.s_axil_wvalid = next_wvalid;
@@ -2710,6 +2768,316 @@ package ptg_bench_pkg;
             final_checks();
         endtask
 
+        // reset pins moved between clock edges
+
+        // Pins are moved a few ps clear of the rising cclk edge, where the pin
+        // and the edge would race.
+        function int unsigned clear_of_edge(int unsigned delay_ps);
+            int unsigned low_ps;
+            low_ps = bus.clock_low_ps[4];
+            if (delay_ps + 4 > low_ps && delay_ps < low_ps + 4) return low_ps + 4;
+            return delay_ps;
+        endfunction
+
+        function void request_pin(bit core, bit level, int unsigned delay_ps);
+            if (core) begin
+                core_pin_delay_ps = delay_ps;
+                if (level) core_release_request = 1'b1;
+                else core_reset_request = 1'b1;
+            end else begin
+                axi_pin_delay_ps = delay_ps;
+                if (level) axi_release_request = 1'b1;
+                else axi_reset_request = 1'b1;
+            end
+        endfunction
+
+        // The first pin moves first_ps after the next falling cclk edge and the
+        // second gap_ps after the first. Called just after a rising edge.
+        task move_pins(bit first_core, bit first_level, bit second_core, bit second_level, int unsigned first_ps, int unsigned gap_ps);
+            int unsigned period_ps;
+            int unsigned second_ps;
+            period_ps = bus.clock_high_ps[4] + bus.clock_low_ps[4];
+            first_ps = clear_of_edge(first_ps % period_ps);
+            second_ps = first_ps + gap_ps;
+            request_pin(first_core, first_level, first_ps);
+            if (second_ps >= period_ps) begin
+                cclk_cycles(int'(second_ps / period_ps));
+                second_ps = second_ps % period_ps;
+            end
+            request_pin(second_core, second_level, clear_of_edge(second_ps));
+        endtask
+
+        function bit pin_low(bit core);
+            return core ? !bus.crst_n : !bus.s_axil_aresetn;
+        endfunction
+
+        function realtime pin_moved_at(bit core);
+            return core ? core_pin_moved_at : axi_pin_moved_at;
+        endfunction
+
+        function longint pin_moved_cycle(bit core);
+            return core ? core_pin_moved_cycle : axi_pin_moved_cycle;
+        endfunction
+
+        function string reset_name(bit core);
+            return core ? "crst_n" : "s_axil_aresetn";
+        endfunction
+
+        // One reset released and the other asserted 0.06 to 1.3 cclk cycles later,
+        // in both orders and at four phases of the release. The pins are never
+        // low together, so aclk_phase must alternate at every edge. Then both are
+        // held low together, each falling second and each released first: aclk
+        // has its last edge at most seven cclk edges after both are low, and its
+        // first edge after the hold at most five after either is released.
+        task run_reset_handover();
+            int unsigned period_ps;
+            int unsigned first_ps;
+            int unsigned gap_ps;
+            bit first_core;
+            bit second_core;
+            bit release_core;
+            bit [31:0] value;
+            bit [31:0] pattern;
+            int handovers;
+            realtime both_low_at;
+            realtime released_at;
+            int edges;
+            int stop_worst [2];
+            int restart_worst [2];
+            real stop_cycles;
+            real restart_cycles;
+            int waited;
+            int unsigned errors;
+            real gap;
+
+            default_settings();
+            start_up();
+            period_ps = bus.clock_high_ps[4] + bus.clock_low_ps[4];
+
+            handovers = 0;
+            for (int order = 0; order < 2; order++) begin
+                first_core = order == 1;
+                for (int phase = 0; phase < 4; phase++) begin
+                    for (int step = 0; step < 32; step++) begin
+                        first_ps = period_ps * (25 * phase + 3) / 100;
+                        gap_ps = period_ps * (6 + 4 * step) / 100;
+                        errors = error_count;
+                        request_pin(first_core, 1'b0, 0);
+                        cclk_cycles(18);
+                        move_pins(first_core, 1'b1, !first_core, 1'b0, first_ps, gap_ps);
+                        cclk_cycles(21);
+                        released_at = pin_moved_at(first_core);
+                        gap = (pin_moved_at(!first_core) - released_at) / clock_period_ns[4];
+                        request_pin(!first_core, 1'b1, 0);
+                        cclk_cycles(12);
+                        handovers++;
+                        if (error_count > errors) begin
+                            $display("  at the handover: %s released at %0.3f ns, %s asserted %0.3f cclk cycles later",
+                                     reset_name(first_core), released_at, reset_name(!first_core), gap);
+                        end
+
+                        // the register port works after each handover
+                        pattern = 32'(rng.next());
+                        write_register(template_address(step % 16), pattern);
+                        read_register(template_address(step % 16), value);
+                        if (value != pattern) begin
+                            report_error($sformatf("template word %0d read %08x after a handover, written %08x", step % 16, value, pattern));
+                        end
+                    end
+                end
+            end
+            $display("%0d handovers between the core and AXI resets, aclk_phase checked at every cclk edge", handovers);
+
+            // Both resets low together. Edges are counted from the pin, the first
+            // cclk edge after it being edge 1.
+            stop_worst = '{0, 0};
+            restart_worst = '{0, 0};
+            stop_cycles = 0.0;
+            restart_cycles = 0.0;
+            for (int second = 0; second < 2; second++) begin
+                second_core = second == 0;
+                for (int step = 0; step < 10; step++) begin
+                    for (int first_release = 0; first_release < 2; first_release++) begin
+                        release_core = first_release == 0;
+                        request_pin(!second_core, 1'b0, 0);
+                        cclk_cycles(6);
+                        phase_check = 1'b0;
+                        request_pin(second_core, 1'b0, clear_of_edge(period_ps * (10 * step + 3) / 100));
+                        while (!pin_low(second_core)) @(posedge bus.cclk);
+                        both_low_at = pin_moved_at(second_core);
+                        cclk_cycles(24);
+                        edges = int'(last_aclk_edge_cycle - pin_moved_cycle(second_core));
+                        if (edges < 1) begin
+                            report_error($sformatf("aclk stopped before %s fell second", reset_name(second_core)));
+                        end else if (edges > 7) begin
+                            report_error($sformatf("last aclk edge at cclk edge %0d after %s fell second", edges, reset_name(second_core)));
+                        end
+                        if (edges > stop_worst[second]) stop_worst[second] = edges;
+                        if ((last_aclk_edge_at - both_low_at) / clock_period_ns[4] > stop_cycles) stop_cycles = (last_aclk_edge_at - both_low_at) / clock_period_ns[4];
+
+                        @(posedge bus.cclk);
+                        request_pin(release_core, 1'b1, clear_of_edge(period_ps * ((37 * step + 50 * first_release) % 100) / 100));
+                        while (pin_low(release_core)) @(posedge bus.cclk);
+                        released_at = pin_moved_at(release_core);
+                        waited = 0;
+                        while (last_aclk_edge_at <= released_at && waited < 20) begin
+                            @(posedge bus.cclk);
+                            waited++;
+                        end
+                        edges = int'(last_aclk_edge_cycle - pin_moved_cycle(release_core));
+                        if (last_aclk_edge_at <= released_at) begin
+                            report_error($sformatf("aclk did not restart within 20 cclk cycles of the release of %s", reset_name(release_core)));
+                        end else if (edges > 5) begin
+                            report_error($sformatf("first aclk edge at cclk edge %0d after the release of %s", edges, reset_name(release_core)));
+                        end
+                        if (edges > restart_worst[first_release]) restart_worst[first_release] = edges;
+                        if ((last_aclk_edge_at - released_at) / clock_period_ns[4] > restart_cycles) restart_cycles = (last_aclk_edge_at - released_at) / clock_period_ns[4];
+                        cclk_cycles(4);
+                        phase_check = 1'b1;
+                        request_pin(!release_core, 1'b1, 0);
+                        cclk_cycles(12);
+                    end
+                end
+            end
+            $display("last aclk edge after both resets are low: cclk edge %0d at most with crst_n falling second, %0d with s_axil_aresetn, %0.2f cclk cycles",
+                     stop_worst[0], stop_worst[1], stop_cycles);
+            $display("first aclk edge after the hold: cclk edge %0d at most after crst_n is released first, %0d after s_axil_aresetn, %0.2f cclk cycles",
+                     restart_worst[0], restart_worst[1], restart_cycles);
+            $display("FIGURE aclk_stop_edges_max %0d", stop_worst[0] > stop_worst[1] ? stop_worst[0] : stop_worst[1]);
+            $display("FIGURE aclk_restart_edges_max %0d", restart_worst[0] > restart_worst[1] ? restart_worst[0] : restart_worst[1]);
+
+            cclk_cycles(40);
+            final_checks();
+        endtask
+
+        // A valid Ethernet, IPv4 and UDP header, with the IPv4 checksum correct
+        // for the template's total length and identification
+        function void collector_template();
+            bit [15:0] sum;
+            for (int i = 0; i < 64; i++) template_bytes[i] = 8'(rng.next());
+            template_bytes[0] = 8'h02;
+            template_bytes[6] = 8'h02;
+            {template_bytes[12], template_bytes[13]} = 16'h0800;
+            {template_bytes[14], template_bytes[15]} = 16'h4500;
+            {template_bytes[16], template_bytes[17]} = 16'd146;
+            {template_bytes[18], template_bytes[19]} = 16'd0;
+            {template_bytes[20], template_bytes[21]} = 16'h4000;
+            {template_bytes[22], template_bytes[23]} = 16'h4011;
+            {template_bytes[24], template_bytes[25]} = 16'd0;
+            template_bytes[26] = 8'd10;
+            template_bytes[30] = 8'd10;
+            {template_bytes[38], template_bytes[39]} = 16'd126;
+            {template_bytes[40], template_bytes[41]} = 16'd0;
+            sum = 16'd0;
+            for (int i = 14; i < 34; i += 2) sum = ones_add(sum, {template_bytes[i], template_bytes[i + 1]});
+            {template_bytes[24], template_bytes[25]} = ~sum;
+        endfunction
+
+        function bit template_byte(int i);
+            return !((i >= 16 && i <= 19) || i == 24 || i == 25 || i == 38 || i == 39 || (i >= 42 && i <= 46));
+        endfunction
+
+        // AXI resets at random points of back-to-back reports. A report granted
+        // up to the first aclk edge after the fall is completed with the header
+        // from before the reset, and no report is granted after that edge until
+        // the registers are written again and CTRL.enable is set.
+        task run_axi_reset_grant();
+            int unsigned period_ps;
+            longint fall_cycle [$];
+            longint first_aclk_cycle [$];
+            longint enable_cycle [$];
+            axi_request enable;
+            longint grant_edge;
+            int boundary_grants;
+            int late_grants;
+            bit [511:0] header;
+            bit [15:0] sum;
+            string differ;
+
+            default_settings();
+            for (int p = 0; p < 4; p++) begin
+                window_setting[p] = 0;
+                shift_setting[p] = 0;
+                for (int t = 0; t < 3; t++) threshold_setting[p][t] = 24'd0;
+                rate_setting[p] = 16'h0800;
+                depth_setting[p] = 16'h0400;
+            end
+            collector_template();
+            start_up();
+            period_ps = bus.clock_high_ps[4] + bus.clock_low_ps[4];
+            for (int p = 0; p < 4; p++) pipes[p].overflow_allowed = 1'b1;
+
+            for (int round = 0; round < 40; round++) begin
+                // a new flow in every pipe cycle
+                for (int p = 0; p < 4; p++) begin
+                    while (schedule[p].size() < 400) void'(push(p, 0, random_flow(70, 20), path_hop(p, int'(rng.below(64)), int'(rng.below(4))), 1'b0));
+                end
+                cclk_cycles(rng.range(30, 90));
+
+                request_pin(1'b0, 1'b0, clear_of_edge(rng.below(period_ps)));
+                while (bus.s_axil_aresetn) @(posedge bus.cclk);
+                fall_cycle.push_back(axi_fall_cycle);
+                enable_setting = 1'b0;
+                ip_id_start = 16'd0;
+                sequence_start = 32'd0;
+                cclk_cycles(rng.range(16, 29));
+                first_aclk_cycle.push_back(axi_fall_aclk_cycle);
+                axi_release_request = 1'b1;
+
+                for (int q = 0; q < 4; q++) begin
+                    write_register(rate_address(q), 32'h0000_0800);
+                    write_register(depth_address(q), 32'h0000_0400);
+                end
+                for (int w = 0; w < 16; w++) begin
+                    write_register(template_address(w), {template_bytes[4 * w], template_bytes[4 * w + 1],
+                                                         template_bytes[4 * w + 2], template_bytes[4 * w + 3]});
+                end
+                write_register(IPID_START, 32'(rng.next()) & 32'hFFFF);
+                write_register(SEQ_START, 32'(rng.next()));
+                enable = issue_write(CTRL, 32'h1, 4'hF);
+                wait_request(enable);
+                if (enable.aborted || enable.response != OKAY) report_error("CTRL write after an AXI reset failed");
+                note_write(enable);
+                enable_cycle.push_back(enable.accepted_cycle);
+            end
+            drain(400);
+
+            // every report against the template, and grants against each fall
+            boundary_grants = 0;
+            late_grants = 0;
+            for (int i = 0; i < report_headers.size(); i++) begin
+                header = report_headers[i];
+                grant_edge = sop_cycles[i] - 3;
+                differ = "";
+                for (int b = 0; b < 64; b++) begin
+                    if (template_byte(b) && header[511 - 8 * b -: 8] != template_bytes[b]) differ = {differ, $sformatf(" %0d", b)};
+                end
+                sum = 16'd0;
+                for (int b = 14; b < 34; b += 2) sum = ones_add(sum, header[511 - 8 * b -: 16]);
+                foreach (fall_cycle[r]) begin
+                    if (grant_edge <= fall_cycle[r] || grant_edge > enable_cycle[r]) continue;
+                    if (grant_edge == first_aclk_cycle[r]) begin
+                        boundary_grants++;
+                    end else if (grant_edge > first_aclk_cycle[r]) begin
+                        late_grants++;
+                        report_error($sformatf("report granted at cclk edge %0d after AXI reset %0d fell, after its first aclk edge (edge %0d)",
+                                               grant_edge - fall_cycle[r], r, first_aclk_cycle[r] - fall_cycle[r]));
+                    end
+                    if (differ != "") begin
+                        report_error($sformatf("report granted at cclk edge %0d after AXI reset %0d fell: template bytes%s differ (EtherType %04x, version and IHL %02x)",
+                                               grant_edge - fall_cycle[r], r, differ, header[511 - 8 * 12 -: 16], header[511 - 8 * 14 -: 8]));
+                        differ = "";
+                    end
+                end
+                if (differ != "") report_error($sformatf("report %0d: template bytes%s differ from the template", i, differ));
+                if (sum != 16'hFFFF) report_error($sformatf("report %0d: IPv4 header checksum %04x does not verify", i, header[511 - 8 * 24 -: 16]));
+            end
+            $display("%0d AXI resets, %0d reports, %0d granted at the first aclk edge after a fall, %0d later",
+                     fall_cycle.size(), report_headers.size(), boundary_grants, late_grants);
+            if (boundary_grants == 0) report_error("no report was granted at the first aclk edge after an AXI reset fell");
+            final_checks();
+        endtask
+
         // pipe reset at a chosen distance from a record's capture
 
         int          fate_count [6];
@@ -3019,6 +3387,11 @@ package ptg_bench_pkg;
             ready_percent = 100;
             next_tag = 1;
             axi_forced_low = 1'b1;
+            core_pin_delay_ps = 0;
+            axi_pin_delay_ps = 0;
+            core_pin_timed = 1'b0;
+            axi_pin_timed = 1'b0;
+            axi_fall_watch = 1'b0;
             write_handshake_edge = -10;
             read_handshake_edge = -10;
             ids_known = 1'b0;
@@ -3047,6 +3420,8 @@ package ptg_bench_pkg;
                 "reset_core":   run_reset_core();
                 "reset_axi":    run_reset_axi();
                 "reset_overlap": run_reset_overlap();
+                "reset_handover": run_reset_handover();
+                "axi_reset_grant": run_axi_reset_grant();
                 "dedup_hazard": run_dedup_hazard();
                 "ageing":       run_ageing();
                 "parser":       run_parser();
@@ -3200,11 +3575,40 @@ module towhee_ptg_tb;
 
     always @(posedge bus.cclk) bench.core_edge();
 
+    task automatic move_core_pin(int unsigned delay_ps, bit level);
+        #(delay_ps * 1ps);
+        crst_n <= level;
+        bench.core_pin(level);
+    endtask
+
+    task automatic move_axi_pin(int unsigned delay_ps, bit level);
+        #(delay_ps * 1ps);
+        s_axil_aresetn <= level;
+        bench.axi_pin(level);
+    endtask
 
     always @(negedge bus.cclk) begin
         bench.core_drive();
         crst_n <= bus.crst_n;
         s_axil_aresetn <= bus.s_axil_aresetn;
+        if (bench.core_pin_timed) begin
+            automatic int unsigned delay_ps = bench.core_pin_delay_ps;
+            automatic bit level = bench.core_pin_level;
+            bench.core_pin_timed = 1'b0;
+            bench.core_pin_delay_ps = 0;
+            fork
+                move_core_pin(delay_ps, level);
+            join_none
+        end
+        if (bench.axi_pin_timed) begin
+            automatic int unsigned delay_ps = bench.axi_pin_delay_ps;
+            automatic bit level = bench.axi_pin_level;
+            bench.axi_pin_timed = 1'b0;
+            bench.axi_pin_delay_ps = 0;
+            fork
+                move_axi_pin(delay_ps, level);
+            join_none
+        end
         egr_ready <= bus.egr_ready;
         s_axil_awvalid <= bus.s_axil_awvalid;
         s_axil_awaddr <= bus.s_axil_awaddr;
