@@ -157,10 +157,12 @@ module ptg_pipe_ctrl (
     end
 
     // The snapshot keeps its value through a pipe reset, because the top can
-    // still take it for two aclk edges after the acknowledge falls.
+    // still take it for two aclk edges after the acknowledge falls. Its gate
+    // takes the registered reset flag, so that the reset's asynchronous
+    // assertion cannot clip a snapshot edge.
     ptg_clock_gate u_snapshot_gate (
         .clk         (pclk),
-        .enable      (snapshot && pipe_rst_n),
+        .enable      (snapshot && !pipe_reset),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
     );
