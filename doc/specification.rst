@@ -168,9 +168,8 @@ at both grades.
 Each level has one layout, which is signed off with the configurations of
 both grades. The constraints take the period in ps from ``PERIOD_PS``, which
 each configuration gives its functional mode, and every figure derived from
-the period follows from it (see Budgets). The partition keeps release 1.1's
-layout, closed at 941 ps, because it meets the 1.125 GHz grade in sign-off.
-The top is laid out at 888 ps.
+the period follows from it (see Budgets). Both levels are laid out at 888 ps,
+so that one layout meets both grades.
 
 .. list-table::
    :header-rows: 1

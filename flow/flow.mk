@@ -8,10 +8,11 @@ FLOW_SDC_ptg_pipe ?= constraints/ptg_pipe_func.sdc
 FLOW_SDC_towhee_ptg ?= constraints/towhee_ptg_func.sdc
 
 # The clock period in ps at which each level is laid out, which its sessions
-# give the constraints as PERIOD_PS. The top is closed at the 1.125 GHz
-# grade. The partition's layout is release 1.1's, closed at 941 ps, and is
-# kept because it meets the grade in sign-off (the specification, Budgets).
-FLOW_PERIOD_ptg_pipe ?= 941
+# give the constraints as PERIOD_PS. Both levels are closed at the 1.125 GHz
+# grade, so that one layout meets both grades by construction. A partition
+# closed at 941 ps met 888 ps in sign-off only by its spare margin, which a
+# small change to its RTL took away (-1.9 ps).
+FLOW_PERIOD_ptg_pipe ?= 888
 FLOW_PERIOD_towhee_ptg ?= 888
 
 # stage, input and script of each step, LEVEL is the level's folder

@@ -51,8 +51,10 @@ pad_clock_pins [list [$gate getName]/CLK] [pin_location [$gate getBBox]] $clock_
   $clock_trim_cell {*}[dict get $insertion_windows aclk] [list latest_sink aclk] aclk
 
 # Partition trunk: a buffer over each pair of partitions, one between the
-# pairs and a repeater under the port, then delay at its root until the
-# partitions' registers meet the top's latest sink.
+# pairs and a repeater under the port, then delay at the repeater's input
+# until the partitions' registers meet the top's latest sink. Delay placed at
+# the tree's root would drive the wire down to the repeater, a step of up to
+# 57 ps, wider than the window.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pins {}
 set pin_y 0
@@ -79,7 +81,7 @@ set port_y [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [get_full_name $branch]/A] \
   -location [list $middle [expr {($port_y + $trunk_y) / 2.0}]] -buffer_name cclk_trunk -net_name cclk_trunk]
 set latest_top [latest_sink cclk]
-pad_clock_pins [list [get_full_name $repeater]/A] [pin_location [$root getBBox]] $clock_delay_cell \
+pad_clock_pins [list [get_full_name $repeater]/A] [pin_location [[$block findInst [get_full_name $repeater]] getBBox]] $clock_delay_cell \
   $clock_trim_cell [expr {$latest_top - $trunk_margin}] [lindex [dict get $insertion_windows cclk] 1] \
   [list latest_in_partitions cclk] cclk_partitions
 
