@@ -136,7 +136,8 @@ foreach pattern {u_arbiter.primed* u_arbiter.enabled* u_arbiter.deep_enough[*
     lappend settings_copies {*}$copies
 }
 set_multicycle_path -hold -end 1 -from [get_clocks aclk] -to $settings_copies
-set_multicycle_path -hold -end 1 -from [get_clocks aclk] -through [get_pins u_arbiter.u_enable_clearing/A2]
+set_multicycle_path -hold -end 1 -from [get_clocks aclk] -through [get_pins u_arbiter.u_enable_clearing/A2] \
+    -to [get_clocks cclk]
 
 # resets
 foreach pipe {0 1 2 3} {
