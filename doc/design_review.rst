@@ -13,7 +13,8 @@ are faults that the testbench and the first synthesis and placement runs
 found in the RTL and that changed the architecture, with
 the fix now in the specification. Rows M-1 and M-2 are mutants that survive
 the sign-off mutant check, settled by equivalence or by a run of the
-testbench outside sign-off. Each row gives a failing case,
+testbench outside sign-off. Rows F-1 to F-4 are faults of release 1.2 at its
+resets and in one timing exception, mended in release 1.2.1. Each row gives a failing case,
 the fix and what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
 sign-off items name the run record that holds their result.
 
@@ -413,7 +414,7 @@ sign-off items name the run record that holds their result.
        sets the flag one cycle early, in the first cycle out of hold, and
        ``aclk_phase`` masks ``cfg_load`` in the cycle that follows.
      - none
-     - No change, since the mutant is equivalent. From one ``cclk`` cycle
+     - No change, since the mutant is equivalent. From four ``cclk`` edges
        with both resets low it is proved equal to the RTL at ``aclk``,
        ``aclk_phase`` and ``cfg_load``, as is a flag set without condition.
        A copy without the flag (``cfg_load`` is ``!toggle``) is proved
@@ -439,3 +440,51 @@ sign-off items name the run record that holds their result.
      - ``make settle``: run test=reset_overlap with the settling
        synchronizers fails on a copy patched with the mutant for every seed,
        and passes on the design
+   * - F-1
+     - After an AXI reset under back-to-back reports, a report granted at the
+       second or third ``cclk`` edge after the fall left with every template
+       byte zero. The arbiter's copy of ``CTRL.enable`` and the assembly's
+       copies of the template load at the same edge, and the header is
+       taken one edge after the grant, so a grant made with the old enable
+       took its header from the reset values.
+     - serious
+     - The arbiter makes no grant at an edge at which its copy of the enable
+       loads 0 (``u_enable_clearing``). The last grant is at the first
+       ``aclk`` edge after the fall, with the header from before the reset
+       (specification, AXI reset).
+     - run test=axi_reset_grant, in ``make bench`` and ``make settle``
+   * - F-2
+     - ``crst_n`` asserted 0.06 to 1.3 ``cclk`` cycles after
+       ``s_axil_aresetn`` was released stopped ``aclk`` for one cycle,
+       although the two pins were never low together. The divider's hold
+       compared the core reset, asserted at once, with the AXI reset's
+       synchronized copy, released two or three edges after the pin.
+     - serious
+     - The divider holds only once both synchronized resets have been low
+       at four consecutive edges, and states its latest stop and restart
+       (specification, Clocks and modes).
+     - run test=reset_handover, in ``make bench`` and ``make settle``
+   * - F-3
+     - A counter read that met a pipe reset could return a value that never
+       existed (0xFFFFFFF8 for 0xFFFFFFFF) once the snapshot bits reach the
+       top over routed wires of different delays. The pipe reset cleared the
+       snapshot while the top could still take it for two ``aclk`` edges.
+     - serious
+     - The snapshot has no reset, and its gate opens only for a snapshot
+       while the registered pipe reset flag is low (specification, Pipe
+       reset).
+     - run test=status_reset of the unit bench ``tb/ptg_status_tb.sv``, in
+       ``make bench`` and ``make settle``
+   * - F-4
+     - The multicycle hold from ``aclk`` to ``cclk`` covered every path
+       between the two clocks, and its assertion compared ``cfg_load`` with
+       ``aclk_phase``, which are built from one register and cannot
+       disagree.
+     - minor
+     - The exception covers the settings copies behind the two ``cfg_load``
+       gates and the enable input of ``u_enable_clearing`` alone. The RTL
+       asserts that neither gate's enable nor that cell's output is high at
+       an ``aclk`` edge (specification, aclk and cclk).
+     - ``make assertions-fail``, which breaks each of the three in a copy of
+       the RTL and needs the bench to fail on it; the sign-off exceptions
+       check
