@@ -121,12 +121,15 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # aclk to cclk
 # The cclk copies of the settings sit behind clock gates that cfg_load
-# enables, and the copy of CTRL.enable reaches the grant only through
-# u_enable_clearing, whose other input is cfg_load. cfg_load is low at every
-# cclk edge that coincides with an aclk edge, as assertions on both gates'
-# enables and on that cell's output check, so these paths never capture at that
-# edge: their hold is checked one cclk cycle earlier and setup keeps the
-# full cycle. Every other path from aclk to cclk is timed as it stands.
+# enables, and the aclk register CTRL.enable reaches the grant only through
+# the A2 input of u_enable_clearing, whose other input is cfg_load. cfg_load
+# is low at every cclk edge that coincides with an aclk edge, as assertions
+# on both gates' enables and on that cell's output check, so these paths
+# never capture at that edge: their hold is checked one cclk cycle earlier
+# and setup keeps the full cycle. Every other path from aclk to cclk is timed
+# as it stands. The path through A2 is named without its launch clock, which
+# A2's only driver gives, because the sign-off audit finds no path for a
+# launch clock combined with -through.
 set settings_copies {}
 foreach pattern {u_arbiter.primed* u_arbiter.enabled* u_arbiter.deep_enough[*
         u_arbiter.rate[* u_arbiter.rate_less_cost[* u_arbiter.depth[*
@@ -140,8 +143,7 @@ foreach pattern {u_arbiter.primed* u_arbiter.enabled* u_arbiter.deep_enough[*
     lappend settings_copies {*}$copies
 }
 set_multicycle_path -hold -end 1 -from [get_clocks aclk] -to $settings_copies
-set_multicycle_path -hold -end 1 -from [get_clocks aclk] -through [get_pins u_arbiter.u_enable_clearing/A2] \
-    -to [get_clocks cclk]
+set_multicycle_path -hold -end 1 -through [get_pins u_arbiter.u_enable_clearing/A2] -to [get_clocks cclk]
 
 # resets
 foreach pipe {0 1 2 3} {
