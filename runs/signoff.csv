@@ -58,7 +58,7 @@ towhee_ptg,bench_reset_records_lost,20
 towhee_ptg,cell_area_um2,5079.61
 towhee_ptg,core_area_um2,104720
 towhee_ptg,die_area_um2,106366
-towhee_ptg,excepted_endpoints,1920
+towhee_ptg,excepted_endpoints,2045
 towhee_ptg,exceptions,17
 towhee_ptg,hold_slack_ns,0.007869
 towhee_ptg,max_delays_ns,3.682
@@ -82,7 +82,7 @@ towhee_ptg_1125,bench_reset_records_lost,20
 towhee_ptg_1125,cell_area_um2,5079.61
 towhee_ptg_1125,core_area_um2,104720
 towhee_ptg_1125,die_area_um2,106366
-towhee_ptg_1125,excepted_endpoints,1920
+towhee_ptg_1125,excepted_endpoints,2045
 towhee_ptg_1125,exceptions,17
 towhee_ptg_1125,hold_slack_ns,0.007869
 towhee_ptg_1125,max_delays_ns,3.55
