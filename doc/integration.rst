@@ -14,11 +14,10 @@ figures below are taken from them.
 Outlines and pins
 =================
 
-Both levels are hard blocks with all their pins on M5, placed R0. Release
-1.1 keeps the partition of release 1.0.1 and lays out only the top again.
-The partition's figures come from the routed layouts of run 10 (release
-1.0.1, commit bc9d7c6), and the top's from those of run 12 (trial 10), which
-run 13 repeats.
+Both levels are hard blocks with all their pins on M5, placed R0. The
+outlines, pins and macro places are those of release 1.1, and release 1.2.1
+lays out both levels again within them. The figures below come from the
+routed layouts of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -62,21 +61,21 @@ strip gives rows to the port buffers of the pins that lie over a macro.
 No unit is fenced. The arbiter, the assembly with its egress stage,
 ``ptg_aclk_gen`` and most of ``ptg_axil`` are placed in the gap between the
 queue pairs of pipes 1 and 2, under the egress and AXI pins. The placer puts
-85% of the area of the settings and status registers of pipes 1 and 2 over
-their partitions, while those of pipes 0 and 3 lie mostly beside the AXI
-logic (31% and 0% over their partitions).
+77% to 86% of the area of the settings and status registers of pipes 1 and 2
+over their partitions, while those of pipes 0 and 3 lie mostly beside the
+AXI logic (9% and 0% over their partitions, run 19).
 
 ``make reports`` measures these regions on the placed and the routed top and
-writes them to ``build/reports/bands.txt``. In run 12 (trial 10), routed,
-888 wires cross the vertical cut over ``u_queue1.u_ram_lo`` (x = 244.2 um) on
-48.0% of the 1,850 horizontal tracks that the macro leaves on M2, M4 and M6.
-The busiest cut of the queue band (x = 283.4 um, in the gap) holds 2,026
-wires on 35.1% of its tracks, and 718 nets cross the pin strip's south edge
-on no more than 2.5% of the M3, M5 and M7 tracks. The 392 port buffers of the
-north pins stand 11.8 um from their pins on average and 87.2 um at most, and
-the 2,568 in the strip under the partitions stand 1.6 um from theirs.
+writes them to ``build/reports/bands.txt``. In run 19, routed, 890 wires
+cross the vertical cut over ``u_queue1.u_ram_lo`` (x = 244.2 um) on 48.1% of
+the 1,850 horizontal tracks that the macro leaves on M2, M4 and M6. The
+busiest cut of the queue band (x = 284.1 um, in the gap) holds 1,887 wires on
+32.7% of its tracks, and 702 nets cross the pin strip's south edge on no more
+than 2.6% of the M3, M5 and M7 tracks. The 397 port buffers of the north pins
+stand 3.05 um from their pins on average and 19.41 um at most, and the 2,568
+in the strip under the partitions stand 1.58 um from theirs.
 
-.. list-table:: Standard-cell utilization of the top's regions, run 12 (trial 10)
+.. list-table:: Standard-cell utilization of the top's regions, run 19
    :header-rows: 1
 
    * - Region
@@ -89,32 +88,32 @@ the 2,568 in the strip under the partitions stand 1.6 um from theirs.
    * - pin strip
      - 181.20 to 185.49
      - 2,407.7
-     - 1,325
-     - 165.5
+     - 1,256
+     - 159.0
      - 6.2%
-     - 6.9%
+     - 6.6%
    * - queue band, from the partitions to the pin strip
      - 88.56 to 181.20
      - 36,488.2
-     - 29,982
-     - 4,680.7
-     - 12.2%
-     - 12.8%
+     - 29,879
+     - 4,712.3
+     - 12.0%
+     - 12.9%
    * - gap between queue pairs 1 and 2 (x = 254.75 to 315.79 um), in the
        queue band
      - 88.56 to 181.20
      - 5,519.3
-     - 16,257
-     - 2,677.5
-     - 47.4%
-     - 48.5%
+     - 16,183
+     - 2,660.6
+     - 46.3%
+     - 48.2%
    * - strip under the partitions
      - 1.08 to 4.32
      - 613.3
-     - 2,578
-     - 151.6
-     - 24.6%
+     - 2,575
+     - 208.2
      - 24.7%
+     - 34.0%
 
 Row area is what the macros, the partitions and their halos leave, and the
 cell area leaves out taps, end cells and fillers. The gap's rows and cells
@@ -147,20 +146,20 @@ Cells
      - Placed
      - Routed
    * - ``ptg_pipe``, each
-     - 10
-     - 25,408
-     - 27,583
-     - 30,184
+     - 19
+     - 25,649
+     - 27,849
+     - 30,965
    * - ``towhee_ptg``, own cells
-     - 12 (trial 10)
-     - 22,278
-     - 29,706
-     - 33,885
+     - 19
+     - 22,391
+     - 28,699
+     - 33,710
    * - block, top and four partitions
-     - 10 and 12 (trial 10)
-     - 123,910
-     - 140,038
-     - 154,621
+     - 19
+     - 124,987
+     - 140,095
+     - 157,570
 
 The placer keeps none of its own repair at the top. Design repair for slew
 and wire length and then setup repair run at placement instead, and the top
@@ -168,7 +167,7 @@ places 29,706 cells against the specification's limit of 30,000 (36,945 in
 release 1.0.1). Release 1.2's top, laid out at 888 ps, takes the setup
 repair's own buffers out again where their paths keep more than 200 ps
 (``place_buffer_recovery_slack`` in ``flow/towhee_ptg/settings.tcl``) and
-places 28,544 cells (run 17). ``make added-cells`` counts the cells that each stage of the
+places 28,699 cells (run 19). ``make added-cells`` counts the cells that each stage of the
 top adds after synthesis, by the step that adds them and the nets that they
 sit on, into ``build/reports/added_cells.txt``.
 
@@ -228,8 +227,8 @@ The committed constraints take the mean clock arrival at the port registers
 from an SDC procedure of the sign-off installation, and the top's functional
 constraints read the partition's launch latency per corner. The SDC views
 carry both resolved: port delays name their reference register pin, and the
-``pclkN_launch`` clocks carry their source latency as numbers (499.6 ps
-early and 575.9 ps late for ``pclk0_launch`` at SS in run 12, trial 10).
+``pclkN_launch`` clocks carry their source latency as numbers (488.5 ps
+early and 566.8 ps late for ``pclk0_launch`` at SS in run 19).
 They differ between corners only in those numbers and in the register
 chosen, so the integrator reads the file of the corner being timed.
 
@@ -251,9 +250,8 @@ writes ``build/views/readback.txt``. It fails on any mismatch, and
 ``make views-readback-fail`` shows each reading failing on a bad copy (a GDS
 1 um too wide, a LEF without ``VSS``, a Liberty model without ``rec_ready``,
 a SPEF one net short, an SDC naming a missing pin, a netlist with one supply
-connection dropped, and fast figures no faster than slow). Below, the
-partition's column is from the layouts of run 10 and the top's from those of
-run 12 (trial 10).
+connection dropped, and fast figures no faster than slow). Below, both
+columns are from the layouts of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +262,8 @@ run 12 (trial 10).
      - ``towhee_ptg``
    * - GDS
      - KLayout
-     - top cell ``ptg_pipe``, 133.326 x 84.240 um equal to the LEF, 196 cells
-     - top cell ``towhee_ptg``, 570.024 x 186.600 um equal to the LEF, 281
+     - top cell ``ptg_pipe``, 133.326 x 84.240 um equal to the LEF, 195 cells
+     - top cell ``towhee_ptg``, 570.024 x 186.600 um equal to the LEF, 271
        cells, 4 placements of ``ptg_pipe``
    * - LEF
      - OpenROAD, with the PDK's LEFs
@@ -277,29 +275,29 @@ run 12 (trial 10).
      - OpenROAD, a fresh session linking two copies of the level as a
        Liberty cell in a generated chip netlist
      - pins equal to the LEF and netlist at each corner, clocks ``cclk`` and
-       ``pclk``. ``cclk`` to ``rec_valid`` 195.2 / 126.6 / 85.9 ps, setup of
-       ``rec_ready`` 275.1 / 196.6 / 150.8 ps at SS / TT / FF.
+       ``pclk``. ``cclk`` to ``rec_valid`` 183.1 / 118.5 / 81.1 ps, setup of
+       ``rec_ready`` 314.1 / 217.3 / 165.0 ps at SS / TT / FF.
      - pins equal to the LEF and netlist at each corner, clocks ``cclk`` and
-       ``pclk0`` to ``pclk3``. ``cclk`` to ``egr_valid`` 157.0 / 99.8 /
-       65.4 ps, setup of ``egr_ready`` 174.4 / 120.5 / 92.5 ps.
+       ``pclk0`` to ``pclk3``. ``cclk`` to ``egr_valid`` 160.3 / 100.9 /
+       63.6 ps, setup of ``egr_ready`` 111.2 / 82.2 / 65.0 ps.
    * - SPEF
      - OpenSTA, with the level's netlist
-     - 31,120 nets in the file, every driven net with a load annotated
-     - 39,286 nets in the file, every driven net with a load annotated
+     - 31,892 nets in the file, every driven net with a load annotated
+     - 39,091 nets in the file, every driven net with a load annotated
    * - SDC
      - OpenSTA, with the netlist, models and SPEF
-     - no unmatched object. ``func`` worst setup / hold 78.8 / 21.8 ps at SS,
-       hold 2.6 ps at FF. ``shift`` hold 13.5 ps at FF.
-     - no unmatched object. ``func`` worst setup / hold 44.0 / 20.5 ps at
-       SS, hold 5.3 ps at FF. ``shift`` hold 11.8 ps at FF.
+     - no unmatched object. ``func`` worst setup / hold 72.8 / 17.4 ps at SS,
+       hold 7.7 ps at FF. ``shift`` hold 12.9 ps at FF.
+     - no unmatched object. ``func`` worst setup / hold 30.8 / 15.9 ps at
+       SS, hold 9.6 ps at FF. ``shift`` hold 13.9 ps at FF.
    * - netlist with supplies
      - OpenROAD
-     - 32,141 instances, each joined to ``VDD`` and ``VSS``
-     - 42,777 instances, each joined to ``VDD`` and ``VSS``
+     - 32,922 instances, each joined to ``VDD`` and ``VSS``
+     - 42,602 instances, each joined to ``VDD`` and ``VSS``
 
 The slacks of the readback come from OpenSTA on the views and are a record of
 what was read. The figures of record are sign-off's. A driven net without a
-load has no wire and is counted but not judged (499 in the partition, the
+load has no wire and is counted but not judged (396 in the partition, the
 dangling repair buffers and unused outputs, and 4 at the top, the
 partitions' unread ``rec_eop``). Tap cells have no Liberty view and link as
 black boxes, which is the one warning that the readback allows.
@@ -315,9 +313,8 @@ and pins, each as text and as a table. The standard cells per level are in
 ``added_cells.txt``, and the capture ports' hold in ``capture_hold.txt``,
 given under Ports and budgets. It fails when a figure is over its limit or a
 session's output is missing or cannot be read, and ``make reports-fail``
-shows it failing on such inputs. In the tables below the partition's rows
-come from the layouts of run 10 and the top's from those of run 12
-(trial 10).
+shows it failing on such inputs. The tables below come from the
+layouts of run 19.
 
 Hold buffers are the buffer instances that the router's hold repair names
 ``hold<N>``. Standard cells are each level's own, without macros,
@@ -335,19 +332,19 @@ partitions, tap cells and fillers.
      - Budget
      - Verdict
    * - ``ptg_pipe``
-     - 2,159
-     - 143.50
-     - 30,184
-     - 5,250.56
-     - 2.73%
+     - 2,570
+     - 166.34
+     - 30,965
+     - 5,310.50
+     - 3.13%
      - under 8%
      - PASS
    * - ``towhee_ptg``
-     - 3,643
-     - 239.96
-     - 33,885
-     - 4,997.81
-     - 4.80%
+     - 3,505
+     - 228.53
+     - 33,710
+     - 5,079.61
+     - 4.50%
      - under 10%
      - PASS
 
@@ -375,120 +372,120 @@ there also contain the top's own sinks, and the mean is taken over all sinks.
      - ``pclk``
      - SS
      - 9,079
-     - 514.6
-     - 532.3
-     - 548.3
-     - 33.7
+     - 534.9
+     - 545.4
+     - 560.5
+     - 25.6
      - 595
      - PASS
    * - ``ptg_pipe``
      - ``pclk``
      - TT
      - 9,079
-     - 360.6
-     - 372.3
-     - 384.2
-     - 23.6
+     - 372.8
+     - 382.2
+     - 392.5
+     - 19.7
      - 595
      - PASS
    * - ``ptg_pipe``
      - ``pclk``
      - FF
      - 9,079
-     - 271.9
-     - 281.7
-     - 291.8
-     - 19.9
+     - 280.5
+     - 290.0
+     - 298.8
+     - 18.3
      - 595
      - PASS
    * - ``ptg_pipe``
      - ``cclk``
      - SS
      - 290
-     - 281.4
-     - 290.9
-     - 295.6
-     - 14.2
+     - 294.9
+     - 304.2
+     - 307.9
+     - 13.0
      - 595
      - PASS
    * - ``ptg_pipe``
      - ``cclk``
      - TT
      - 290
-     - 198.6
-     - 205.7
-     - 207.7
-     - 9.1
-     - 595
-     - PASS
-   * - ``ptg_pipe``
-     - ``cclk``
-     - FF
-     - 290
-     - 151.3
-     - 157.3
-     - 159.4
-     - 8.1
-     - 595
-     - PASS
-   * - ``towhee_ptg``
-     - ``cclk``
-     - SS
-     - 5,957
-     - 532.3
-     - 567.7
-     - 585.3
-     - 53.0
-     - 595
-     - PASS
-   * - ``towhee_ptg``
-     - ``cclk``
-     - TT
-     - 5,957
-     - 371.1
-     - 395.4
-     - 409.6
-     - 38.5
-     - 595
-     - PASS
-   * - ``towhee_ptg``
-     - ``cclk``
-     - FF
-     - 5,957
-     - 280.1
-     - 299.1
-     - 311.3
-     - 31.2
-     - 595
-     - PASS
-   * - ``towhee_ptg``
-     - ``aclk``
-     - SS
-     - 1,506
-     - 364.6
-     - 379.1
-     - 392.2
-     - 27.6
-     - 420
-     - PASS
-   * - ``towhee_ptg``
-     - ``aclk``
-     - TT
-     - 1,506
-     - 253.0
-     - 263.7
-     - 276.5
-     - 23.5
-     - 420
-     - PASS
-   * - ``towhee_ptg``
-     - ``aclk``
-     - FF
-     - 1,506
-     - 190.4
-     - 199.5
+     - 205.9
+     - 212.1
      - 213.8
-     - 23.4
+     - 7.9
+     - 595
+     - PASS
+   * - ``ptg_pipe``
+     - ``cclk``
+     - FF
+     - 290
+     - 155.6
+     - 160.2
+     - 162.0
+     - 6.3
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``cclk``
+     - SS
+     - 5,960
+     - 514.4
+     - 543.9
+     - 565.2
+     - 50.9
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``cclk``
+     - TT
+     - 5,960
+     - 357.2
+     - 377.9
+     - 392.7
+     - 35.4
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``cclk``
+     - FF
+     - 5,960
+     - 268.1
+     - 285.1
+     - 297.9
+     - 29.8
+     - 595
+     - PASS
+   * - ``towhee_ptg``
+     - ``aclk``
+     - SS
+     - 1,506
+     - 346.9
+     - 369.9
+     - 390.8
+     - 43.9
+     - 420
+     - PASS
+   * - ``towhee_ptg``
+     - ``aclk``
+     - TT
+     - 1,506
+     - 241.3
+     - 258.5
+     - 273.0
+     - 31.8
+     - 420
+     - PASS
+   * - ``towhee_ptg``
+     - ``aclk``
+     - FF
+     - 1,506
+     - 181.1
+     - 196.1
+     - 206.6
+     - 25.5
      - 420
      - PASS
 
@@ -507,136 +504,136 @@ there also contain the top's own sinks, and the mean is taken over all sinks.
    * - ``pclk0``
      - SS
      - 9,079
-     - 544.3
-     - 562.0
-     - 578.0
-     - 33.7
+     - 562.9
+     - 573.4
+     - 588.5
+     - 25.6
      - 595
      - PASS
    * - ``pclk0``
      - TT
      - 9,079
-     - 381.1
-     - 392.8
-     - 404.7
-     - 23.6
+     - 392.1
+     - 401.5
+     - 411.8
+     - 19.7
      - 595
      - PASS
    * - ``pclk0``
      - FF
      - 9,079
-     - 287.4
-     - 297.2
-     - 307.3
-     - 19.9
+     - 295.1
+     - 304.5
+     - 313.4
+     - 18.3
      - 595
      - PASS
    * - ``pclk1``
      - SS
      - 9,079
-     - 544.3
-     - 562.0
-     - 578.0
-     - 33.7
+     - 562.8
+     - 573.3
+     - 588.4
+     - 25.6
      - 595
      - PASS
    * - ``pclk1``
      - TT
      - 9,079
-     - 381.1
-     - 392.8
-     - 404.7
-     - 23.6
+     - 392.1
+     - 401.4
+     - 411.7
+     - 19.7
      - 595
      - PASS
    * - ``pclk1``
      - FF
      - 9,079
-     - 287.4
-     - 297.2
-     - 307.3
-     - 19.9
+     - 295.1
+     - 304.5
+     - 313.3
+     - 18.3
      - 595
      - PASS
    * - ``pclk2``
      - SS
      - 9,079
-     - 544.3
-     - 562.0
-     - 578.0
-     - 33.7
+     - 562.8
+     - 573.4
+     - 588.4
+     - 25.6
      - 595
      - PASS
    * - ``pclk2``
      - TT
      - 9,079
-     - 381.1
-     - 392.8
-     - 404.7
-     - 23.6
+     - 392.1
+     - 401.4
+     - 411.8
+     - 19.7
      - 595
      - PASS
    * - ``pclk2``
      - FF
      - 9,079
-     - 287.4
-     - 297.2
-     - 307.3
-     - 19.9
+     - 295.1
+     - 304.5
+     - 313.3
+     - 18.3
      - 595
      - PASS
    * - ``pclk3``
      - SS
      - 9,079
-     - 544.3
-     - 562.0
-     - 578.0
-     - 33.7
+     - 562.9
+     - 573.4
+     - 588.5
+     - 25.6
      - 595
      - PASS
    * - ``pclk3``
      - TT
      - 9,079
-     - 381.1
-     - 392.8
-     - 404.7
-     - 23.6
+     - 392.1
+     - 401.5
+     - 411.8
+     - 19.7
      - 595
      - PASS
    * - ``pclk3``
      - FF
      - 9,079
-     - 287.4
-     - 297.2
-     - 307.3
-     - 19.9
+     - 295.1
+     - 304.5
+     - 313.4
+     - 18.3
      - 595
      - PASS
    * - ``cclk``
      - SS
-     - 7,117
-     - 532.3
-     - 566.1
-     - 585.3
-     - 53.0
+     - 7,120
+     - 514.4
+     - 543.4
+     - 565.2
+     - 50.9
      - 595
      - PASS
    * - ``cclk``
      - TT
-     - 7,117
-     - 371.1
-     - 395.3
-     - 409.6
-     - 38.5
+     - 7,120
+     - 357.2
+     - 378.4
+     - 392.7
+     - 35.4
      - 595
      - PASS
    * - ``cclk``
      - FF
-     - 7,117
-     - 280.1
-     - 299.5
-     - 311.3
-     - 31.2
+     - 7,120
+     - 268.1
+     - 286.2
+     - 297.9
+     - 29.8
      - 595
      - PASS
 
@@ -650,44 +647,44 @@ there also contain the top's own sinks, and the mean is taken over all sinks.
      - FF (ps)
    * - ``u_pipe0/pclk``
      - ``pclk0``
-     - 29.7
-     - 20.5
-     - 15.5
+     - 28.0
+     - 19.3
+     - 14.6
    * - ``u_pipe1/pclk``
      - ``pclk1``
-     - 29.7
-     - 20.5
-     - 15.5
+     - 27.9
+     - 19.2
+     - 14.5
    * - ``u_pipe2/pclk``
      - ``pclk2``
-     - 29.7
-     - 20.5
-     - 15.5
+     - 27.9
+     - 19.2
+     - 14.5
    * - ``u_pipe3/pclk``
      - ``pclk3``
-     - 29.7
-     - 20.5
-     - 15.5
+     - 28.0
+     - 19.3
+     - 14.6
    * - ``u_pipe0/cclk``
      - ``cclk``
-     - 268.2
-     - 190.2
-     - 145.8
+     - 237.4
+     - 170.1
+     - 132.0
    * - ``u_pipe1/cclk``
      - ``cclk``
-     - 267.1
-     - 189.1
-     - 144.7
+     - 237.1
+     - 169.9
+     - 131.7
    * - ``u_pipe2/cclk``
      - ``cclk``
-     - 266.8
-     - 188.8
-     - 144.3
+     - 236.6
+     - 169.3
+     - 131.2
    * - ``u_pipe3/cclk``
      - ``cclk``
-     - 265.9
-     - 187.9
-     - 143.4
+     - 235.5
+     - 168.2
+     - 130.0
 
 Clocks
 ======
@@ -774,8 +771,9 @@ arrival of the constraints.
 
 ``make interface-clocks`` measures them flat, on both levels' netlists and
 SPEFs, one corner per session, into ``build/interface_clocks/``. The figures
-below come from the top's layouts of run 12 (trial 10) with the partition's
-of run 10. Insertion is the nominal arrival from the block's clock pin
+below come from the layouts of run 19, with the constraints of 1.0625 GHz
+(``build/interface_clocks/``; those of 1.125 GHz go to
+``build/interface_clocks_1125/``). Insertion is the nominal arrival from the block's clock pin
 (``aclk`` from the ``cclk`` pin), and the arrival midway between the early and
 late derates differs from it by less than 1 ps. The figures are given at SS.
 At TT and FF each figure is scaled by the ratio of the interface's own mean
@@ -790,8 +788,8 @@ gives it setup, and data from a neighbour with the longer tree arrives late,
 which costs our setup and gives hold. The neighbour's tree takes the same
 derates as ours, late on the setup side and early on the hold side. The
 signed-off AXI input slacks also include a reconvergence credit between the
-reference register and the port registers (26.1 ps at SS, 17.5 ps at TT,
-13.0 ps at FF) that a neighbour's tree does not get. The target fails when a
+reference register and the port registers (27.7 ps at SS, 18.6 ps at TT,
+13.7 ps at FF) that a neighbour's tree does not get. The target fails when a
 side misses at any corner, and it passes at all three.
 
 .. list-table:: Capture, ``pclkN``
@@ -806,88 +804,88 @@ side misses at any corner, and it passes at all three.
      - Input hold, signed off / at figure (ps)
    * - SS
      - 0
-     - 539.5
+     - 558.4
      - 595.0
-     - 55.5
-     - +248.1 / +204.0
-     - +57.7 / +120.8
+     - 36.6
+     - +205.5 / +179.4
+     - +87.2 / +135.9
    * - SS
      - 1
-     - 539.5
+     - 558.3
      - 595.0
-     - 55.5
-     - +248.2 / +204.1
-     - +57.5 / +120.6
+     - 36.7
+     - +205.6 / +179.4
+     - +87.0 / +135.9
    * - SS
      - 2
-     - 539.5
+     - 558.3
      - 595.0
-     - 55.5
-     - +248.2 / +204.1
-     - +57.6 / +120.7
+     - 36.7
+     - +205.5 / +179.4
+     - +87.2 / +136.0
    * - SS
      - 3
-     - 539.5
+     - 558.4
      - 595.0
-     - 55.5
-     - +239.0 / +194.8
-     - +60.7 / +123.8
+     - 36.6
+     - +205.4 / +179.3
+     - +82.4 / +131.2
    * - TT
      - 0
-     - 377.4
-     - 416.2
-     - 38.8
-     - +346.6 / +315.8
-     - +44.4 / +86.3
+     - 390.9
+     - 416.5
+     - 25.6
+     - +318.6 / +300.6
+     - +63.1 / +95.2
    * - TT
      - 1
-     - 377.4
-     - 416.2
-     - 38.8
-     - +346.7 / +315.9
-     - +44.2 / +86.1
+     - 390.8
+     - 416.5
+     - 25.7
+     - +318.6 / +300.6
+     - +63.1 / +95.2
    * - TT
      - 2
-     - 377.4
-     - 416.2
-     - 38.8
-     - +346.7 / +315.9
-     - +44.4 / +86.3
+     - 390.8
+     - 416.5
+     - 25.7
+     - +318.6 / +300.6
+     - +63.1 / +95.2
    * - TT
      - 3
-     - 377.4
-     - 416.2
-     - 38.8
-     - +341.7 / +310.9
-     - +43.7 / +85.6
+     - 390.9
+     - 416.5
+     - 25.6
+     - +318.5 / +300.5
+     - +63.2 / +95.3
    * - FF
      - 0
-     - 285.3
-     - 314.7
-     - 29.4
-     - +398.7 / +376.6
-     - +32.8 / +63.2
+     - 295.8
+     - 315.2
+     - 19.4
+     - +380.6 / +368.3
+     - +48.0 / +70.9
    * - FF
      - 1
-     - 285.4
-     - 314.7
-     - 29.4
-     - +398.8 / +376.7
-     - +32.8 / +63.2
+     - 295.8
+     - 315.2
+     - 19.4
+     - +380.6 / +368.2
+     - +48.0 / +70.9
    * - FF
      - 2
-     - 285.3
-     - 314.7
-     - 29.4
-     - +398.8 / +376.7
-     - +32.8 / +63.2
+     - 295.8
+     - 315.2
+     - 19.4
+     - +380.6 / +368.2
+     - +48.0 / +70.9
    * - FF
      - 3
-     - 285.3
-     - 314.7
-     - 29.4
-     - +396.0 / +373.9
-     - +32.4 / +62.8
+     - 295.8
+     - 315.2
+     - 19.4
+     - +380.5 / +368.2
+     - +48.1 / +70.9
 
 .. list-table:: Report egress, ``cclk``
    :header-rows: 1
@@ -901,29 +899,29 @@ side misses at any corner, and it passes at all three.
      - Output setup, signed off / at figure (ps)
      - Output hold, signed off / at figure (ps)
    * - SS
-     - 553.1
+     - 526.4
      - 595.0
-     - 41.9
-     - +45.3 / +16.4
-     - +59.7 / +107.7
-     - +229.7 / +258.6
-     - +108.0 / +60.0
+     - 68.6
+     - +128.2 / +74.1
+     - +46.1 / +115.7
+     - +141.2 / +195.3
+     - +129.7 / +60.2
    * - TT
-     - 387.8
-     - 417.2
-     - 29.4
-     - +180.4 / +157.8
-     - +36.7 / +69.8
-     - +313.2 / +335.9
-     - +71.2 / +38.0
+     - 367.9
+     - 415.8
+     - 48.0
+     - +231.7 / +194.0
+     - +34.1 / +83.5
+     - +260.0 / +297.7
+     - +85.7 / +36.3
    * - FF
-     - 295.4
-     - 317.8
-     - 22.4
-     - +253.1 / +234.5
-     - +22.7 / +49.4
-     - +353.4 / +372.0
-     - +49.6 / +22.9
+     - 279.4
+     - 315.8
+     - 36.4
+     - +290.7 / +260.2
+     - +28.2 / +65.4
+     - +326.0 / +356.5
+     - +58.9 / +21.7
 
 .. list-table:: AXI4-Lite, ``aclk``
    :header-rows: 1
@@ -937,42 +935,46 @@ side misses at any corner, and it passes at all three.
      - Output setup, signed off / at figure (ps)
      - Output hold, signed off / at figure (ps)
    * - SS
-     - 371.2
+     - 354.6
      - 420.0
-     - 48.8
-     - +103.7 / +33.9
-     - +56.4 / +86.8
-     - +394.8 / +438.5
-     - +150.3 / +93.8
+     - 65.4
+     - +236.1 / +155.2
+     - +67.7 / +103.0
+     - +423.0 / +476.3
+     - +111.4 / +48.5
    * - TT
-     - 256.9
-     - 290.7
-     - 33.8
-     - +328.1 / +281.9
-     - +37.6 / +57.5
-     - +575.7 / +604.3
-     - +96.7 / +59.3
+     - 246.4
+     - 291.9
+     - 45.4
+     - +416.5 / +363.3
+     - +46.0 / +69.8
+     - +595.0 / +629.7
+     - +70.6 / +28.3
    * - FF
-     - 192.9
-     - 218.3
-     - 25.4
-     - +444.8 / +412.5
-     - +26.6 / +40.5
-     - +676.2 / +695.5
-     - +66.4 / +39.4
+     - 184.8
+     - 218.9
+     - 34.1
+     - +511.8 / +474.0
+     - +33.6 / +49.3
+     - +690.3 / +714.4
+     - +45.7 / +16.4
 
-Every interface closes with its neighbour at the figure, and the least
-margin is 16.4 ps on the egress input setup (``egr_ready``) at SS. The trees
-should not be trimmed to the figures. The means lie 42 to 56 ps under them at
-SS, but the latest sinks already lie within 10 to 28 ps of the 595 ps and
-420 ps caps, so the skew of the trees leaves no room to raise the mean to the
-figure without going over the caps. The top's trim stage pads the ``cclk``
-root and the ``aclk`` gate until the latest sink is within 560 to 590 ps and
-380 to 418 ps, nominal at SS, and both are inside (585.3 ps and 392.2 ps).
-Moving the egress and AXI means onto their figures would take 41.9 ps more on
-the ``cclk`` root and 48.8 ps more on the ``aclk`` gate, which puts the
-latest sinks near 627 ps and 441 ps. The gaps are therefore left in place
-and are covered by the slack above.
+Every interface closes with its neighbour at the figure at every corner. At
+1.0625 GHz the least margin is 16.4 ps, on the AXI outputs' hold at FF, and
+the least setup margin is 74.1 ps, on the egress input (``egr_ready``) at SS.
+At 1.125 GHz the hold margins are the same and the setup margins are 53 ps
+smaller: ``egr_ready`` +21.1 ps and the AXI inputs +49.2 ps at SS. The trees
+should not be trimmed to the figures. The port registers' means lie 36.6 to
+68.6 ps under them at SS, but the partitions' latest sink already lies
+6.5 ps under the 595 ps cap (``pclk0``, 588.5 ps), so the skew of the trees
+leaves no room to raise the capture means. The top's trim stage pads the
+``cclk`` root and the ``aclk`` gate until the latest sink at the top's level
+is within 560 to 590 ps and 380 to 418 ps, nominal at SS; in run 19 both lay
+inside without padding (565.3 ps and 390.8 ps). Moving the egress and AXI
+means onto their figures would take 68.6 ps more on the ``cclk`` root and
+65.4 ps more on the ``aclk`` gate, which puts the latest sinks near 634 ps
+and 456 ps, over the caps. The gaps are therefore left in place and are
+covered by the slack above.
 
 Ports and budgets
 =================
@@ -1038,7 +1040,7 @@ them against the capture flops inside the partition's timing view.
 and the routed top into ``build/reports/capture_hold.txt``, and
 ``make reports`` runs it too.
 
-.. list-table:: Worst hold of the capture ports, run 12 (trial 10)
+.. list-table:: Worst hold of the capture ports, functional mode, run 19
    :header-rows: 1
 
    * - Layout
@@ -1046,13 +1048,13 @@ and the routed top into ``build/reports/capture_hold.txt``, and
      - TT (ps)
      - FF (ps)
    * - placed, wires estimated from placement
-     - +58.4
-     - +40.7
-     - +31.8
-   * - routed, extracted
-     - +53.8
-     - +39.3
+     - +56.4
+     - +42.3
      - +30.4
+   * - routed, extracted
+     - +78.3
+     - +61.6
+     - +46.3
 
 Resets
 ======
@@ -1095,8 +1097,10 @@ the reset synchronizers.
        at ``aclk`` edge 3 after the release, and the partitions reload the
        reset values.
      - ``cclk`` logic and the pipes. A report already granted is completed
-       with the header that it took at its grant. With ``CTRL.enable``
-       cleared no new report is granted.
+       with the header that it took after its grant. The last grant is at
+       the first ``aclk`` edge after the assertion, with the header from
+       before the reset, and with ``CTRL.enable`` cleared no later report is
+       granted.
 
 The ``aclk`` divider is held, with ``aclk`` stopped, only while ``crst_n``
 and ``s_axil_aresetn`` are both low. ``aclk`` has its last edge at most seven
@@ -1179,12 +1183,10 @@ The chains are stitched by the layout and exist only in the routed netlists
 (``scan_chains.txt`` of each level lists them by clock). ``make scan-shift``
 shifts a pattern through every chain of both levels' routed netlists with the
 simulator. All 4 partition chains and all 16 top chains passed on the
-layouts of run 12 (trial 10), whose partition is that of run 10. The shift
-mode's timing is signed off at SS, TT and FF with the functional mode.
-
-In run 13 sign-off gives the top's worst shift
-slacks as +2,086 ps of setup between registers and +110.4 ps at ``scan_out``
-at SS, and hold +20.2, +11.5 and +4.5 ps at SS, TT and FF.
+layouts of run 19. The shift mode's timing is signed off at SS, TT and FF
+with the functional mode. In run 19 sign-off gives the top's worst shift
+setup as +210.6 ps, at ``scan_out[8]`` at SS, and its hold as +24.6, +16.1
+and +7.9 ps at SS, TT and FF.
 
 The flow's constraints leave out both the scan outputs (a false path) and
 the capture ports' hold (``set_false_path -hold``), and in the shift mode
@@ -1196,11 +1198,11 @@ output's path that keeps under 60 ps take ``BUFx6f``, and a capture port's
 port buffer under 8 ps of hold takes the next slower delay cell
 (``HB1xp67``, ``HB2xp67``, ``HB3xp67``), with every other cell locked and
 only the changed nets routed again. The stage stops if a scan output keeps
-under 30 ps once routed. In run 17 it took the worst scan output from
--108.8 ps to +160.1 ps on the extracted wires, and 2,253 capture ports'
-buffers to ``HB2xp67``, 331 of them on to ``HB3xp67``. Sign-off of run 18
-gives the top's shift hold as +28.5, +16.6 and +6.7 ps at SS, TT and FF, the
-capture ports' +43.9, +24.4 and +9.7 ps. No ATPG pattern set or fault
+under 30 ps once routed. In run 19 it took the worst scan output from
+-69.0 ps to +108.0 ps on the extracted wires, and the port buffers of 2,463
+capture ports one delay cell slower, 1,444 of them a second. Sign-off of run
+19 gives the top's shift hold as +24.6, +16.1 and +7.9 ps at SS, TT and FF,
+the capture ports' +34.0, +18.5 and +7.9 ps. No ATPG pattern set or fault
 coverage figure is produced here.
 
 Power
@@ -1227,7 +1229,7 @@ partition over its M5 pins and the top over its M9 pins as ideal sources. The
 chip must therefore bring both rails to every M9 strap with its own drop
 outside these figures.
 
-.. list-table:: Static IR drop, partition from run 10, top from run 13
+.. list-table:: Static IR drop at 1.0625 GHz, run 19
    :header-rows: 1
 
    * - Level
@@ -1236,15 +1238,15 @@ outside these figures.
      - Limit
    * - ``ptg_pipe``
      - 0.31% (2.15 mV)
-     - 0.34% (2.41 mV)
+     - 0.33% (2.30 mV)
      - 1.0%
    * - ``towhee_ptg``, own grid
-     - 0.85% (5.94 mV)
-     - 0.75% (5.26 mV)
+     - 0.86% (6.02 mV)
+     - 0.75% (5.24 mV)
      - 1.5%
 
-The worst drops of the two levels added give at most 1.19% (0.34% + 0.85%),
-against the block's 2.5%.
+The worst drops of the two levels added give at most 1.19% (0.33% + 0.86%),
+and at 1.125 GHz 1.26% (0.35% + 0.91%), against the block's 2.5%.
 
 Power comes from sign-off's analysis of the testbench's sustained workload
 run (``test=workload``, all four pipes at full rate, 6.1 us) on the routed
@@ -1254,58 +1256,45 @@ typical-only Liberty models and the specification's fixed figures for IR
 analysis (2.5 mW a queue macro, 1.2 mW a table macro) give, so every figure
 that includes them is an estimate.
 
-.. list-table:: Power at TT on the workload run, partition from run 10, top from run 13
-   :header-rows: 1
-
-   * - Part
-     - Power (mW)
-   * - one partition, standard cells
-     - 13.18
-   * - one partition, two table macros (estimate)
-     - 14.09
-   * - one partition
-     - 27.27
-   * - top, own standard cells
-     - 8.10
-   * - top, eight queue macros (estimate)
-     - 44.07
-   * - four partitions
-     - 109.08
-   * - whole block
-     - 161.24
-
-.. list-table:: Power at TT on the workload run, release 1.2 (run 18), both grades
+.. list-table:: Power at TT on the workload run, release 1.2.1 (run 19), both grades
    :header-rows: 1
 
    * - Part
      - 1.0625 GHz (mW)
      - 1.125 GHz (mW)
+   * - one partition, standard cells
+     - 13.55
+     - 14.36
+   * - one partition, two table macros (estimate)
+     - 14.09
+     - 14.93
    * - one partition
-     - 27.27
-     - 28.90
+     - 27.64
+     - 29.29
    * - top, own standard cells
-     - 8.21
-     - 8.70
+     - 8.19
+     - 8.68
    * - top, eight queue macros (estimate, Liberty and the fixed figures)
      - 44.06
-     - 46.64
+     - 46.63
    * - four partitions
-     - 109.08
-     - 115.58
+     - 110.57
+     - 117.16
    * - whole block
-     - 161.35
-     - 170.92
+     - 162.81
+     - 172.47
 
-The top's own power fell from 8.233 and 8.72 mW (run 16) once the routed
-top's logic cells and registers with setup slack to spare took a higher
-threshold voltage (stage ``6_3_power``, ``flow/towhee_ptg/power.tcl``). The
+The top's own power is held under its limits once the routed top's logic
+cells and registers with setup slack to spare take a higher threshold
+voltage (stage ``6_3_power``, ``flow/towhee_ptg/power.tcl``). The
 capture ports' slower port buffers of the shift-mode ECO switch with the
 capture data and take back part of that.
 
 Open items
 ==========
 
-Both levels end in SIGNOFF PASS with an empty pending list (run 13). The items below
+Both levels end in SIGNOFF PASS at both grades with an empty pending list
+(run 19). The items below
 are open for the chip team, each with what stands in for it.
 
 .. list-table::
@@ -1315,10 +1304,9 @@ are open for the chip team, each with what stands in for it.
      - Best figure and cause
      - Stand-in
    * - Size against the customer's estimate of about 117,000 cells
-     - 140,038 cells placed and 154,621 routed for the block (partition from
-       run 10, top from run 12, trial 10). The top's placed netlist adds
-       port, repair and long-wire buffers to its 22,278 synthesized cells,
-       and routing adds trees and hold buffers.
+     - 140,095 cells placed and 157,570 routed for the block (run 19). The
+       top's placed netlist adds port, repair and long-wire buffers to its
+       22,391 synthesized cells, and routing adds trees and hold buffers.
      - None. No function was cut or padded.
    * - Macro models
      - The queue and table macros have typical views only, and no drawn
@@ -1345,20 +1333,21 @@ are open for the chip team, each with what stands in for it.
      - None needed for AXI, which allows the delay. The specification states
        it under Crossings.
    * - DRC coverage
-     - Sign-off's deck ran on 36 of the partition's 126 windows in each of
-       three draws (run 09's, which run 10 drew again, and seeds 2 and 3 on
-       run 09's build, in Run 09: release 1.0, section Further DRC windows),
-       and all passed. The top's deck ran on 221 of its 1,102 windows in
-       run 13, and all passed. The draws' overlap was not measured. Markers
-       in rules that stock blocks break too (up to 11 in the partition, 18
-       at the top) are not judged.
+     - On the layouts of run 19, sign-off's deck ran on 36 of the
+       partition's 126 windows and on 221 of the top's 1,102 windows, each
+       at both grades with the same draw, and found no violation. The rest
+       of each die was not checked on these layouts. Markers in rules that
+       stock blocks break too (12 rules in the partition, 18 at the top) are
+       not judged.
      - None beyond the further draws.
    * - Tree means under the insertion figures
-     - The port registers' means lie 42 to 56 ps under the 595 and 420 ps
-       figures at SS, while the latest sinks lie 10 to 28 ps under the caps
-       (run 12, trial 10).
+     - The port registers' means lie 36.6 to 68.6 ps under the 595 and
+       420 ps figures at SS, while the latest sink lies 6.5 ps under its cap
+       (``pclk0``, 588.5 ps, run 19).
      - ``make interface-clocks``: every interface closes with the
-       neighbours' trees at their figures (least +16.4 ps).
+       neighbours' trees at their figures at both grades and every corner
+       (least setup +21.1 ps, ``egr_ready`` at 1.125 GHz; least hold
+       +16.4 ps, AXI outputs at FF; run 19).
    * - Test patterns
      - No ATPG pattern set or fault coverage is produced.
      - ``make scan-shift`` shifts every chain of both routed netlists.

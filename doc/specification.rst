@@ -1390,7 +1390,7 @@ placed (36,945 in release 1.0.1), against the limit of 30,000. Laid out at
 buffers of its own, most on paths that keep hundreds of ps once it is done,
 and the top placed 30,259 cells (run 16). Its buffers on paths that keep
 more than 200 ps now come out again after it, and design repair puts back
-what slew, load and wire length need: the top places 28,544 cells (run 17).
+what slew, load and wire length need: the top places 28,699 cells (run 19).
 
 Utilization is the standard-cell area over the row area left outside the
 macros, the partitions, their halos and any placement blockage, with taps, end

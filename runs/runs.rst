@@ -207,3 +207,17 @@ macros.
      - 0
      - 0 (221 of 1,102 windows at the top)
      - 30,184 / 32,716 cells, top 28,544 placed; own power 8.208 / 8.696 mW
+   * - 19
+     - both
+     - release 1.2.1 (0411240): the reset faults and the exception mended,
+       both levels laid out again at 888 ps; clean-checkout ``make
+       signoff`` with the release bars at both grades: SIGNOFF PASS for all
+       four, exit 2 after 10,085 s on ``make reports`` (one port buffer of
+       the placed top 20.11 um from its pin, over 20 um)
+     - +80.1 / +27.1 (partition), +39.3 / +14.1 (top); interfaces +21.1
+       (``egr_ready``) and +49.2 (AXI) at 1.125 GHz
+     - 0
+     - +7.5 (partition), +7.9 (top), capture +7.9 at FF (shift, sign-off)
+     - 0
+     - 0 (221 of 1,102 windows at the top)
+     - 30,965 / 33,710 cells, top 28,699 placed; own power 8.188 / 8.676 mW
