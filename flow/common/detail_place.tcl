@@ -2,10 +2,10 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/floorplan_procs.tcl
 
 if {[info exists port_buffer_reach]} {
-  puts "port buffers moved to their pins: [move_port_buffers $port_buffer_reach]"
+  place_port_buffers $port_buffer_reach $port_buffer_margin
+} else {
+  detailed_placement
 }
-
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 

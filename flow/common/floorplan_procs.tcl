@@ -136,3 +136,23 @@ proc move_port_buffers {reach} {
   }
   return $moved
 }
+
+# Port buffers are moved to within reach - margin of their pins, so that
+# legalization, which may shift a cell by a few sites, leaves them within
+# reach; the distance is measured again after it, and a buffer that
+# legalization left beyond the reach is moved and legalized again. Fails
+# when three rounds leave one beyond it.
+proc place_port_buffers {reach margin} {
+  set moved [move_port_buffers [expr {$reach - $margin}]]
+  detailed_placement
+  for {set round 1} {$round <= 3} {incr round} {
+    set over [move_port_buffers $reach]
+    if {$over == 0} {
+      puts "port buffers moved to their pins: $moved, all within $reach um after legalization"
+      return
+    }
+    puts "port buffers beyond $reach um after legalization, round $round: $over"
+    detailed_placement
+  }
+  error "port buffers still beyond $reach um of their pins after three legalization rounds"
+}

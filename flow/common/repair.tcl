@@ -14,9 +14,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 # repair moves cells along late paths, port buffers too
 if {[info exists port_buffer_reach]} {
-  puts "port buffers moved to their pins: [move_port_buffers $port_buffer_reach]"
+  place_port_buffers $port_buffer_reach $port_buffer_margin
+} else {
+  detailed_placement
 }
-detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
