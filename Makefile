@@ -122,6 +122,7 @@ ci: tools-present
 	$(MAKE) bench
 	$(MAKE) settle
 	$(MAKE) assertions-fail
+	$(MAKE) faults-caught
 
 # every level from a clean checkout to GDS, then sign-off of both grades with
 # the release bars and the project's own checks, the hand-off views and

@@ -138,3 +138,35 @@ $(ASSERTIONS_DIR)/%.done: tests/cases/assertions/%.patch $(BENCH_RTL) $(BENCH_FI
 	grep -m 1 -E 'Assertion failed in .*(u_arbiter|u_assembly)' $$log \
 	    || { echo "$*: the bench failed (exit $$status), but not on the assertion"; tail -n 5 $$log; exit 1; }
 	@touch $@
+
+# Each one-line fault under tests/cases/faults, whose first line names the
+# bench test that must catch it, must fail that test on a copy of the RTL with
+# the fault: the test must end in BENCH FAIL with an error of its own, not a
+# build failure or a time-out.
+FAULTS_DIR ?= $(BUILD)/faults
+FAULT_CASES := $(basename $(notdir $(wildcard tests/cases/faults/*.patch)))
+
+.PHONY: faults-caught
+
+faults-caught: $(addprefix $(FAULTS_DIR)/,$(addsuffix .done,$(FAULT_CASES)))
+	@echo "every fault failed the bench test that names it"
+
+$(FAULTS_DIR)/%.done: tests/cases/faults/%.patch $(BENCH_RTL) $(BENCH_FILES)
+	@rm -rf $(FAULTS_DIR)/$* $@
+	@mkdir -p $(FAULTS_DIR)/$*/src
+	@test=`sed -n '1s/^test: *//p' $<`; test -n "$$test" || { echo "$<: no 'test:' line"; exit 1; }
+	@for file in $(BENCH_RTL); do mkdir -p $(FAULTS_DIR)/$*/src/`dirname $$file`; cp $$file $(FAULTS_DIR)/$*/src/$$file; done
+	patch -s -p1 -d $(FAULTS_DIR)/$*/src < $<
+	@for file in $(BENCH_RTL); do cmp -s $$file $(FAULTS_DIR)/$*/src/$$file || echo "$*: fault in $$file"; done
+	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
+	    -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) --top-module towhee_ptg_tb -o bench -Mdir $(FAULTS_DIR)/$*/obj \
+	    $(addprefix $(FAULTS_DIR)/$*/src/,$(BENCH_RTL)) $(BENCH_FILES) > $(FAULTS_DIR)/$*/build.log 2>&1 \
+	    || { tail -n 20 $(FAULTS_DIR)/$*/build.log; false; }
+	@test=`sed -n '1s/^test: *//p' $<`; log=$(FAULTS_DIR)/$*/$$test.log; \
+	$(FAULTS_DIR)/$*/obj/bench +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log; then echo "$*: test $$test passed the design with the fault"; exit 1; fi; \
+	grep -q 'watchdog expired' $$log && { echo "$*: test $$test timed out, which is no catch"; exit 1; }; \
+	grep -q '^BENCH FAIL' $$log || { echo "$*: test $$test ended (exit $$status) without its verdict"; tail -n 5 $$log; exit 1; }; \
+	grep -m 3 -E '^ERROR' $$log || { echo "$*: test $$test failed with no error of its own"; tail -n 5 $$log; exit 1; }; \
+	echo "$*: test $$test failed on the fault"
+	@touch $@

@@ -1441,7 +1441,7 @@ package ptg_bench_pkg;
 
         // first grant at the second cclk edge after the enable's aclk edge, then by
         // the bucket; the reports must leave at fixed distances from their grants
-        task check_token_reports(int first, longint first_edge, longint tokens, bit [15:0] rate, bit [15:0] depth, int count);
+        task check_token_reports(int queue, int first, longint first_edge, longint tokens, bit [15:0] rate, bit [15:0] depth, int count);
             longint grants [$];
             longint offset;
             string spacing;
@@ -1449,14 +1449,50 @@ package ptg_bench_pkg;
             offset = sop_cycles[first] - grants[0];
             spacing = "";
             for (int k = 1; k < count; k++) spacing = {spacing, $sformatf(" %0d", sop_cycles[first + k] - sop_cycles[first + k - 1])};
-            $display("token bucket: first report %0d cycles after its grant, spacing%s", offset, spacing);
+            $display("token bucket of queue %0d: first report %0d cycles after its grant, spacing%s", queue, offset, spacing);
             if (offset < 1 || offset > 40) report_error($sformatf("first report %0d cycles after the enable allowed its grant", offset));
             for (int k = 0; k < count; k++) begin
-                if (sop_pipes[first + k] != 0) report_error($sformatf("report from queue %0d while only queue 0 should send", sop_pipes[first + k]));
+                if (sop_pipes[first + k] != queue) report_error($sformatf("report from queue %0d while only queue %0d should send", sop_pipes[first + k], queue));
                 if (sop_cycles[first + k] - grants[k] != offset) begin
                     report_error($sformatf("token report %0d left at cycle %0d, expected %0d from the bucket", k,
                                            sop_cycles[first + k] - sop_cycles[first], grants[k] - grants[0]));
                 end
+            end
+        endtask
+
+        // Each queue's bucket alone, from full, while every queue has its own odd
+        // RATE and its own DEPTH: a queue's bucket must follow its own settings
+        // in every bit, whatever the other queues' settings are.
+        task check_token_queues();
+            int first;
+            int counts [4];
+            axi_request enable;
+            bit [15:0] rates [4];
+            bit [15:0] depths [4];
+
+            rates = '{16'h0A01, 16'h0C03, 16'h0E05, 16'h1007};
+            depths = '{16'd480, 16'd400, 16'd360, 16'd520};
+            rate_change_edge.delete();
+            rate_change_value.delete();
+            depth_change_edge.delete();
+            depth_change_value.delete();
+            set_enable(1'b0);
+            for (int q = 0; q < 4; q++) begin
+                write_register(rate_address(q), {16'd0, rates[q]});
+                write_register(depth_address(q), {16'd0, depths[q]});
+            end
+            for (int q = 0; q < 4; q++) begin
+                counts = '{0, 0, 0, 0};
+                counts[q] = 12;
+                // the queue fills while CTRL.enable is 0, and its bucket with it
+                fill_queues(counts);
+                cclk_cycles(40);
+                first = sop_cycles.size();
+                enable = issue_write(CTRL, 32'h1, 4'hF);
+                wait_request(enable);
+                note_write(enable);
+                wait_reports(first + 12);
+                check_token_reports(q, first, enable.accepted_cycle + 2, longint'(depths[q]) * 256, rates[q], depths[q], 12);
             end
         endtask
 
@@ -1523,7 +1559,7 @@ package ptg_bench_pkg;
             depth_change_edge.push_back(write.accepted_cycle + 2);
             depth_change_value.push_back(16'd170);
             wait_reports(first + count);
-            check_token_reports(first, first_edge, 480 * 256, 16'h0C00, 16'd480, count);
+            check_token_reports(0, first, first_edge, 480 * 256, 16'h0C00, 16'd480, count);
 
             // a full bucket is cut by a lower DEPTH before the queue is enabled
             rate_change_edge.delete();
@@ -1540,7 +1576,10 @@ package ptg_bench_pkg;
             wait_request(enable);
             note_write(enable);
             wait_reports(first + 12);
-            check_token_reports(first, enable.accepted_cycle + 2, 330 * 256, 16'h1400, 16'd330, 12);
+            check_token_reports(0, first, enable.accepted_cycle + 2, 330 * 256, 16'h1400, 16'd330, 12);
+
+            // every queue's bucket under odd rates on all four queues
+            check_token_queues();
 
             drain(300);
             final_checks();
