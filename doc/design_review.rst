@@ -13,7 +13,8 @@ are faults that the testbench and the first synthesis and placement runs
 found in the RTL and that changed the architecture, with
 the fix now in the specification. Rows M-1 and M-2 are mutants that survive
 the sign-off mutant check, settled by equivalence or by a run of the
-testbench outside sign-off. Rows F-1 to F-4 are faults of release 1.2 at its
+testbench outside sign-off, and row M-3 is a one-line fault that the
+testbench missed, caught by a check added to a sign-off run. Rows F-1 to F-4 are faults of release 1.2 at its
 resets and in one timing exception, mended in release 1.2.1. Each row gives a failing case,
 the fix and what covers it. Bench runs are named by their ``+test`` argument. Layout runs and
 sign-off items name the run record that holds their result.
@@ -440,6 +441,25 @@ sign-off items name the run record that holds their result.
      - ``make settle``: run test=reset_overlap with the settling
        synchronizers fails on a copy patched with the mutant for every seed,
        and passes on the design
+   * - M-3
+     - A fault in ``ptg_arbiter`` that takes 17 bits of ``cfg_rate`` into a
+       queue's paid limit (``cfg_rate[16*i +: 17]``), and so subtracts bit 0
+       of the next queue's RATE times 65,536 from it, passed every run: every
+       RATE but queue 0's was even, and only queue 0's bucket was checked
+       against its settings. With an odd RATE on the next queue, each grant
+       from a full bucket leaves it full, and the queue sends every five
+       cycles whatever its own RATE. For queue 3 the extra bit lies beyond
+       ``cfg_rate``, and the simulator reads it as 0, so no simulated output
+       shows that part of the fault.
+     - none
+     - No RTL change. Run test=single_pipe also drains each queue alone from
+       a full bucket while all four queues have distinct odd RATE and
+       distinct DEPTH settings, and checks every report's cycle against the
+       bucket.
+     - run test=single_pipe, in ``make bench`` and the sign-off bench;
+       ``make faults-caught`` (in ``make ci``) applies the fault
+       (``tests/cases/faults``) to a copy of the RTL and needs that run to
+       fail on it, which it does at queues 0 to 2
    * - F-1
      - After an AXI reset under back-to-back reports, a report granted at the
        second or third ``cclk`` edge after the fall left with every template
