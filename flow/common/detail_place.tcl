@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/floorplan_procs.tcl
 
 if {[info exists port_buffer_reach]} {
-  place_port_buffers $port_buffer_reach $port_buffer_margin
+  place_port_buffers $port_buffer_reach
 } else {
   detailed_placement
 }

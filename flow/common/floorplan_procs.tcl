@@ -137,13 +137,12 @@ proc move_port_buffers {reach} {
   return $moved
 }
 
-# Port buffers are moved to within reach - margin of their pins, so that
-# legalization, which may shift a cell by a few sites, leaves them within
-# reach; the distance is measured again after it, and a buffer that
-# legalization left beyond the reach is moved and legalized again. Fails
-# when three rounds leave one beyond it.
-proc place_port_buffers {reach margin} {
-  set moved [move_port_buffers [expr {$reach - $margin}]]
+# Port buffers beyond the reach are moved to their pins, and after
+# legalization, which may shift a cell by a few sites, their distance is
+# measured again: a buffer that legalization left beyond the reach is moved
+# again and legalized again. Fails when three such rounds leave one beyond it.
+proc place_port_buffers {reach} {
+  set moved [move_port_buffers $reach]
   detailed_placement
   for {set round 1} {$round <= 3} {incr round} {
     set over [move_port_buffers $reach]

@@ -14,7 +14,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 # repair moves cells along late paths, port buffers too
 if {[info exists port_buffer_reach]} {
-  place_port_buffers $port_buffer_reach $port_buffer_margin
+  place_port_buffers $port_buffer_reach
 } else {
   detailed_placement
 }

@@ -57,9 +57,6 @@ set place_buffer_recovery_slack 200
 # Port buffers stand within 20 um of their pins, where the wire costs under
 # 5 ps of a port's budget at SS (BUFx4 driver, the platform's signal wire).
 set port_buffer_reach 20
-# Legalization after the move shifts a buffer by up to a few sites, so the
-# buffers are first moved to within this many um less than the reach.
-set port_buffer_margin 2
 
 # pictures
 set picture_groups {u_queue* u_arbiter.* u_assembly.* u_axil.* u_aclk_gen.* u_core_reset.* u_axi_reset.*}
