@@ -221,3 +221,16 @@ macros.
      - 0
      - 0 (221 of 1,102 windows at the top)
      - 30,965 / 33,710 cells, top 28,699 placed; own power 8.188 / 8.676 mW
+   * - 20
+     - both
+     - release 1.2.2 (f537aee): the top's port buffers measured again after
+       legalization; clean-checkout ``make signoff`` with the release bars
+       at both grades: SIGNOFF PASS for all four, every project check
+       passed, exit 0 after 5,225 s
+     - +80.1 / +27.1 (partition), +29.8 / +22.0 (top); interfaces +21.0
+       (``egr_ready``) and +48.4 (AXI) at 1.125 GHz
+     - 0
+     - +7.5 (partition), +7.3 (top), capture port at FF (shift, sign-off)
+     - 0
+     - 0 (221 of 1,102 windows at the top)
+     - 30,965 / 33,708 cells, top 28,699 placed; own power 8.188 / 8.676 mW
