@@ -11,6 +11,16 @@ stream, register port and scan chains. Behaviour at the ports is given in the
 Towhee-PTG interface description and the Towhee-PTG specification, and the
 figures below are taken from them.
 
+Release 1.2.2 changed only where the top's placement leaves its port
+buffers: one buffer (``egr_data[216]``'s) is moved again after
+legalization. Figures named with run 19 below were measured on release
+1.2.1's top layout. Run 20, the release run of release 1.2.2, laid out the
+same partition and gave the same outlines, pins, clock insertion and skew,
+IR drop and power to the rounding shown; it moved the top's setup, hold,
+capture-port and interface margins by up to 10 ps. The cell counts and the
+hold-buffer area below are run 20's; its other figures are in its record
+(``runs/20_release.rst``) and the README, and are not repeated here.
+
 Outlines and pins
 =================
 
@@ -151,15 +161,15 @@ Cells
      - 27,849
      - 30,965
    * - ``towhee_ptg``, own cells
-     - 19
+     - 20
      - 22,391
      - 28,699
-     - 33,710
+     - 33,708
    * - block, top and four partitions
-     - 19
+     - 20
      - 124,987
      - 140,095
-     - 157,570
+     - 157,568
 
 The placer keeps none of its own repair at the top. Design repair for slew
 and wire length and then setup repair run at placement instead, and the top
@@ -340,10 +350,10 @@ partitions, tap cells and fillers.
      - under 8%
      - PASS
    * - ``towhee_ptg``
-     - 3,505
-     - 228.53
-     - 33,710
-     - 5,079.61
+     - 3,503
+     - 228.51
+     - 33,708
+     - 5,080.52
      - 4.50%
      - under 10%
      - PASS
@@ -1304,7 +1314,7 @@ are open for the chip team, each with what stands in for it.
      - Best figure and cause
      - Stand-in
    * - Size against the customer's estimate of about 117,000 cells
-     - 140,095 cells placed and 157,570 routed for the block (run 19). The
+     - 140,095 cells placed and 157,568 routed for the block (run 20). The
        top's placed netlist adds port, repair and long-wire buffers to its
        22,391 synthesized cells, and routing adds trees and hold buffers.
      - None. No function was cut or padded.
@@ -1346,8 +1356,8 @@ are open for the chip team, each with what stands in for it.
        (``pclk0``, 588.5 ps, run 19).
      - ``make interface-clocks``: every interface closes with the
        neighbours' trees at their figures at both grades and every corner
-       (least setup +21.1 ps, ``egr_ready`` at 1.125 GHz; least hold
-       +16.4 ps, AXI outputs at FF; run 19).
+       (least setup +21.0 ps, ``egr_ready`` at 1.125 GHz; least hold
+       +16.7 ps, AXI outputs at FF; run 20).
    * - Test patterns
      - No ATPG pattern set or fault coverage is produced.
      - ``make scan-shift`` shifts every chain of both routed netlists.
